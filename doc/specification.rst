@@ -1,0 +1,323 @@
+Specification
+=============
+
+The TPS monitor is a DVB-T standby receiver front end in IHP SG13G2. It forwards the tuner's 10-bit I and Q samples from the west edge to the demodulator on the east edge, and on its own 103 MHz core clock it acquires the OFDM signal, transforms each symbol, tracks frequency and timing on the continual pilots and decodes the TPS block. It pulls wake_n low when selected TPS fields change, so that the demodulator can stay powered down until then. An SPI slave sets the modes, reads status, injects test TPS bits and runs memory BIST. The ports and registers are given in the interface manual (Interface).
+
+The chip is one flat level named ``tpsmon``. The top module ``tpsmon_chip`` holds the pad ring and the core ``tpsmon_core``.
+
+The DVB-T figures used here (carrier counts, pilot and TPS positions, sync words, the BCH code) come from ETSI EN 300 744, Digital Video Broadcasting (DVB); Framing structure, channel coding and modulation for digital terrestrial television, clause 4.5.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - clk_sys
+     - north pad
+     - 9.7087 ns (103 MHz)
+     - signal processing, register file, BIST
+   * - adc_clk
+     - west pad
+     - 109.375 ns (64/7 MHz)
+     - west capture registers, east output registers, sample handoff source
+   * - spi_sclk
+     - north pad
+     - 100 ns (10 MHz)
+     - SPI frame logic
+   * - demod_clk
+     - east pad, adc_clk forwarded
+     - as adc_clk
+     - none inside
+
+The three input clocks are asynchronous to each other. The sample rate inside clk_sys is a strobe, on average one in 11.27 cycles. Because the handoff can resolve one sample a cycle late and the next on time, two strobes can be as close as 10 cycles, so every per-sample schedule fits in 10 cycles.
+
+clk_sys is divided into six branches by five clock gates (``clock_gate``, sg13g2_slgcp_1) near its root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Contents
+     - Acquisition
+     - Tracking
+     - Idle
+   * - always on
+     - clock and reset control, mode control, register file, sample handoff sink, wake register
+     - on
+     - on
+     - on
+   * - front
+     - rotator
+     - on
+     - on
+     - off
+   * - correlator
+     - guard correlator and its three RAMs
+     - on
+     - off
+     - off
+   * - fft
+     - FFT engine and its eight RAMs
+     - on
+     - on
+     - off
+   * - pilot
+     - pilot engine, TPS decoder, pilot RAM
+     - on
+     - on
+     - off
+   * - bist
+     - BIST sequencer
+     - off
+     - off
+     - off
+
+During BIST the bist branch and every branch that holds a RAM are on. A stopped branch holds its RAMs' A_MEN low.
+
+Unit interfaces
+---------------
+
+Every signal below is on clk_sys. Widths are in bits, and signed values are two's complement.
+
+Sample path
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Width
+     - Meaning
+   * - smp_valid
+     - sample_sync
+     - rotator
+     - 1
+     - one-cycle strobe per sample
+   * - smp_i, smp_q
+     - sample_sync
+     - rotator
+     - 10, 10 signed
+     - the sample, held until the next strobe
+   * - smp_count
+     - sample_sync
+     - rotator, register_file
+     - 16
+     - count of this sample since reset, modulo 2^16
+   * - rot_valid
+     - rotator
+     - guard_correlator, fft_engine
+     - 1
+     - one-cycle strobe per rotated sample
+   * - rot_i, rot_q
+     - rotator
+     - guard_correlator, fft_engine
+     - 12, 12 signed
+     - rotated sample, held until the next strobe
+   * - rot_count
+     - rotator
+     - guard_correlator, fft_engine
+     - 16
+     - smp_count of the sample, carried with it
+
+Frequency and timing
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Width
+     - Meaning
+   * - corr_valid
+     - guard_correlator
+     - mode_control
+     - 1
+     - strobe, once per symbol, when a symbol end is found
+   * - corr_end
+     - guard_correlator
+     - mode_control
+     - 16
+     - rot_count of the last sample of that symbol
+   * - corr_mode_8k, corr_guard
+     - guard_correlator
+     - mode_control
+     - 1, 2
+     - the best of the eight hypotheses
+   * - corr_freq
+     - guard_correlator
+     - mode_control
+     - 16 signed
+     - coarse frequency estimate in 2^-24 cycles per sample
+   * - corr_lock
+     - guard_correlator
+     - mode_control
+     - 1
+     - the peak has repeated in four consecutive symbols with one hypothesis
+   * - coarse_freq
+     - mode_control
+     - rotator
+     - 16 signed
+     - coarse frequency in use, 2^-24 cycles per sample
+   * - int_offset
+     - pilot_engine
+     - rotator, mode_control
+     - 8 signed
+     - integer carrier offset in use
+   * - fine_freq
+     - pilot_engine
+     - rotator, register_file
+     - 16 signed
+     - fine frequency correction in use, 2^-24 cycles per sample
+   * - sym_mode_8k, sym_guard
+     - mode_control
+     - rotator, guard_correlator, fft_engine, pilot_engine, tps_decoder
+     - 1, 2
+     - mode and guard in use
+   * - timing_load, timing_start
+     - mode_control
+     - fft_engine
+     - 1, 16
+     - strobe that sets the window: timing_start is the rot_count of the first useful sample of a coming symbol
+   * - timing_move, timing_delta
+     - pilot_engine
+     - fft_engine
+     - 1, 4 signed
+     - strobe that moves the window by timing_delta samples from the next symbol on
+
+Transform and pilots
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Width
+     - Meaning
+   * - fft_start
+     - fft_engine
+     - mode_control, register_file
+     - 1
+     - strobe when a transform starts
+   * - fft_done
+     - fft_engine
+     - pilot_engine
+     - 1
+     - strobe when a transformed buffer is ready to read
+   * - fft_buf_mode_8k
+     - fft_engine
+     - pilot_engine
+     - 1
+     - mode of that buffer
+   * - fft_buf_move
+     - fft_engine
+     - pilot_engine
+     - 4 signed
+     - window move in samples between the previous buffer and this one
+   * - fft_cycles
+     - fft_engine
+     - register_file
+     - 16
+     - cycles of the last transform
+   * - rd_en, rd_bin
+     - pilot_engine
+     - fft_engine
+     - 1, 13
+     - read of one bin (natural order, 0 to N-1) of the ready buffer
+   * - rd_valid, rd_re, rd_im
+     - fft_engine
+     - pilot_engine
+     - 1, 16, 16 signed
+     - the bin, a fixed number of cycles after rd_en
+   * - rd_release
+     - pilot_engine
+     - fft_engine
+     - 1
+     - strobe that frees the ready buffer
+   * - tps_valid, tps_re, tps_last
+     - pilot_engine
+     - tps_decoder
+     - 1, 24 signed, 1
+     - one TPS carrier's real part of its product with the previous symbol, after the reference rotation; tps_last marks the last carrier of a symbol
+   * - tps_sync, block_valid, block_fields, block_frame, block_corrected, block_failed
+     - tps_decoder
+     - register_file, mode_control
+     - 1, 1, 37, 2, 2, 1
+     - framing state and the last block
+   * - wake_event
+     - tps_decoder
+     - register_file
+     - 1
+     - strobe when a confirmed change of an unmasked field is found
+   * - sync_lost
+     - tps_decoder
+     - mode_control
+     - 1
+     - strobe when LOCK_CFG sync words in a row were missed
+
+
+BIST bus
+~~~~~~~~
+
+The BIST sequencer drives one bus to every unit that holds a RAM. Each RAM has its own ``mbist_collar`` beside it, on the RAM's clock branch, which turns the bus into accesses on the RAM's BIST port and compares the read data there. The sequencer's registers and the collars' are both on clk_sys branches that are on during BIST, so the bus is synchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Width
+     - Meaning
+   * - bist_run
+     - mbist_sequencer
+     - collars
+     - 1
+     - the RAMs belong to BIST: A_BIST_EN high, functional A_MEN low
+   * - bist_clear
+     - mbist_sequencer
+     - collars
+     - 1
+     - strobe that clears the collars' fail flags at the start
+   * - bist_op_valid, bist_op_write, bist_op_read
+     - mbist_sequencer
+     - collars
+     - 1, 1, 1
+     - one March operation this cycle, a write or a read whose data the collar compares two cycles later
+   * - bist_op_data
+     - mbist_sequencer
+     - collars
+     - 1
+     - data background: the word written or expected is this bit XOR the checkerboard of the address's lowest bit in every bit position
+   * - bist_op_addr
+     - mbist_sequencer
+     - collars
+     - 10
+     - address; a 256-word RAM's collar skips addresses of 256 and above
+   * - bist_fail
+     - collars
+     - mbist_sequencer
+     - 1 per RAM
+     - sticky mismatch flag, in the order fft 0 to 7, correlator delay 0 and 1, correlator window, pilot
+
+Units
+-----
+
+.. include:: units/io.rst
+.. include:: units/rotator.rst
+.. include:: units/guard_correlator.rst
+.. include:: units/fft_engine.rst
+.. include:: units/pilot_engine.rst
+.. include:: units/tps_decoder.rst
+.. include:: units/control.rst
+.. include:: units/bist.rst
