@@ -1,0 +1,257 @@
+Reference model
+===============
+
+The reference model is written in Python 3 with numpy and lives in ``model/``. It generates DVB-T baseband signals as the tuner's ADC delivers them, holds the bit-exact model of every signal-processing unit, composes those models into a chip-level model and writes the test cases in ``tests/cases/`` that the testbench reads. The DVB-T figures come from ETSI EN 300 744, Digital Video Broadcasting (DVB); Framing structure, channel coding and modulation for digital terrestrial television, clauses 4.4 to 4.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``model.dvbt_tables``
+     - carrier counts, continual pilot and TPS carrier positions, the reference sequence w_k, the TPS bit allocation and sync words, and the BCH(67,53) encoder, syndromes and a bounded-distance decoder
+   * - ``model.dvbt_signal``
+     - the signal generator and the sample file reader and writer
+   * - ``model.rotator``, ``model.guard_correlator``, ``model.fft_engine``, ``model.pilot_engine``, ``model.tps_decoder``, ``model.control``
+     - the bit-exact unit models, each described with its unit
+   * - ``model.chip``
+     - the chip-level composition of the unit models
+   * - ``model/make_cases.py``
+     - writes the test cases
+   * - ``model/check_model.py``
+     - self-checks of the tables and the generator, and a check that the committed cases are reproduced
+
+DVB-T figures
+-------------
+
+Carrier k runs from 0 to Kmax (1704 in 2K, 6816 in 8K) and is placed in FFT bin (k - Kmax/2) mod N, so that the centre carrier falls on bin 0. The 8K continual pilot and TPS lists are typed in whole and checked against the 2K lists repeated every 1704 carriers. Scattered pilots of symbol l of a frame are on k = 3 (l mod 4) + 12 p.
+
+The reference sequence w_k comes from x^11 + x^2 + 1 started with all ones, clocked once per carrier from k = 0. It starts with eleven ones and nine zeros. Pilots are 4/3 (1 - 2 w_k) and real. The first symbol of every TPS block carries 1 - 2 w_k on each TPS carrier, and symbol l of the block carries the previous symbol's value, negated when s_l is 1.
+
+The TPS block holds s0 to s67. The bit allocation used by the model is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - s0
+     - initialization (the differential bit into symbol 0, not defined)
+   * - s1 to s16
+     - sync word, 0011010111101110 in frames 1 and 3 (frame number 0 and 2), its inverse in frames 2 and 4
+   * - s17 to s22
+     - length indicator, 010111 (011111 with cell identification)
+   * - s23, s24
+     - frame number 0 to 3
+   * - s25, s26
+     - constellation
+   * - s27 to s29
+     - hierarchy
+   * - s30 to s32, s33 to s35
+     - code rates of the HP and LP streams
+   * - s36, s37
+     - guard interval, coded as in MODE_SET
+   * - s38, s39
+     - transmission mode
+   * - s40 to s47
+     - cell identifier byte
+   * - s48 to s53
+     - DVB-H signalling and reserved bits, sent as 0
+   * - s54 to s67
+     - BCH parity
+
+The BCH code is BCH(127,113) with g(x) = x^14 + x^9 + x^8 + x^6 + x^5 + x^4 + x^2 + x + 1 (0x4377), shortened to (67,53). s1 is the coefficient of x^66 and s67 that of x^0. The parity s54 to s67 is the remainder of the information s1 to s53 times x^14, highest power first. The self-check confirms that g(x) is the product of the minimal polynomials of alpha and alpha^3 over GF(2^7) with p(x) = x^7 + x^3 + 1.
+
+Signal generator
+----------------
+
+``dvbt_signal.generate`` builds the symbols from their cells, with data cells drawn from a seeded generator (QPSK, 16-QAM or 64-QAM, normalized to unit power), continual and scattered pilots, and TPS carriers from full TPS blocks. The caller chooses the TPS fields, and the generator fills in the sync word, frame number and parity and counts frames across the superframe. Its parameters are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Meaning
+   * - mode, guard
+     - ``"2k"`` or ``"8k"``, guard code 0 to 3 (1/32 to 1/4)
+   * - symbols, first_symbol
+     - number of symbols, and the position of the first one in the superframe (0 to 271)
+   * - frequency_offset
+     - offset in carriers, integer and fraction. Sample n of the output is multiplied by exp(j 2 pi f n / N), so a positive offset is a signal above its nominal frequency, as in FREQ_SET and INT_SET.
+   * - start
+     - samples dropped from the start of the first symbol (timing offset)
+   * - clock_error_ppm
+     - sample clock error. The output is the exact sum of carriers at the times n (1 + e), evaluated carrier by carrier.
+   * - snr_db
+     - ratio of signal power to complex white Gaussian noise power over the whole sample band, or none
+   * - rms, seed
+     - ADC level and random seed
+
+The sum of signal and noise is scaled so that I and Q each have an rms of 128 LSB, a quarter of full scale, then rounded and clipped to -512 to 511. At this level about one sample in 10,000 clips (1.2 in 10,000 over 40 symbols of 2K at 20 dB with seed 3, 1.0 in 10,000 over 6 clean 8K symbols). The useful-part start of every symbol (its first useful sample, as a file index) is returned with the samples, and the cases below take their timing from it.
+
+Chip model
+----------
+
+``model.chip`` runs the units' bit-exact models in the order of the signal path. Where a unit's model is missing, the step is computed in floating point and the chip model prints the units that stand in on standard error. An expected word that depends on a floating-point step is given with a tolerance, and the case's exact flag says which kind it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Units
+     - Result
+   * - transform of one window
+     - rotator, FFT engine
+     - bit-exact bins (fft8k)
+   * - acquisition figures
+     - rotator, correlator, pilot engine, mode control
+     - mode, guard and integer offset exactly, frequency and timing figures with tolerances (acq2k)
+   * - TPS stream
+     - TPS decoder
+     - block results, checked against the injected errors and the bounded-distance decoder of ``model.dvbt_tables``
+
+Test cases
+----------
+
+The cases are regenerated by ``python3 model/make_cases.py`` from the repository root, which writes every case into ``tests/cases/`` (``--out DIR`` writes elsewhere, and names of cases select some). The first line of every file is a comment that names this command. ``python3 model/check_model.py`` regenerates them into a scratch folder and fails if a committed file differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Files
+     - Contents
+   * - tps
+     - tps.bits.hex (1,381 bits), tps.expect.hex (160 words)
+     - 21 random bits, then 20 TPS blocks for TEST_TPS
+   * - fft8k
+     - fft8k.samples.hex (16,896 samples), fft8k.expect.hex (141 words)
+     - two 8K symbols at guard 1/32, no offset, no noise, seed 8192
+   * - acq2k
+     - acq2k.samples.hex (24,644 samples), acq2k.expect.hex (12 words)
+     - twelve 2K symbols at guard 1/32, offset 2.3 carriers, start 700, SNR 20 dB, seed 2112
+   * - track2k
+     - track2k.samples.hex (24,644 samples), track2k.expect.hex (8 words)
+     - as acq2k with seed 2113, for a warm start
+
+File formats
+~~~~~~~~~~~~
+
+Every file is read with ``$readmemh``, which skips the comment in the first line. A sample file holds one ADC sample per line as five hex digits, {adc_i[9:0], adc_q[9:0]} in two's complement, to be driven on adc_i and adc_q one line per adc_clk cycle from the first line on. An expect file holds one 16-bit word per line as four hex digits. Signed words are two's complement. A bits file holds one TPS bit (0 or 1) per line, to be written to TEST_TPS in order with TPS_TEST set.
+
+File indices count from 0 at the first sample line. The bench relates them to the chip's sample count c0 of line 0, that is the SAMPLE_COUNT value at which line 0 is taken. The first sample handed to the core after reset has the count 1.
+
+TPS case
+~~~~~~~~
+
+The stream starts with 21 random bits that contain no sync word, then carries 20 blocks of 68 bits (s0 to s67) each. The blocks are, in order: frames 0 to 3 clean, frame 0 with one error (s31), frame 1 with two errors (s40, s60), frame 2 with three errors (s26, s39, s61), frame 3 clean, frame 0 with a broken sync word (s3, s8 and s14 inverted), frames 1 to 3 clean, then eight clean blocks, frames 0 to 3 twice, with changed fields (16-QAM and HP code rate 3/4 in place of 64-QAM and 2/3). The three-error pattern and the broken sync word both have a syndrome that no pattern of one or two errors gives over the whole length of 127, so every bounded-distance decoder reports them as uncorrectable. The length indicator is 010111 and the cell identifier 0. WAKE_MASK and LOCK_CFG keep their reset values.
+
+The expected results come from ``model.tps_decoder`` and are checked by the generator against the injected errors. The framing takes the sync word of block 0 as its candidate and confirms it with block 1, so block 0 is not decoded. The broken sync word is one miss and keeps the sync, and that block is decoded and fails. The change of fields is confirmed by the second block of the same frame parity, so wake_event is expected at block 14 only.
+
+The expect file holds 8 words per block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - block number, from 0
+   * - 1
+     - [1:0] frame number sent, [4:2] bit errors injected, [5] sync word broken, [6] changed fields
+   * - 2, 3, 4
+     - TPS_FIELDS0, TPS_FIELDS1 and TPS_FIELDS2 after the block
+   * - 5
+     - TPS_ERRORS after the block
+   * - 6
+     - decoder outputs at the block's s67: [0] block_valid, [1] block_failed, [2] wake_event, [3] sync_lost, [4] tps_sync after the block, [5] wake_pending after the block
+   * - 7
+     - stream index of the block's last bit (s67)
+
+A failed block leaves TPS_FIELDS0 to TPS_FIELDS2 and the corrected count in TPS_ERRORS at the previous block's values. In the register file block_valid, block_failed, sync_lost and wake_event appear as EVENTS bits 0, 1, 2 and 4, tps_sync as STATUS bit 4 and wake_pending as STATUS bit 6.
+
+fft8k case
+~~~~~~~~~~
+
+The target symbol is the second one in the file. Its first useful sample is line 8704, and its 8192 useful samples follow. The bench loads a warm start (MODE_SET 0x0001, FREQ_SET 0, INT_SET 0, TIMING_SET c0 + 8704) and sets FFT_HOLD before line 8704 is driven, so the first transform after the warm start is the held one. The fine frequency is still 0 for that symbol, because the pilot engine changes it only after comparing two transforms. The bins are then read through FFT_BIN_ADDR, FFT_BIN_RE and FFT_BIN_IM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - file index of the first useful sample of the target symbol (8704)
+   * - 1
+     - number of listed bins B (46)
+   * - 2
+     - 1 when the bins are bit-exact from ``model.rotator`` and ``model.fft_engine``
+   * - 3 + 3 i, 4 + 3 i, 5 + 3 i
+     - bin index, FFT_BIN_RE and FFT_BIN_IM of listed bin i, for i from 0 to B - 1
+
+The listed bins include every eleventh continual pilot, every seventh TPS carrier, data carriers, bin 0, the edges of the used band and the empty bins around N/2. The rotator turns every sample by a zero phase, so the bins do not depend on c0.
+
+acq2k case
+~~~~~~~~~~
+
+The signal starts 700 samples into a symbol, so the first useful sample in the file is at index 1476 and then every 2112 samples. The bench starts acquisition (RUN 1) before line 0 and reads the figures after the last line. Twelve symbols cover the warm-up to the first transform (about two symbols), the 40,000-cycle window (about 1.7 symbols at 11.27 cycles a sample) and lock with margin. The correlator model reports lock at line 10,914, its fourth peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+     - Check
+   * - 0
+     - DET_MODE
+     - exact
+   * - 1
+     - DET_INT (signed)
+     - exact
+   * - 2, 3
+     - DET_FREQ (signed) and its tolerance
+     - within the tolerance
+   * - 4, 5, 6
+     - useful-start phase u (file index mod period), period L, tolerance
+     - (DET_TIMING - c0 - u) mod L, taken in -L/2 to L/2, within the tolerance
+   * - 7, 8
+     - true fractional offset F (signed) and a tolerance
+     - DET_FREQ + FINE_FREQ within the tolerance of F
+   * - 9, 10
+     - number of samples, low and high word
+     -
+   * - 11
+     - 1 when the figures are bit-exact, 0 when tolerances apply
+     -
+
+DET_FREQ is the frequency offset left after the integer part, in 2^-24 cycles per sample. Its expected value is corr_freq of the first locked report of ``model.guard_correlator`` on the samples, with the rotator at zero correction and c0 = 1. The truth F for acq2k is 0.3 carriers, 2458 units.
+
+track2k case
+~~~~~~~~~~~~
+
+The bench writes the warm start over SPI and then sets RUN to 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - MODE_SET
+   * - 1
+     - FREQ_SET (signed)
+   * - 2
+     - INT_SET (signed)
+   * - 3, 4
+     - file index u0 of the first useful sample of the first whole symbol, and the period L
+   * - 5, 6
+     - number of samples, low and high word
+   * - 7
+     - FINE_FREQ tolerance
+
+TIMING_SET must name a symbol that starts after the write takes effect. The bench picks the first u = u0 + m L that lies at least 300 samples after the line it is driving when it starts the SPI frame, and writes TIMING_SET = (c0 + u) mod 2^16. An error of one or two samples in c0 leaves the window inside the guard interval, which the timing loop then corrects.
+
+Exactness and tolerances
+------------------------
+
+The fft8k bins are bit-exact whenever word 2 of its expect file is 1, which holds for the committed files. The tps results are exact. The acq2k figures rest on the bit-exact rotator and correlator models, but the pilot engine and the mode control sequence (when coarse_freq, the window and int_offset are loaded) have no model yet, so the integer offset and the fine frequency come from floating point and every frequency and timing figure carries a tolerance: 0.05 carrier (409 units) for DET_FREQ, 0.02 carrier (163 units) for DET_FREQ + FINE_FREQ and 8 samples for the timing. The generator checks that its floating-point estimates fall within these tolerances of the truth before it writes the case. The track2k words are the generator's truth.
