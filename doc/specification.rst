@@ -293,7 +293,7 @@ The BIST sequencer drives one bus to every unit that holds a RAM. Each RAM has i
      - mbist_sequencer
      - collars
      - 1, 1, 1
-     - one March operation this cycle, a write or a read whose data the collar compares two cycles later
+     - one March operation this cycle, a write or a read; the collar registers it, so the RAM sees it one cycle later, and compares read data two cycles after that access
    * - bist_op_data
      - mbist_sequencer
      - collars

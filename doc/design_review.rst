@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case. The table keeps the case, its severity, the fix that the plan took (or the reason for none) and the test or run that covers it. Findings R1 to R12 come from the first review and S1 to S4 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - spi_cs_n resetting the write toggle and held words at frame end gives clk_sys a second toggle edge, so a bogus write of 0 to register 0 follows every write, and a real write can be lost when spi_cs_n rises within a clk_sys period of the last edge.
+     - high
+     - spi_cs_n resets only the bit counter, shift register and MISO enable. Toggles, held words and the acknowledge synchronizer are reset by rst_n alone.
+     - bench run test=spi, frames with spi_cs_n rising 0 to 40 ns after the last SCLK edge
+   * - R2
+     - A 40,000-cycle run from reset holds no transform, since the first can start only near cycle 47,600, so the power and IR checks would miss the FFT bank and tracking is never reached.
+     - high
+     - Each workload warms up and then measures exactly 40,000 cycles between FIGURE window_start_ns and window_end_ns. Acquisition holds two transforms with the correlator searching, and tracking is reached by a warm start over SPI.
+     - bench runs test=acquisition, test=tracking, test=idle, which check the transforms and the state inside each window
+   * - R3
+     - A correlator that forms only lag products and moving sums does about 13% of the arithmetic of the FFT, so tracking would draw 85 to 90% of acquisition against a limit of 65%.
+     - high
+     - The correlator evaluates the full timing metric of all eight hypotheses in every sample, and the integer carrier offset search runs on every acquisition symbol. The first synthesis estimates the three workloads.
+     - workload power at first synthesis and on every routed layout (runs/)
+   * - R4
+     - The rotated 1024x64 RAMs' Metal4 supply pins run parallel to Metal5, so Metal5 straps would cross none of them and eleven RAMs would stay unpowered.
+     - medium
+     - Vertical TopMetal1 straps over the strips reach the Metal4 pins through via stacks. Metal5 straps serve the standard cells and the unrotated pilot RAM.
+     - unconnected-supply check in CI after the power grid, sign-off grid, macros and ir checks
+   * - R5
+     - A fixed pairing of samples into words puts the four inputs of two butterflies into four words at most stages, so four single-port RAMs would need eight accesses a cycle.
+     - medium
+     - Word w holds x[w] and x[w+N/2]. Stage 0 reads words w and w+N/4, stage s reads words w and w+span, and the RAM is chosen by word parity and a bit that alternates between cycles, with an odd pipeline latency.
+     - RTL assertion against two accesses to one RAM in a cycle, the bank tables of the FFT chapter of the specification, bench run test=fft8k and the FFT unit test
+   * - R6
+     - The butterflies, twiddle generator, pipeline registers and address logic take about 218,000 um2, 85% of a 160 um band before buffers.
+     - medium
+     - The butterfly band is about 300 um high, the FFT bank about 1,870 um tall and the north band about 770 um.
+     - first placement's utilization and global-route congestion (runs/)
+   * - R7
+     - With A_BIST_CLK on a separate tree the BIST read path is timed from the functional clock's arrival while BIST reads are launched by the other tree, which hides up to 1 ns of the 1.6 ns read margin.
+     - medium
+     - The RAM wrapper drives A_BIST_CLK from the A_CLK net, each collar sits on its RAM's leaf, and BIST turns on the RAM's branch.
+     - sign-off slack on the collar paths in mode func, BIST simulation on the final netlist
+   * - R8
+     - At the fast corner the output pad rises 0.34 ns slower than it falls, so hold at the demodulator fails by about 0.4 ns with OCV, and the twenty output registers and the clock pad need at least three leaves under the fanout limit of 8.
+     - low
+     - About 0.5 ns of delay plus the leaf skew on each demod data bit, and the demod leaves under one parent buffer.
+     - sign-off output_hold items on demod_i and demod_q at slow and fast
+   * - R9
+     - Every output carries 10 pF against the output pad's Liberty limit of 2.1 pF at slow, so the electrical check fails on all outputs.
+     - medium
+     - The sign-off configuration lists each output pad's outside pin under timing.macro_pin, because the board load lies inside the pad's delay tables (up to 15 pF).
+     - sign-off electrical check at every corner and mode
+   * - R10
+     - Two sample strobes can be 10 cycles apart, so a per-sample schedule of 11 cycles collides with the next sample.
+     - low
+     - Every per-sample schedule fits in 10 cycles.
+     - RTL assertion in the guard correlator against a strobe during a busy schedule, bench run test=passthrough with the adc_clk phase swept
+   * - R11
+     - The adc_clk and spi_sclk domains hold about 45 and 60 flip-flops, so a 10% balance over all chains fails on every run.
+     - low
+     - The balance applies to the clk_sys chains. adc_clk and spi_sclk get one short chain each.
+     - the floorplan and scan check in CI, scan shift simulation through every chain
+   * - R12
+     - Sign-off accepts a synthesized netlist of up to 1.5 times the cell setting of 64,000, so a 60,000-cell first synthesis would pass the size check.
+     - medium
+     - No change. The 32,000 placed instances are an estimate, so the ceiling is twice that. The size is held by FFT_BUTTERFLIES, set after the first synthesis.
+     - cell count of every synthesis and placement (runs/)
+   * - S1
+     - A one-sample window move rotates carrier k by 2 pi k/N while the pilot RAM still holds the references from before the move, so about 40% of the TPS carriers vote wrongly and the timing loop sees a false error.
+     - high
+     - The FFT engine passes each buffer's window move to the pilot engine, which rotates the stored references by 2 pi k d/N before comparing.
+     - pilot engine unit test with a window move, bench run test=tracking
+   * - S2
+     - Nothing returns the chip from tracking to acquisition after the signal is lost, so a later change of the signaling never wakes the host.
+     - high
+     - Loss of lock is declared after LOCK_CFG missed sync words in a row, or after the pilots stay below their threshold. With AUTO_REACQUIRE set, acquisition restarts by itself, and the last valid TPS fields are kept for the wake comparison.
+     - bench run test=lockloss, TPS decoder unit test
+   * - S3
+     - An SPI write frame that spans a chip reset is still executed at its last edge, possibly with held bits still at their reset value.
+     - medium
+     - A frame-valid flip-flop, cleared by rst_n and by spi_cs_n high and set on a frame's first bit, must be set for a toggle to flip.
+     - bench run test=resets, rst_n pulsed within a write frame
+   * - S4
+     - About one in eight blocks with three errors decodes to a different valid codeword, so a weak signal can wake the demodulator without a change of the signaling.
+     - medium
+     - A detected change is held as pending, and wake_n is asserted only when the next valid block repeats the new value.
+     - bench run test=tps, TPS decoder unit test with a three-error block
