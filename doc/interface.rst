@@ -52,7 +52,7 @@ Ports
    * - spi_miso
      - out
      - north
-     - SPI read data, changed on the falling edge of spi_sclk, driven only while spi_cs_n is low
+     - SPI read data, launched on the rising edge of spi_sclk and sampled by the master on the next one, driven only while spi_cs_n is low
      - not used
    * - wake_n
      - out
@@ -68,11 +68,99 @@ Ports
 SPI frames
 ----------
 
-A frame starts when spi_cs_n falls and ends when it rises. Bits are sent most significant first. The first byte is the command: bit 7 is 1 for a read and 0 for a write, and bits 6 to 0 are the register address.
+A frame starts when spi_cs_n falls and ends when it rises. Bits are sent most significant first, and rising edges of spi_sclk are counted from 1 at the start of each frame. The first byte is the command: bit 7 is 1 for a read and 0 for a write, and bits 6 to 0 are the register address.
 
-A write frame carries 16 data bits after the command byte. The write is handed to the core clock at the 24th rising edge of spi_sclk and takes effect within 10 clk_sys cycles of that edge. Extra bits after the 24th are ignored, and a frame that ends before the 24th rising edge writes nothing.
+.. list-table::
+   :header-rows: 1
 
-A read frame has a dummy byte after the command byte, during which the request crosses to the core clock and the answer returns. spi_miso is low during the command and dummy bytes and carries the 16 data bits from the 16th falling edge of spi_sclk onwards, so that the master samples them on rising edges 17 to 32. The register is read (and a read-to-clear register cleared) once, when the request reaches the core clock, whether or not the master clocks out all 16 bits.
+   * - Rising edges
+     - Write frame, spi_mosi
+     - Read frame, spi_mosi
+     - Read frame, spi_miso as sampled by the master
+   * - 1
+     - 0
+     - 1
+     - 0
+   * - 2 to 8
+     - address, bit 6 first
+     - address, bit 6 first
+     - 0
+   * - 9 to 16
+     - data bits 15 to 8
+     - dummy byte, ignored
+     - 0
+   * - 17 to 24
+     - data bits 7 to 0
+     - ignored
+     - data bits 15 to 8
+   * - 25 to 32
+     - ignored
+     - ignored
+     - data bits 7 to 0
+   * - 33 and later
+     - ignored
+     - ignored
+     - 0
+
+A write is handed to the core clock at rising edge 24 and takes effect within 10 clk_sys cycles of that edge. A frame that ends before rising edge 24 writes nothing, and bits after it are ignored. A read is requested at rising edge 8. The register is read, and EVENTS cleared, once, when the request reaches the core clock, whether or not the master clocks out all 16 bits or completes the frame. spi_miso changes after rising edges. Data bit 15 is launched at rising edge 16 and sampled by the master at rising edge 17, and bit 0 is launched at rising edge 31.
+
+The answer must reach the SPI logic before rising edge 14, which leaves 600 ns at 10 MHz. The core answers within 39 clk_sys cycles (379 ns) of rising edge 8, including an FFT_BIN read that waits for its time-out. A read whose answer comes late returns 0, and this cannot happen with spi_sclk at 10 MHz or slower.
+
+The chip drives spi_miso from the first rising edge of a frame until spi_cs_n rises, and leaves it in high impedance otherwise. It is low whenever no data bit is due, in write frames too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing at the pins
+     - Value
+   * - spi_sclk frequency
+     - 10 MHz at most, high and low phases at least 45 ns
+   * - spi_cs_n falling to the first rising edge
+     - at least 50 ns
+   * - spi_mosi and spi_cs_n, latest change after the rising edge of spi_sclk
+     - 40 ns
+   * - spi_mosi and spi_cs_n, hold after a rising edge
+     - 0 ns
+   * - spi_miso, setup time that the master needs before the next rising edge
+     - 40 ns at most
+   * - spi_cs_n high between frames
+     - at least 100 ns
+   * - first frame after rst_n rises
+     - at least 1 us later
+
+spi_cs_n may rise at any time after the hold of the last rising edge, with or without a final falling edge of spi_sclk. Frames may follow each other with the gap above, because a frame takes at least 800 ns to issue its first request and the core has finished the previous one by then.
+
+Operation
+---------
+
+CONTROL.RUN selects the state of the chip. The state is read in STATUS[1:0].
+
+.. list-table::
+   :header-rows: 1
+
+   * - RUN
+     - State
+     - Running
+   * - 0 or 3
+     - idle
+     - pass-through, SPI and register file only
+   * - 1
+     - acquisition
+     - every unit. The correlator searches the guard peak, each peak sets the symbol window, mode, guard and coarse frequency (DET_MODE, DET_TIMING, DET_FREQ), and the pilot engine searches the integer carrier offset.
+   * - 1, after lock
+     - tracking
+     - every unit but the correlator. Acquisition passes into tracking once STATUS shows peak lock and integer offset found.
+   * - 2
+     - tracking after a warm start
+     - every unit but the correlator. The warm start takes mode and guard from MODE_SET, the coarse frequency from FREQ_SET, the integer offset from INT_SET and the first useful sample of a symbol from TIMING_SET, which must lie ahead of SAMPLE_COUNT.
+
+A write of RUN takes effect at once, in the middle of a symbol too. The units stop without finishing the symbol, and their clocks are started again four clk_sys cycles before they run. Entering acquisition drops the symbol being collected and clears the correlator, and sets EVENTS[3]. A warm start drops the symbol being collected and opens the window at TIMING_SET. MODE_SET, TIMING_SET, FREQ_SET and INT_SET are used only at the moment RUN becomes 2, so writing them has no effect in any state. Writing RUN with its present value has no effect. To run a second warm start, RUN is written 0 and then 2.
+
+In tracking with AUTO_REACQUIRE set, the chip returns to acquisition (and sets EVENTS[3]) when the TPS decoder loses sync (LOCK_CFG sync words in a row missed) or when the pilots have been incoherent at 8 transform starts in a row. In acquisition, a new peak with another mode or guard takes effect at once and restarts the window at that peak.
+
+While FFT_HOLD is 1 the FFT engine keeps the next transformed buffer, and FFT_BIN_RE and FFT_BIN_IM read bin FFT_BIN_ADDR of it. Both read 0 while no buffer is held, and in idle and BIST.
+
+A write of 1 to BIST_CTRL runs the memory BIST if the chip is idle, RUN is 0 or 3 and SOFT_RESET is 0, and is ignored otherwise. STATUS shows state 3 and BIST_STATUS busy until the test ends, after which the chip is idle and follows RUN again. The test takes about 10,250 clk_sys cycles (100 us).
 
 Registers
 ---------
@@ -96,7 +184,7 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
      - CONTROL
      - RW
      - 0x0010
-     - [1:0] RUN: 0 idle, 1 acquire, 2 warm start into tracking, 3 idle. [2] SOFT_RESET: while 1, the datapath is held in reset. [3] TPS_TEST: the decoder takes its bits from TEST_TPS. [4] AUTO_REACQUIRE: loss of lock in tracking restarts acquisition. [5] FFT_HOLD: the engine stops after the next completed transform and keeps that buffer for FFT_BIN reads.
+     - [1:0] RUN: 0 idle, 1 acquire, 2 warm start into tracking, 3 idle. [2] SOFT_RESET: while 1, the datapath is held in reset and the chip is idle (a write during BIST takes effect when the test ends). [3] TPS_TEST: the decoder takes its bits from TEST_TPS. [4] AUTO_REACQUIRE: loss of lock in tracking restarts acquisition. [5] FFT_HOLD: the engine stops after the next completed transform and keeps that buffer for FFT_BIN reads.
    * - 0x02
      - MODE_SET
      - RW
@@ -131,12 +219,12 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
      - BIST_CTRL
      - W
      - 0x0000
-     - [0] write 1 to start the memory BIST. Accepted in idle only.
+     - [0] write 1 to start the memory BIST. Accepted in idle only (see Operation).
    * - 0x09
      - BIST_STATUS
      - R
      - 0x0000
-     - [0] busy, [1] done, [2] pass
+     - [0] busy, [1] done, [2] pass. done and pass describe the last completed test and read 0 while busy.
    * - 0x0A
      - BIST_FAIL
      - R
@@ -146,7 +234,7 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
      - TEST_TPS
      - W
      - 0x0000
-     - [0] one demodulated TPS bit, pushed into the decoder when TPS_TEST is 1
+     - [0] one demodulated TPS bit, pushed into the decoder when TPS_TEST is 1 in acquisition or tracking, and dropped otherwise
    * - 0x0C
      - FFT_BIN_ADDR
      - RW
@@ -156,12 +244,12 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
      - FFT_BIN_RE
      - R
      - 0x0000
-     - real part of the held bin, signed
+     - real part of the held bin, signed. 0 when no buffer is held, in idle and BIST.
    * - 0x0E
      - FFT_BIN_IM
      - R
      - 0x0000
-     - imaginary part of the held bin, signed
+     - imaginary part of the held bin, signed, as FFT_BIN_RE
    * - 0x0F
      - FFT_CYCLES
      - R
@@ -171,27 +259,27 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
      - STATUS
      - R
      - 0x0000
-     - [1:0] state (0 idle, 1 acquisition, 2 tracking, 3 BIST), [2] peak lock, [3] integer offset found, [4] TPS sync, [5] TPS block valid, [6] wake change pending, [7] transform held
+     - [1:0] state (0 idle, 1 acquisition, 2 tracking, 3 BIST), [2] peak lock, [3] integer offset found, [4] TPS sync, [5] TPS block valid, [6] wake change pending, [7] transform held. Peak lock follows the correlator in acquisition, and in tracking stays 1 if tracking was reached by lock and 0 after a warm start. TPS block valid is 1 when the last block was corrected and 0 after an uncorrectable one. Wake change pending means that the decoder waits to confirm a field change.
    * - 0x11
      - EVENTS
      - RC
      - 0x0000
-     - sticky, cleared when read: [0] block decoded, [1] block uncorrectable, [2] sync lost, [3] acquisition restarted, [4] wake asserted, [5] transform started
+     - sticky, cleared when read: [0] block decoded, [1] block uncorrectable, [2] sync lost, [3] acquisition restarted, [4] wake asserted, [5] transform started. [3] is set at every entry into acquisition, the others only by events in acquisition or tracking.
    * - 0x12
      - DET_MODE
      - R
      - 0x0000
-     - [0] 8K, [2:1] guard, as detected by the correlator
+     - [0] 8K, [2:1] guard, in use: from the correlator's last peak in acquisition, from MODE_SET after a warm start
    * - 0x13
      - DET_TIMING
      - R
      - 0x0000
-     - sample count of the first useful sample of the current symbol
+     - sample count of the first useful sample of a symbol, as last set by a peak (the peak's last sample plus 1 plus the guard length) or by a warm start. Window moves of the timing loop are not included.
    * - 0x14
      - DET_FREQ
      - R
      - 0x0000
-     - coarse frequency estimate, as FREQ_SET
+     - coarse frequency in use, as FREQ_SET: FREQ_SET after a warm start, plus every estimate of the correlator since
    * - 0x15
      - DET_INT
      - R
@@ -206,7 +294,7 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
      - FFT_COUNT
      - R
      - 0x0000
-     - transforms started since reset, modulo 2^16
+     - transforms started in acquisition and tracking since reset, modulo 2^16
    * - 0x18
      - TPS_FIELDS0
      - R
@@ -226,7 +314,7 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
      - TPS_ERRORS
      - R
      - 0x0000
-     - [1:0] bits corrected in the last block, [15:8] uncorrectable blocks since reset, saturating
+     - [1:0] bits corrected in the last block (0 after an uncorrectable one), [15:8] uncorrectable blocks since reset, saturating at 255
    * - 0x1C
      - SAMPLE_COUNT
      - R
@@ -236,9 +324,59 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
      - WAKE_CTRL
      - W
      - 0x0000
-     - [0] write 1 to release wake_n
+     - [0] write 1 to release wake_n (set high)
    * - 0x1E
      - SCRATCH
      - RW
      - 0x0000
      - no function
+
+wake_n is a register output. It goes low at the first wake event (EVENTS[4]) and stays low until WAKE_CTRL is written with bit 0 set.
+
+Concurrent requests
+-------------------
+
+Only the SPI writes registers, so a write never meets a hardware update of the same bit except in the cases below. Each outcome is fixed, not left to chance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - a hardware event and the read of EVENTS that clears it, in one clk_sys cycle
+     - the read returns the bits as they were before that cycle. An event of that cycle is not in the read data and stays set, so the next read returns it.
+   * - a wake event and a WAKE_CTRL release, in one clk_sys cycle
+     - the event wins and wake_n stays low
+   * - a write of RUN and a state change of the chip (lock, loss of lock, end of BIST), in one cycle
+     - the written RUN decides the next state, except during BIST, which always runs to its end
+   * - a BIST start and a functional access
+     - a start outside idle is dropped. During BIST every register can be read and written. FFT_BIN reads return 0, TEST_TPS pushes are dropped, and RUN and SOFT_RESET take effect when the test ends.
+   * - SOFT_RESET and an SPI transfer
+     - the transfer completes. Registers are kept, and the fields that come from the datapath (FFT_CYCLES, DET_INT, FINE_FREQ, STATUS[3], STATUS[4], STATUS[6], STATUS[7]) read their reset values while it lasts.
+   * - a mode change (RUN, or a new peak in acquisition) in the middle of a symbol
+     - takes effect at once, see Operation
+   * - a second frame while the first is still being answered
+     - cannot happen with the frame timing above
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Ports
+     - Registers
+     - Minimum length
+   * - rst_n low
+     - wake_n high. spi_miso keeps its enable while spi_cs_n is low, and a frame that overlaps rst_n low is never executed, even in part.
+     - every register to its reset value, state idle
+     - 50 ns for the SPI and the register file, which clear asynchronously. The chip as a whole needs the length given in the specification (Clock and reset control).
+   * - spi_cs_n high
+     - spi_miso in high impedance
+     - none. The frame in progress is dropped. A request already handed to the core at rising edge 8 or 24 is carried out.
+     - 100 ns
+   * - CONTROL.SOFT_RESET = 1
+     - none
+     - none written. The chip is idle while it is 1 and starts again after it is written 0, as RUN says.
+     - set and cleared by SPI writes, so at least 2.4 us
