@@ -179,14 +179,39 @@ Frequency and timing
      - fine frequency correction in use, 2^-24 cycles per sample
    * - sym_mode_8k, sym_guard
      - mode_control
-     - rotator, guard_correlator, fft_engine, pilot_engine, tps_decoder
+     - rotator, fft_engine, pilot_engine, tps_decoder
      - 1, 2
-     - mode and guard in use
+     - mode and guard in use (the correlator searches all eight hypotheses and takes neither)
    * - timing_load, timing_start
      - mode_control
      - fft_engine
      - 1, 16
      - strobe that sets the window: timing_start is the rot_count of the first useful sample of a coming symbol
+   * - run_corr, run_fft, run_pilot
+     - mode_control
+     - guard_correlator, fft_engine, pilot_engine and tps_decoder
+     - 1 each
+     - the unit may work and access its RAMs
+   * - restart
+     - mode_control
+     - guard_correlator, fft_engine
+     - 1
+     - strobe that clears the search and drops a symbol being collected
+   * - acquire
+     - mode_control
+     - pilot_engine
+     - 1
+     - search the integer carrier offset on every symbol
+   * - int_load, int_set
+     - mode_control
+     - pilot_engine
+     - 1, 8 signed
+     - strobe that loads the integer carrier offset of a warm start
+   * - int_found, pilot_ok
+     - pilot_engine
+     - mode_control
+     - 1, 1
+     - the integer offset search has settled, and the pilots were seen in the last symbol
    * - timing_move, timing_delta
      - pilot_engine
      - fft_engine
@@ -249,11 +274,11 @@ Transform and pilots
      - tps_decoder
      - 1, 24 signed, 1
      - one TPS carrier's real part of its product with the previous symbol, after the reference rotation; tps_last marks the last carrier of a symbol
-   * - tps_sync, block_valid, block_fields, block_frame, block_corrected, block_failed
+   * - tps_sync, block_valid, block_fields, block_frame, block_corrected, block_failed, wake_pending
      - tps_decoder
-     - register_file, mode_control
-     - 1, 1, 37, 2, 2, 1
-     - framing state and the last block
+     - register_file
+     - 1, 1, 37, 2, 2, 1, 1
+     - framing state and the last block, where block_valid and block_failed are separate strobes
    * - wake_event
      - tps_decoder
      - register_file
@@ -293,7 +318,7 @@ The BIST sequencer drives one bus to every unit that holds a RAM. Each RAM has i
      - mbist_sequencer
      - collars
      - 1, 1, 1
-     - one March operation this cycle, a write or a read; the collar registers it, so the RAM sees it one cycle later, and compares read data two cycles after that access
+     - one March operation this cycle, a write or a read. The collar registers it, so the RAM sees it a cycle later, and compares the read data two cycles after the access
    * - bist_op_data
      - mbist_sequencer
      - collars

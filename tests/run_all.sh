@@ -1,0 +1,46 @@
+#!/bin/bash
+# runs every check that CI holds a landing to, and ends with the count of passed and failed steps
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/      /'
+    fi
+}
+
+# model and units
+step model python3 model/check_model.py
+for script in tests/unit/*/run.sh; do
+    unit=$(basename "$(dirname "$script")")
+    step "unit_$unit" bash "$script"
+done
+
+# sign-off on sources
+step signoff_sources signoff run signoff/tpsmon.toml --only lock,design,bench,mutants --out build/signoff/ci_sources
+
+# flow through global placement
+step flow make place
+step eqcheck make eqcheck
+step signoff_early signoff run signoff/tpsmon.toml --early build/tpsmon/4_place.def --out build/signoff/ci_early
+step floorplan make check-floorplan
+
+echo
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
