@@ -186,7 +186,7 @@ Frequency and timing
      - mode_control
      - fft_engine
      - 1, 16
-     - strobe that sets the window: timing_start is the rot_count of the first useful sample of a coming symbol
+     - strobe that sets the window grid: timing_start is the rot_count of the first useful sample of some symbol, and the engine steps it on by whole symbol periods until it lies ahead
    * - run_corr, run_fft, run_pilot
      - mode_control
      - guard_correlator, fft_engine, pilot_engine and tps_decoder
