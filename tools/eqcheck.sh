@@ -1,0 +1,53 @@
+#!/bin/bash
+# proves a netlist of the flow equal to the RTL: eqcheck.sh NETLIST HINTS_DIR WORK_DIR
+set -euo pipefail
+netlist=$(readlink -f "$1")
+hints=$(readlink -f "$2")
+root=$(pwd)
+mkdir -p "$3"
+# the checker refuses paths through a link, so it runs in the real folder with its inputs one level below
+work=$(readlink -f "$3")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+
+platform=$FLOW_HOME/platforms/ihp-sg13g2/lib
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+libs=(
+    "$platform/sg13g2_stdcell_slow_1p08V_125C.lib"
+    "$srams/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib"
+    "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+    "$platform/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+)
+rtl=$(python3 -c "import json; print(' '.join('$root/' + name for name in json.load(open('design.json'))['files']))")
+
+gatesyn ref --top tpsmon_chip $(printf -- '--lib %s ' "${libs[@]}") -o "$work/in/ref.v" \
+    --findings "$work/in/findings.txt" $rtl > "$work/ref.log" 2>&1
+cp "$netlist" "$work/in/net.v"
+cp -r "$hints" "$work/in/hints"
+
+quoted=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'tpsmon_chip'
+verilog_design2_top: 'tpsmon_chip'
+liberty_files: [${quoted%, }]
+mode: settled
+golden_x: free
+coarse_cells: true
+clock: ['clk_sys', 'adc_clk', 'spi_sclk']
+control_rule: off
+clock_gates: as_enables
+constants: {scan_en: 0}
+hints: ['in/hints']
+threads: 4
+budget_wall_s: 1500
+report_json: 'report.json'
+JOB
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
+grep -E "Verdict" eqcheck.log | tail -n 1
+exit $status

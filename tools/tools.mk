@@ -1,0 +1,8 @@
+# synthesis: tools/synth.tcl NETLIST SDC RTL...
+SYNTH = gatesyn tools/synth.tcl
+
+# layout: one OpenROAD script a stage
+PNR = laypnr -exit
+
+# pictures
+VIEWER = openroad -exit
