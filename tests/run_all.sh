@@ -34,7 +34,7 @@ step signoff_sources signoff run signoff/tpsmon.toml --only lock,design,bench,mu
 
 # flow through global placement
 step flow make place
-step eqcheck make eqcheck
+step equivalence make equivalence
 step signoff_early signoff run signoff/tpsmon.toml --early build/tpsmon/4_place.def --out build/signoff/ci_early
 step floorplan make check-floorplan
 

@@ -1,0 +1,100 @@
+include tools/tools.mk
+
+BUILD := build/tpsmon
+PICTURES := build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place report clean FORCE
+
+all: report
+
+# A stage reruns only when the hash of its inputs changes, so a checkpoint that is rewritten with the same content
+# leaves the later stages alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "$(1): started $$(date +%T)"
+	@start=$$(date +%s); $(PNR) flow/$(1).tcl > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; exit 1; }; \
+	    echo "$(1): $$(( $$(date +%s) - start )) s"
+endef
+
+# synthesis
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/settings.tcl
+$(BUILD)/synth.hash: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH))
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	@echo "synth: started $$(date +%T)"
+	@start=$$(date +%s); $(SYNTH) $@ constraints/func.sdc $(RTL_FILES) > $(BUILD)/synth.log 2>&1 \
+	    || { tail -n 40 $(BUILD)/synth.log; exit 1; }; echo "synth: $$(( $$(date +%s) - start )) s"
+	@grep -E '^(cells|registers|area) ' $(BUILD)/synth.log
+synth: $(BUILD)/synth.v
+
+# floorplan
+FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(BUILD)/1_floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR))
+$(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.hash
+	$(call run_stage,floorplan,1_floorplan)
+floorplan: $(BUILD)/1_floorplan.def
+
+# scan flip-flops, before the grid
+SCAN_SWAP_INPUTS := $(BUILD)/1_floorplan.def flow/scan_swap.tcl $(FLOW_COMMON)
+$(BUILD)/2_scan_swap.hash: $(SCAN_SWAP_INPUTS) FORCE
+	$(call stamp,$(SCAN_SWAP_INPUTS),$(PNR))
+$(BUILD)/2_scan_swap.def: $(BUILD)/2_scan_swap.hash
+	$(call run_stage,scan_swap,2_scan_swap)
+scan_swap: $(BUILD)/2_scan_swap.def
+
+# power grid
+PDN_INPUTS := $(BUILD)/2_scan_swap.def flow/pdn.tcl $(FLOW_COMMON)
+$(BUILD)/3_pdn.hash: $(PDN_INPUTS) FORCE
+	$(call stamp,$(PDN_INPUTS),$(PNR))
+$(BUILD)/3_pdn.def: $(BUILD)/3_pdn.hash
+	$(call run_stage,pdn,3_pdn)
+pdn: $(BUILD)/3_pdn.def
+
+# global placement
+PLACE_INPUTS := $(BUILD)/3_pdn.def flow/place.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD)/4_place.hash: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS),$(PNR))
+$(BUILD)/4_place.def: $(BUILD)/4_place.hash
+	$(call run_stage,place,4_place)
+place: $(BUILD)/4_place.def
+
+# scan chains by location
+SCAN_STITCH_INPUTS := $(BUILD)/4_place.def flow/scan_stitch.tcl $(FLOW_COMMON)
+$(BUILD)/5_scan_stitch.hash: $(SCAN_STITCH_INPUTS) FORCE
+	$(call stamp,$(SCAN_STITCH_INPUTS),$(PNR))
+$(BUILD)/5_scan_stitch.def: $(BUILD)/5_scan_stitch.hash
+	$(call run_stage,scan_stitch,5_scan_stitch)
+scan_stitch: $(BUILD)/5_scan_stitch.def
+
+# repair and detailed placement
+DETAIL_PLACE_INPUTS := $(BUILD)/5_scan_stitch.def flow/detail_place.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD)/6_detail_place.hash: $(DETAIL_PLACE_INPUTS) FORCE
+	$(call stamp,$(DETAIL_PLACE_INPUTS),$(PNR))
+$(BUILD)/6_detail_place.def: $(BUILD)/6_detail_place.hash
+	$(call run_stage,detail_place,6_detail_place)
+detail_place: $(BUILD)/6_detail_place.def
+
+# placement report and picture
+REPORT_INPUTS := $(BUILD)/6_detail_place.def flow/report_place.tcl flow/picture.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD)/report.hash: $(REPORT_INPUTS) FORCE
+	$(call stamp,$(REPORT_INPUTS),$(PNR) $(VIEWER))
+$(PICTURES)/report_place.txt: $(BUILD)/report.hash
+	@mkdir -p $(PICTURES)
+	$(PNR) flow/report_place.tcl > $@ 2>&1 || { tail -n 40 $@; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_detail_place $(VIEWER) flow/picture.tcl \
+	    > $(PICTURES)/picture.log 2>&1 < /dev/null || { tail -n 20 $(PICTURES)/picture.log; exit 1; }
+	@test -s $(PICTURES)/6_detail_place.png
+	@grep -E '^(standard cells|Design area|tns|wns|worst slack)' $@
+report: $(PICTURES)/report_place.txt
+
+clean:
+	rm -rf $(BUILD) $(PICTURES)/*.png $(PICTURES)/report_place.txt $(PICTURES)/picture.log

@@ -1,0 +1,121 @@
+Floorplan
+=========
+
+The chip is a square die with the pad ring on all four edges and one core inside it. The core holds twelve SRAM macros and the standard cells. Eleven RM_IHPSG13_1P_1024x64_c2_bm_bist macros stand as tall strips, rotated so that the long edge with all their signal pins faces a channel of logic. The 256x32 pilot RAM lies unrotated on the north core edge. The floorplan script finds every pad and macro by its master and instance name, so the same script serves any core that keeps the planned names.
+
+Core size
+---------
+
+The core is sized for 53% starting utilization of the RAM area plus the standard-cell area of the synthesized netlist (``make synth`` on the RTL with one butterfly unit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - eleven 1024x64 RAMs, 784.48 x 336.46 um each
+     - 2,903,408
+   * - one 256x32 RAM, 416.64 x 118.78 um
+     - 49,488
+   * - standard cells of the netlist, pads left out
+     - 744,283
+   * - total
+     - 3,697,179
+
+At 53% this needs 6.976 mm2, a square of 2,641.2 um. The core is 5,503 sites of 0.48 um wide and 699 rows of 3.78 um high, 2,641.4 by 2,642.2 um (6.979 mm2). The standard-cell figure is the netlist's cell area less the RAMs and pads, as the cell report of synthesis lists it. The side is computed again in this way from the netlist at RTL freeze. Scan replacement, the scan_en tree and repair bring the cells to about 0.90 mm2 after detailed placement, 55% of the core with the RAMs.
+
+Die and pad ring
+----------------
+
+From the core edge outwards there are 35.2 um for the core power ring, 180 um of I/O cells, a 70 um bond pad and 70 um for the seal ring. The die is therefore 2,641.4 + 2 x 355.2 um, taken as 3,352 um square. The core ring needs 4 + 10 + 5 + 10 = 29 um of the 35.2 um gap (offset, two 10 um rings and their 5 um spacing).
+
+Each pad row is 2,712 um long between the 180 um corner cells. The pads are spread evenly along their row in the order of the pad table of the specification (Pads, pass-through and clock control), and every gap is filled with I/O filler cells so that no two pads abut. Bond pads lie outside each pad. adc_clk, demod_clk and clk_sys land within 10 um of the middle of their edges.
+
+Macro placement
+---------------
+
+All positions are measured from the core origin. RAM orientation R90 puts the pins on the east edge of a strip and R270 on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - correlator delay 0, delay 1, window
+     - west core edge, from south to north, 110 um apart
+     - R90, pins into the west channel
+   * - fft banks 4 to 7 (buffer B)
+     - south core edge, ending 130 um short of the east core edge
+     - R90, R270, R90, R270
+   * - fft banks 0 to 3 (buffer A)
+     - above buffer B and the 300 um butterfly band
+     - R90, R270, R90, R270
+   * - pilot RAM
+     - north core edge, x 1,760 um
+     - R0, pins facing south
+   * - root clock gates
+     - one row 40 um below the north core edge, centred under clk_sys
+     - standard cells, fixed
+
+Each FFT row is two facing pairs around a 120 um channel, 4 x 336.46 + 2 x 120 = 1,585.8 um wide, and ends 130 um short of the east core edge, which leaves the demod_launch column. The FFT bank is 2 x 784.48 + 300 = 1,869.0 um tall, so the north band is 769.5 um. The correlator column is 3 x 784.48 + 2 x 110 = 2,573.4 um tall, and its two gaps let the west pad nets reach the west channel on the lower metals. Rows are cut 10 um around every macro, and a placement blockage of the same 10 um halo keeps global placement off the macros.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - TopMetal1, TopMetal2
+     - core ring, joined to the core supply pins of the pads
+     - 10, spacing 5
+     -
+   * - TopMetal2
+     - horizontal straps over the core
+     - 5.0
+     - 75.6
+   * - TopMetal1
+     - vertical straps over the standard-cell areas
+     - 4.0
+     - 75.6
+   * - TopMetal1
+     - vertical straps over each rotated RAM strip
+     - 4.0
+     - 37.8
+   * - Metal5
+     - horizontal straps over the pilot RAM
+     - 1.6
+     - 15.12
+   * - Metal1
+     - rails along the rows
+     - 0.44
+     - 3.78
+
+The Metal4 supply pins of a rotated strip run east to west. Each strip has TopMetal1 straps of its own, which reach the pins through Metal4 to TopMetal1 via stacks, eight or nine crossings of every pin that spans the strip. The short VDD! pins lie in the 38.8 um next to the signal pins, and the strap offsets put one VDD strap inside that band for either orientation (20.1 um from the strip's west edge for R90, 10 um for R270). The pilot RAM keeps its Metal4 pins upright, so Metal5 straps cross them. The Metal1 rails are joined to TopMetal1 by via stacks where the straps cross them. The grid of a macro stops 4 um from it, inside the 10 um of cut rows, so that the rails next to a macro still meet a core strap.
+
+TopMetal2 straps are exactly 5 um wide, so TM2.bR applies to the 10 um ring and to the 13.3 um connections of the pads. The placement report (``make report``) measures it on the grid's TopMetal2 shapes and found none closer than 5 um. pdngen runs the pad connections of the west edge across the whole core to the east side of the ring, which put 13.3 um bars 4.3 um from the straps. The grid script cuts each such bar back to the west ring, with the vias on its cut part.
+
+Metal5 straps over the standard-cell areas are not in the grid. With them, pdngen left Metal1 rails without a connection (PDN-0179, see the run records), because the Metal1 to TopMetal1 stacks cannot pass a Metal5 strap of the other net.
+
+Scan chains
+-----------
+
+Every flip-flop is replaced by its scan twin after the floorplan, and scan_en drives the scan enables and the test enables of all clock gates through a buffer tree of sg13g2_buf_8 with a fanout of eight. The chains are stitched after the first global placement. Each chain holds one clock and one edge, and the RAMs are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain input and output
+     - Flip-flops
+   * - adc_i[0] to demod_i[0]
+     - adc_clk, rising edge
+   * - adc_i[1] to demod_i[1]
+     - spi_sclk, rising edge
+   * - the other 18 pairs
+     - clk_sys, in 18 bands of equal count from south to north, each ordered from west to east
+
+The clk_sys bands are assigned to the pairs in the order of their west pads from south to north, so that each chain runs across the core at the height of its pads. A chain never ends on a synchronizer's first stage (``*.stage1``). A mux on test_mode is inserted in front of each of the 20 demod output pads, so that test_mode selects the chain output. A falling-edge domain would take a pair of its own, after the spi_sclk chain.

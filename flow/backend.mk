@@ -1,0 +1,78 @@
+BUILD ?= build/tpsmon
+PICTURES ?= build/flow
+FLOW_COMMON ?= flow/settings.tcl flow/load.tcl
+BACKEND := build/backend
+KLAYOUT ?= klayout
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SDC_FILES := constraints/func.sdc constraints/shift.sdc
+CTS_HOOK := $(wildcard tools/hooks/cts.tcl)
+
+.PHONY: cts repair global_route route eco final gds
+
+# clock trees
+CTS_INPUTS := $(BUILD)/6_detail_place.def flow/cts.tcl $(CTS_HOOK) constraints/func.sdc $(FLOW_COMMON)
+$(BUILD)/7_cts.hash: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(PNR))
+$(BUILD)/7_cts.def: $(BUILD)/7_cts.hash
+	@mkdir -p $(BACKEND)
+	$(call run_stage,cts,7_cts)
+cts: $(BUILD)/7_cts.def
+
+# setup and hold at slow and fast
+REPAIR_INPUTS := $(BUILD)/7_cts.def flow/repair.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(BUILD)/8_repair.hash: $(REPAIR_INPUTS) FORCE
+	$(call stamp,$(REPAIR_INPUTS),$(PNR))
+$(BUILD)/8_repair.def: $(BUILD)/8_repair.hash
+	$(call run_stage,repair,8_repair)
+repair: $(BUILD)/8_repair.def
+
+# global route, its repair and antenna diodes; the guides go along with the checkpoint
+GLOBAL_ROUTE_INPUTS := $(BUILD)/8_repair.def flow/global_route.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(BUILD)/9_global_route.hash: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(PNR))
+$(BUILD)/9_global_route.def: $(BUILD)/9_global_route.hash
+	$(call run_stage,global_route,9_global_route)
+	@grep -E 'GRT-9010|GRT-9011' $(BUILD)/9_global_route.log | tail -n 2
+$(BUILD)/9_global_route.guide: $(BUILD)/9_global_route.def ;
+global_route: $(BUILD)/9_global_route.def
+
+# detailed route, antennas and fillers
+ROUTE_INPUTS := $(BUILD)/9_global_route.def $(BUILD)/9_global_route.guide flow/route.tcl constraints/func.sdc \
+    $(FLOW_COMMON)
+$(BUILD)/10_route.hash: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(PNR))
+$(BUILD)/10_route.def: $(BUILD)/10_route.hash
+	$(call run_stage,route,10_route)
+route: $(BUILD)/10_route.def
+
+# repair of the last misses on extracted wires, routed again where it changed
+ECO_INPUTS := $(BUILD)/10_route.def flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(BUILD)/11_eco.hash: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),$(PNR))
+$(BUILD)/11_eco.def: $(BUILD)/11_eco.hash
+	$(call run_stage,eco,11_eco)
+eco: $(BUILD)/11_eco.def
+
+# final database, netlist and picture
+FINAL_INPUTS := $(BUILD)/11_eco.def flow/final.tcl flow/picture.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(BUILD)/final.hash: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS),$(PNR) $(VIEWER))
+$(BUILD)/final.def: $(BUILD)/final.hash
+	$(call run_stage,final,final)
+	@mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(VIEWER) flow/picture.tcl \
+	    > $(BACKEND)/picture.log 2>&1 < /dev/null || { tail -n 20 $(BACKEND)/picture.log; exit 1; }
+	@grep -E '^(standard cells|worst slack|tns)' $(BUILD)/final.log
+final: $(BUILD)/final.def
+
+# stream with seal ring and fill
+GDS_INPUTS := $(BUILD)/final.def flow/gds.py flow/settings.tcl
+$(BUILD)/gds.hash: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS),$(KLAYOUT))
+$(BUILD)/final.gds: $(BUILD)/gds.hash
+	@echo "gds: started $$(date +%T)"
+	@start=$$(date +%s); PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py \
+	    -rd layout_def=$(BUILD)/final.def -rd output=$@ > $(BUILD)/gds.log 2>&1 \
+	    || { tail -n 40 $(BUILD)/gds.log; exit 1; }; echo "gds: $$(( $$(date +%s) - start )) s"
+	@grep -E '^density' $(BUILD)/gds.log
+gds: $(BUILD)/final.gds

@@ -1,0 +1,113 @@
+source flow/load.tcl
+foreach lib $fast_libs {
+    read_liberty $lib
+}
+load_checkpoint 10_route
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+# The scenes come before the constraints, so that the port budgets see every corner's tree.
+foreach mode {func shift} {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    read_sdc -mode $mode constraints/$mode.sdc
+}
+source $rc_script
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+set spef build/backend/11_eco.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+# setup and hold misses on the extracted wires
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "before the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+
+# placement and pins of every cell and net, to find the wires that the repair makes stale
+proc layout_state {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    list $cells $nets
+}
+
+if {$setup_slack < 0 || $hold_slack < 0} {
+    remove_fillers
+    lassign [layout_state] cells_before nets_before
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+
+    # wires of nets whose pins changed or moved are taken up and routed again
+    lassign [layout_state] cells_after nets_after
+    set changed_cells {}
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+            lappend changed_cells $name
+        }
+    }
+    set stale {}
+    dict for {name pins} $nets_after {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set stale $name 1
+        }
+    }
+    foreach name $changed_cells {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set stale [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $stale] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $changed_cells] cells changed, [dict size $stale] nets routed again"
+
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 \
+        -output_drc build/backend/eco_drc.rpt -verbose 1
+    check_antennas -report_file build/backend/eco_antenna.rpt
+
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+save_checkpoint 11_eco
+
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    report_checks -path_delay max -scenes $scene -format end -group_path_count 1
+    report_checks -path_delay min -scenes $scene -format end -group_path_count 1
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators

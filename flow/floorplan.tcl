@@ -1,0 +1,186 @@
+source flow/load.tcl
+read_verilog $build_dir/synth.v
+link_design $top
+set block [ord::get_db_block]
+
+# die and core, the core on the site and track grid
+set site_width 0.48
+set row_height 3.78
+set core_x [expr {round($core_margin / $site_width) * $site_width}]
+set core_y [expr {round($core_margin / $row_height) * $row_height}]
+set core_width [expr {ceil($core_side / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_side / $row_height - 1e-6) * $row_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_side $die_side] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+
+# tracks on the cell grid for the signal layers
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# supplies, joined before the ring abuts so that its nets take these names
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+# pad ring
+set pad_instances {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        lappend pad_instances [$inst getName]
+    }
+}
+set unplaced [lsort -dictionary $pad_instances]
+
+proc pads_in_order {patterns} {
+    upvar unplaced unplaced
+    set order {}
+    foreach entry $patterns {
+        lassign $entry pattern direction
+        set found [lsearch -all -inline -glob $unplaced $pattern]
+        if {![llength $found]} {
+            error "no pad instance matches $pattern"
+        }
+        if {$direction eq "descending"} {
+            set found [lreverse $found]
+        }
+        lappend order {*}$found
+        set unplaced [lsearch -all -inline -glob -not $unplaced $pattern]
+    }
+    return $order
+}
+
+# the west and east rows are filled from south to north
+set west [lreverse [pads_in_order $pads_west]]
+set east [lreverse [pads_in_order $pads_east]]
+set north [pads_in_order $pads_north]
+set south [pads_in_order $pads_south]
+if {[llength $unplaced]} {
+    error "pads without a place in the ring: $unplaced"
+}
+puts "pads: west [llength $west], east [llength $east], north [llength $north], south [llength $south]"
+
+make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
+make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
+    -offset [expr {$bondpad_size + $sealring_offset}]
+
+place_pads -row IO_WEST $west
+place_pads -row IO_EAST $east
+place_pads -row IO_NORTH $north
+place_pads -row IO_SOUTH $south
+place_corners sg13g2_Corner
+
+# pads stand apart and every gap gets an I/O filler, since some supply pads break the kit's rules where they abut
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+    place_io_fill -row $row {*}$io_filler_cells
+}
+connect_by_abutment
+global_connect
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size}]] $pad_instances
+remove_io_rows
+
+# macros
+proc macro_instances {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc place_ram {name x y orientation} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+set ram [[ord::get_db] findMaster $ram_master]
+set strip_width [expr {[$ram getHeight] / double($dbu)}]
+set strip_height [expr {[$ram getWidth] / double($dbu)}]
+
+# the correlator's strips stand on the west core edge, pins facing east (R90)
+set corr [macro_instances $ram_master $corr_pattern]
+if {[llength $corr] != 3} {
+    error "expected three correlator RAMs, found: $corr"
+}
+set y $core_y
+foreach name $corr {
+    place_ram $name $core_x $y R90
+    set y [expr {$y + $strip_height + $corr_gap}]
+}
+
+# fft buffers: four strips a row in two facing pairs, pins facing the pair's channel
+set fft [macro_instances $ram_master $fft_pattern]
+if {[llength $fft] != 8} {
+    error "expected eight fft RAMs, found: $fft"
+}
+set bank_width [expr {4 * $strip_width + 2 * $fft_channel}]
+set bank_x [expr {$core_x + $core_width - $east_column - $bank_width}]
+set bank_x [expr {round($bank_x / $site_width) * $site_width}]
+set row_b $core_y
+set row_a [expr {$core_y + $strip_height + $butterfly_band}]
+set offsets [list 0.0 [expr {$strip_width + $fft_channel}] [expr {2 * $strip_width + $fft_channel}] \
+    [expr {3 * $strip_width + 2 * $fft_channel}]]
+set orientations {R90 R270 R90 R270}
+foreach index {0 1 2 3} {
+    set x [expr {$bank_x + [lindex $offsets $index]}]
+    place_ram [lindex $fft $index] $x $row_a [lindex $orientations $index]
+    place_ram [lindex $fft [expr {$index + 4}]] $x $row_b [lindex $orientations $index]
+}
+
+# pilot RAM unrotated on the north core edge, pins facing south into the band
+set pilot [macro_instances $pilot_master *]
+set pilot_height [expr {[[[ord::get_db] findMaster $pilot_master] getHeight] / double($dbu)}]
+place_ram [lindex $pilot 0] [expr {$core_x + $pilot_x}] [expr {$core_y + $core_height - $pilot_height}] R0
+
+# rows beside and under the macros, and a keep-out of the same halo, since global placement sees no cut rows
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    create_blockage -region [list \
+        [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+        [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+}
+
+# root clock gates in a row at the centre of the north band, below the clk_sys pad
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell && [string match *.u_gate [$inst getName]]} {
+        lappend gates $inst
+    }
+}
+set gate_pitch 9.6
+set gate_row [expr {round(($core_height - 40.0) / $row_height)}]
+set gate_y [expr {$core_y + $gate_row * $row_height}]
+set gate_x [expr {$core_x + round(($core_width / 2 - [llength $gates] * $gate_pitch / 2) / $site_width) * $site_width}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    $inst setOrient [expr {$gate_row % 2 ? "MX" : "R0"}]
+    $inst setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set gate_x [expr {$gate_x + $gate_pitch}]
+}
+puts "root clock gates placed: [llength $gates]"
+
+save_checkpoint 1_floorplan

@@ -1,0 +1,97 @@
+source flow/load.tcl
+load_checkpoint 2_scan_swap
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core ring fed from the VDD and VSS pads, straps over the whole core
+# the ring's TopMetal2 sides are wider than 5 um, so they keep 5 um apart and from the straps (TM2.bR)
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+    -core_offsets $ring_offset -connect_to_pads
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset 10.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset 15.0 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# rotated RAM strips: their Metal4 supply pins run east to west, so vertical TopMetal1 straps of their own reach
+# them through Metal4 to TopMetal1 stacks, and Metal5 over them stays free for signals; the short VDD! pins lie
+# in the 38.8 um next to the signal pins, so one VDD strap is set inside that band on either orientation
+define_pdn_grid -macro -name ram_pins_east -cells $ram_master -orient {R90 MXR90} \
+    -halo [list $grid_halo $grid_halo] -grid_over_boundary
+add_pdn_stripe -grid ram_pins_east -layer TopMetal1 -width $tm1_width -pitch $ram_strap_pitch \
+    -offset $ram_strap_offset_east
+add_pdn_connect -grid ram_pins_east -layers {Metal4 TopMetal1}
+add_pdn_connect -grid ram_pins_east -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -macro -name ram_pins_west -cells $ram_master -orient {R270 MYR90} \
+    -halo [list $grid_halo $grid_halo] -grid_over_boundary
+add_pdn_stripe -grid ram_pins_west -layer TopMetal1 -width $tm1_width -pitch $ram_strap_pitch \
+    -offset $ram_strap_offset_west
+add_pdn_connect -grid ram_pins_west -layers {Metal4 TopMetal1}
+add_pdn_connect -grid ram_pins_west -layers {TopMetal1 TopMetal2}
+
+# pilot RAM in its own orientation: Metal5 straps cross its upright Metal4 pins
+define_pdn_grid -macro -name pilot -cells $pilot_master -orient {R0 MX MY R180} \
+    -halo [list $grid_halo $grid_halo] -grid_over_boundary
+add_pdn_stripe -grid pilot -layer Metal5 -width $m5_width -pitch 15.12 -offset 5.0
+add_pdn_connect -grid pilot -layers {Metal4 Metal5}
+add_pdn_connect -grid pilot -layers {Metal5 TopMetal1}
+
+pdngen
+
+# pdngen runs the connections of the west pads across the whole core to the east side of the inner ring, which
+# puts 13 um TopMetal2 bars beside the straps (TM2.bR); each is cut back to the west ring with the vias on its cut part
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set ring_edge [expr {[$core xMin] - round($ring_offset * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set cut 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set bars {}
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+            if {[$box xMin] < [$core xMin] && [$box xMax] > [$core xMax] && [$box getWireShapeType] ne "RING"
+                && [$box xMin] < [$core xMin] - 30000} {
+                lappend bars $box
+            }
+        }
+        foreach bar $bars {
+            set y_low [$bar yMin]
+            set y_high [$bar yMax]
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getBlockVia]
+                set top [expr {$via eq "NULL" ? [[$box getTechVia] getTopLayer] : [$via getTopLayer]}]
+                if {[$top getName] ne "TopMetal2"} continue
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$x > $ring_edge && $y > $y_low && $y < $y_high} {
+                    odb::dbSBox_destroy $box
+                }
+            }
+            odb::dbSBox_create $swire [$bar getTechLayer] [$bar xMin] $y_low $ring_edge $y_high [$bar getWireShapeType]
+            odb::dbSBox_destroy $bar
+            incr cut
+        }
+    }
+}
+puts "pad connections cut back: $cut"
+
+# every supply net in one piece, fed from its pads
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name -floorplanning
+}
+
+save_checkpoint 3_pdn

@@ -1,0 +1,49 @@
+source flow/load.tcl
+load_checkpoint 9_global_route
+read_guides $build_dir/9_global_route.guide
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+load_timing constraints/func.sdc
+
+# supplies of the fillers and diodes
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Fillers go in before the router, so that their rails are checked with the wires. Decap cells are left out, since
+# they break the kit's rule M1.b.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 \
+    -output_drc build/backend/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# antennas the router left: diodes need room, so the fillers come out around the repair
+set antenna_nets [check_antennas -report_file build/backend/route_antenna.rpt]
+if {$antenna_nets > 0} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+    detailed_route {*}$route_args
+    check_antennas -report_file build/backend/route_antenna.rpt
+}
+
+save_checkpoint 10_route
+
+# figures on extracted wires at the slow corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/backend/10_route.spef
+read_spef build/backend/10_route.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
