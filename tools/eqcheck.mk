@@ -1,5 +1,5 @@
 # equivalence of the flow's netlists with the RTL
-EQCHECK_NETLIST ?= build/tpsmon/4_place.v
+EQCHECK_NETLIST ?= build/tpsmon/6_detail_place.v
 
 .PHONY: equivalence
 equivalence: $(EQCHECK_NETLIST)

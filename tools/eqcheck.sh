@@ -16,20 +16,29 @@ libs=(
     "$platform/sg13g2_stdcell_slow_1p08V_125C.lib"
     "$srams/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib"
     "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
-    "$platform/sg13g2_io_slow_1p08V_3p0V_125C.lib"
 )
+# the pads are read as their logic, so that the constants on scan_en and test_mode reach past them
+pads=$root/tools/eqcheck_pads.v
 rtl=$(python3 -c "import json; print(' '.join('$root/' + name for name in json.load(open('design.json'))['files']))")
 
 gatesyn ref --top tpsmon_chip $(printf -- '--lib %s ' "${libs[@]}") -o "$work/in/ref.v" \
-    --findings "$work/in/findings.txt" $rtl > "$work/ref.log" 2>&1
-cp "$netlist" "$work/in/net.v"
+    --findings "$work/in/findings.txt" $pads $rtl > "$work/ref.log" 2>&1
+# bond pads, supply pads, corners and fillers carry no logic, and a bond pad's pin would look like a second driver of its port
+python3 - "$netlist" "$work/in/net.v" <<'STRIP'
+import re, sys
+text = open(sys.argv[1]).read()
+shapes = r"(bondpad_70x70|sg13g2_Corner|sg13g2_IOPad(?:Vdd|Vss|IOVdd|IOVss)|sg13g2_Filler\d+|sg13g2_fill_\d+|sg13g2_decap_\d+)"
+text = re.sub(r"^\s*" + shapes + r"\s+[^;]*;\n", "", text, flags=re.M)
+open(sys.argv[2], "w").write(text)
+STRIP
+cp "$pads" "$work/in/pads.v"
 cp -r "$hints" "$work/in/hints"
 
 quoted=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']
 verilog_design1_top: 'tpsmon_chip'
 verilog_design2_top: 'tpsmon_chip'
 liberty_files: [${quoted%, }]
@@ -39,7 +48,7 @@ coarse_cells: true
 clock: ['clk_sys', 'adc_clk', 'spi_sclk']
 control_rule: off
 clock_gates: as_enables
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
 hints: ['in/hints']
 threads: 4
 budget_wall_s: 1500

@@ -6,3 +6,4 @@ PNR = laypnr -exit
 
 # pictures
 VIEWER = openroad -exit
+FOUR_STATE_SIM = poppy sim
