@@ -1,4 +1,6 @@
 include tools/tools.mk
+include tools/eqcheck.mk
+include checks/checks.mk
 
 BUILD := build/tpsmon
 PICTURES := build/flow
@@ -6,7 +8,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place report clean FORCE
+.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place report check_place test clean FORCE
 
 all: report
 
@@ -95,6 +97,15 @@ $(PICTURES)/report_place.txt: $(BUILD)/report.hash
 	@test -s $(PICTURES)/6_detail_place.png
 	@grep -E '^(standard cells|Design area|tns|wns|worst slack)' $@
 report: $(PICTURES)/report_place.txt
+
+# placed design against its constraints, macros and supplies
+check_place: $(BUILD)/4_place.def
+	$(PNR) flow/check_place.tcl > $(BUILD)/check_place.log 2>&1 || { grep -E '^FAIL|check:' $(BUILD)/check_place.log; exit 1; }
+	@grep -E 'check:' $(BUILD)/check_place.log
+
+# everything that CI runs
+test:
+	bash tests/run_all.sh
 
 clean:
 	rm -rf $(BUILD) $(PICTURES)/*.png $(PICTURES)/report_place.txt $(PICTURES)/picture.log

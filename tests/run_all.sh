@@ -33,10 +33,11 @@ done
 step signoff_sources signoff run signoff/tpsmon.toml --only lock,design,bench,mutants --out build/signoff/ci_sources
 
 # flow through global placement
-step flow make place
+step flow make detail_place
 step equivalence make equivalence
-step signoff_early signoff run signoff/tpsmon.toml --early build/tpsmon/4_place.def --out build/signoff/ci_early
-step floorplan make check-floorplan
+step signoff_early signoff run signoff/tpsmon.toml --early build/tpsmon/6_detail_place.def --out build/signoff/ci_early
+step check_place make check_place
+step floorplan make check_floorplan PLACED_DEF=build/tpsmon/6_detail_place.def
 
 echo
 if [ $failed -gt 0 ]; then

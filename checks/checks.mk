@@ -1,0 +1,68 @@
+CHECKS_OUT := build/checks
+CHECKS_PYTHON ?= python3
+
+PLACED_DEF ?=
+SYNTH_NETLIST ?= build/tpsmon/synth.v
+FINAL_NETLIST ?= build/tpsmon/final.v
+FINAL_DEF ?= build/tpsmon/final.def
+FINAL_GDS ?= build/tpsmon/final.gds
+FINAL_SPEF ?= build/tpsmon/final.spef
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_SPEF ?= $(if $(filter $(FINAL_NETLIST),$(POWER_NETLIST)),$(FINAL_SPEF),)
+
+VERILATOR ?= verilator
+IVERILOG ?= iverilog
+VVP ?= vvp
+STA ?= sta
+YOSYS ?= yosys
+KLAYOUT_PYTHON ?= python3
+
+CELL_MODELS := $(CHECKS_OUT)/models/sg13g2_stdcell.v
+TYPICAL_STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+CHECK_NAMES := check_floorplan check_power check_scan_shift check_reset_x check_adc_skew check_utilization check_tm2 check_bist_netlist check_clock_slew
+
+.PHONY: checks $(CHECK_NAMES)
+
+# every check runs even when one before it fails
+checks:
+	@status=0; for check in $(CHECK_NAMES); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	cat $(CHECKS_OUT)/pending.txt 2>/dev/null; exit $$status
+
+# behavioural cells from the Liberty; the clock gates are written by hand in checks/cells
+$(CELL_MODELS): $(TYPICAL_STDCELL_LIB)
+	@mkdir -p $(dir $@)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+check_floorplan:
+	$(CHECKS_PYTHON) checks/floorplan.py $(if $(PLACED_DEF),--def $(PLACED_DEF))
+
+check_power: $(CELL_MODELS)
+	$(CHECKS_PYTHON) checks/power.py --netlist $(POWER_NETLIST) --cell-models $(CELL_MODELS) \
+	    $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --verilator "$(VERILATOR)" --sta "$(STA)"
+
+check_scan_shift: $(CELL_MODELS)
+	$(CHECKS_PYTHON) checks/scan_shift.py --netlist $(FINAL_NETLIST) --cell-models $(CELL_MODELS) \
+	    --iverilog "$(IVERILOG)" --vvp "$(VVP)"
+
+check_reset_x: $(CELL_MODELS)
+	$(CHECKS_PYTHON) checks/reset_x.py --netlist $(FINAL_NETLIST) --cell-models $(CELL_MODELS) \
+	    --simulator "$(FOUR_STATE_SIM)"
+
+check_adc_skew:
+	$(CHECKS_PYTHON) checks/adc_skew.py --netlist $(FINAL_NETLIST) --spef "$(FINAL_SPEF)" --sta "$(STA)"
+
+check_utilization:
+	$(CHECKS_PYTHON) checks/utilization.py --def $(FINAL_DEF)
+
+check_tm2:
+	$(KLAYOUT_PYTHON) checks/tm2.py --gds $(FINAL_GDS)
+
+check_bist_netlist: $(CELL_MODELS)
+	$(CHECKS_PYTHON) checks/bist_netlist.py --netlist $(FINAL_NETLIST) --cell-models $(CELL_MODELS) \
+	    --verilator "$(VERILATOR)"
+
+check_clock_slew:
+	$(CHECKS_PYTHON) checks/clock_slew.py --netlist $(FINAL_NETLIST) --spef "$(FINAL_SPEF)" --sta "$(STA)"

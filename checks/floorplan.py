@@ -1,0 +1,463 @@
+#!/usr/bin/env python3
+import collections
+import glob
+import os
+import re
+import statistics
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import check_report
+import layout_data
+import scan_chains
+from check_report import CheckFailed
+
+PLANNED_UTILIZATION = 53.0
+UTILIZATION_TOLERANCE = 3.0
+STRIP_MASTER = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+PILOT_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+STRIPS = 11
+CHANNEL_ROWS_UM = 20.0
+CHAIN_BALANCE = 0.10
+SIGNAL_TOP_LAYER = "Metal5"
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SUPPLY_PAD = re.compile(r"(iovdd|iovss|vdd|vss)_(north|south|east|west)\d+$")
+
+
+def arguments(parser):
+    parser.add_argument("--def", dest="def_path", help="placed DEF (default: newest placed checkpoint)")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--flow-dir", default="flow")
+    parser.add_argument("--pads", default="doc/units/io.rst", help="document with the pad order table")
+
+
+def newest_placed_def():
+    found = [path for path in glob.glob("build/tpsmon/*.def")
+             if re.search(r"place", os.path.basename(path))]
+    return max(found, key=os.path.getmtime) if found else None
+
+
+# pad table of the pad chapter
+
+def pad_table(path):
+    if not os.path.exists(path):
+        raise CheckFailed(f"missing input: pad table {path}")
+    lines = open(path).read().splitlines()
+    edges = {}
+    for index, line in enumerate(lines):
+        match = re.match(r"\s*\*\s+-\s+(west|east|north|south)\s*$", line)
+        if not match or index + 2 >= len(lines):
+            continue
+        pads = re.sub(r"^\s*-\s*", "", lines[index + 2])
+        names = []
+        for item in pads.split(","):
+            item = item.strip()
+            span = re.match(r"(\w+)\[(\d+)\]\s+to\s+(\w+)\[(\d+)\]$", item)
+            if span:
+                first, last = int(span.group(2)), int(span.group(4))
+                step = 1 if last >= first else -1
+                names += [f"{span.group(1)}[{bit}]" for bit in range(first, last + step, step)]
+            elif item:
+                names.append(item)
+        edges[match.group(1)] = names
+    if set(edges) != {"west", "east", "north", "south"}:
+        raise CheckFailed(f"pad order table in {path} not found or incomplete")
+    return edges
+
+
+def architecture_edge(name):
+    if name.startswith("adc_"):
+        return "west"
+    if name.startswith("demod_"):
+        return "east"
+    if name in ("clk_sys", "rst_n", "wake_n", "scan_en", "test_mode") or name.startswith("spi_"):
+        return "north"
+    return None
+
+
+def edge_of(rect, die):
+    center_x = (rect[0] + rect[2]) / 2
+    center_y = (rect[1] + rect[3]) / 2
+    distances = {
+        "west": center_x - die[0], "east": die[2] - center_x,
+        "south": center_y - die[1], "north": die[3] - center_y,
+    }
+    return min(distances, key=distances.get)
+
+
+def check_pads(report, design, masters, netlist, tracer, table):
+    report.say()
+    report.say("pads")
+    dbu = design.dbu
+    die = design.die
+    expected = {name: edge for edge, names in table.items() for name in names}
+    for name, edge in expected.items():
+        rule = architecture_edge(name)
+        if rule and rule != edge:
+            report.check(False, f"pad table puts {name} on the {edge} edge, the plan on the {rule} edge")
+
+    placed = {}
+    pads = {name: c for name, c in design.components.items() if scan_chains.PAD.match(c.master)}
+    for name, component in pads.items():
+        if component.status not in ("PLACED", "FIXED", "COVER"):
+            report.check(False, f"pad {name} is not placed", key="floorplan_pads")
+            continue
+        placed[name] = layout_data.placed_rect(component, masters[component.master], dbu)
+
+    seen = set()
+    wrong = []
+    by_edge = collections.defaultdict(list)
+    for name, rect in placed.items():
+        port = tracer.port_of_pad(name)
+        label = port
+        if label is None:
+            match = SUPPLY_PAD.search(layout_data.unescape(name))
+            label = match.group(0) if match else None
+        if label is None:
+            wrong.append(f"{name} matches no port or supply pad name")
+            continue
+        seen.add(label)
+        edge = edge_of(rect, die)
+        by_edge[edge].append((label, rect, design.components[name].master))
+        if label not in expected:
+            wrong.append(f"{label} is not in the pad table")
+        elif expected[label] != edge:
+            wrong.append(f"{label} on the {edge} edge, table says {expected[label]}")
+        port_entry = design.ports.get(port) if port else None
+        if port_entry is not None and port_entry.status:
+            port_edge = edge_of((port_entry.x, port_entry.y, port_entry.x, port_entry.y), die)
+            if port_edge != edge:
+                wrong.append(f"pin {port} on the {port_edge} edge, its pad on the {edge} edge")
+    missing = sorted(set(expected) - seen)
+    report.check(not missing, f"every pad of the table is placed ({len(seen)} of {len(expected)})"
+                 + (f", missing {', '.join(missing[:6])}" if missing else ""), key="floorplan_pads",
+                 figure=f"{len(missing)} pads of the table missing in the layout")
+    report.check(not wrong, "every pad on its edge" + (": " + "; ".join(wrong[:6]) if wrong else ""),
+                 key="floorplan_pads", figure=f"{len(wrong)} pads off their edge, first: {wrong[0] if wrong else ''}")
+    counts = {edge: len(by_edge[edge]) for edge in ("west", "east", "north", "south")}
+    table_counts = {edge: len(names) for edge, names in table.items()}
+    report.check(counts == table_counts, f"pads per edge {counts}, table {table_counts}")
+    south_signals = [label for label, _, master in by_edge["south"] if not master.startswith(
+        ("sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"))]
+    report.check(not south_signals, "only supply pads on the south edge"
+                 + (f": {', '.join(south_signals)}" if south_signals else ""), key="floorplan_pads",
+                 figure=f"signal pads on the south edge: {', '.join(south_signals)}")
+
+    # forwarded clocks near the middle of their edges
+    middle = {"west": (die[1] + die[3]) / 2, "east": (die[1] + die[3]) / 2}
+    for clock, edge in (("adc_clk", "west"), ("demod_clk", "east")):
+        entries = sorted(by_edge[edge], key=lambda entry: entry[1][1])
+        centers = [(entry[1][1] + entry[1][3]) / 2 for entry in entries]
+        pitch = statistics.median(b - a for a, b in zip(centers, centers[1:])) if len(centers) > 1 else 0
+        found = [(entry[1][1] + entry[1][3]) / 2 for entry in entries if entry[0] == clock]
+        if not found:
+            report.check(False, f"{clock} pad not found on the {edge} edge", key="floorplan_pads")
+            continue
+        offset = abs(found[0] - middle[edge])
+        report.check(offset <= pitch, f"{clock} is {offset / dbu:.0f} um from the middle of the {edge} edge,"
+                     f" limit one pad pitch ({pitch / dbu:.0f} um)", key="floorplan_clock_pads",
+                     figure=f"{clock} {offset / dbu:.0f} um from the middle of its edge, limit {pitch / dbu:.0f} um")
+
+
+def check_utilization(report, design, masters, key="floorplan_utilization"):
+    report.say()
+    report.say("utilization")
+    dbu = design.dbu
+    if not design.rows:
+        raise CheckFailed("the DEF has no rows")
+    row_height = round(masters["sg13g2_inv_1"].height * dbu)
+    rows = []
+    for name, site, x, y, nx, ny, sx, sy in design.rows:
+        rows.append((x, y, x + nx * sx, y + row_height * ny))
+    macros = {name: layout_data.placed_rect(c, masters[c.master], dbu)
+              for name, c in design.components.items()
+              if masters.get(c.master) and masters[c.master].kind.startswith("BLOCK")}
+    # rows are cut around the macros, but some row reaches each core edge
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    outside = [name for name, r in macros.items()
+               if r[0] < core[0] or r[1] < core[1] or r[2] > core[2] or r[3] > core[3]]
+    report.check(not outside, "every macro inside the core" + (f": {', '.join(outside[:3])}" if outside else ""),
+                 key=key.replace("utilization", "macros"), figure=f"{len(outside)} macros outside the core")
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
+    cell_area = 0.0
+    cells = 0
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if master is None:
+            raise CheckFailed(f"no LEF view of {component.master}")
+        if master.kind.startswith("CORE") and not re.match(r"sg13g2_(fill|decap)", master.name):
+            cell_area += master.width * master.height
+            cells += 1
+    macro_area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in macros.values()) / dbu ** 2
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    report.table(["", "um2"], [
+        ["core", f"{core_area:,.0f}"],
+        [f"standard cells ({cells})", f"{cell_area:,.0f}"],
+        [f"macros ({len(macros)})", f"{macro_area:,.0f}"],
+    ])
+    low, high = PLANNED_UTILIZATION - UTILIZATION_TOLERANCE, PLANNED_UTILIZATION + UTILIZATION_TOLERANCE
+    report.check(low <= utilization <= high,
+                 f"utilization {utilization:.1f}%, planned {PLANNED_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f}",
+                 key=key, figure=f"{utilization:.1f}% of the core, planned {PLANNED_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
+    return core, rows, macros
+
+
+def pin_edge(master):
+    """Side of the unrotated macro that carries its signal pins."""
+    votes = collections.Counter()
+    for pin in master.pins.values():
+        if pin.use in ("POWER", "GROUND") or not pin.rects:
+            continue
+        x0 = min(r[1][0] for r in pin.rects)
+        y0 = min(r[1][1] for r in pin.rects)
+        x1 = max(r[1][2] for r in pin.rects)
+        y1 = max(r[1][3] for r in pin.rects)
+        distances = {"S": y0, "N": master.height - y1, "W": x0, "E": master.width - x1}
+        votes[min(distances, key=distances.get)] += 1
+    if not votes:
+        raise CheckFailed(f"{master.name} has no signal pins in its LEF")
+    return votes.most_common(1)[0][0]
+
+
+def facing_slab(rect, master, component, side, depth, dbu):
+    """Strip of the given depth outside the placed macro's pin edge, and its direction."""
+    thin = {"S": (0, 0, master.width, 0.001), "N": (0, master.height - 0.001, master.width, master.height),
+            "W": (0, 0, 0.001, master.height), "E": (master.width - 0.001, 0, master.width, master.height)}[side]
+    edge = layout_data.transform(thin, master, component.orient, (component.x, component.y), dbu)
+    x0, y0, x1, y1 = rect
+    if edge[2] - edge[0] < edge[3] - edge[1]:
+        if abs(edge[0] - x0) < abs(edge[2] - x1):
+            return (x0 - depth, y0, x0, y1), "west"
+        return (x1, y0, x1 + depth, y1), "east"
+    if abs(edge[1] - y0) < abs(edge[3] - y1):
+        return (x0, y0 - depth, x1, y0), "south"
+    return (x0, y1, x1, y1 + depth), "north"
+
+
+def check_macros(report, design, masters, settings, core, rows, macros):
+    report.say()
+    report.say("macros")
+    dbu = design.dbu
+    halo = float(settings.get("macro_halo") or 0)
+    report.check(halo > 0, f"macro keep-out in the settings: {halo:g} um", key="floorplan_keepout",
+                 figure="no macro_halo in the flow settings")
+    halo_dbu = round(halo * dbu)
+    channel = 2 * halo + CHANNEL_ROWS_UM
+
+    strips = [n for n in macros if design.components[n].master == STRIP_MASTER]
+    pilots = [n for n in macros if design.components[n].master == PILOT_MASTER]
+    report.check(len(strips) == STRIPS, f"{len(strips)} {STRIP_MASTER} placed, planned {STRIPS}",
+                 key="floorplan_macros", figure=f"{len(strips)} 1024x64 RAMs, planned {STRIPS}")
+    report.check(len(pilots) == 1, f"{len(pilots)} {PILOT_MASTER} placed, planned 1", key="floorplan_macros",
+                 figure=f"{len(pilots)} 256x32 RAMs, planned 1")
+
+    cells = [(name, layout_data.placed_rect(c, masters[c.master], dbu))
+             for name, c in design.components.items()
+             if masters[c.master].kind.startswith("CORE") and c.status in ("PLACED", "FIXED")]
+    rows_summary = []
+    keepout_faults = []
+    orientation_faults = []
+    channel_faults = []
+    for name in sorted(macros):
+        component = design.components[name]
+        master = masters[component.master]
+        rect = macros[name]
+        if component.status not in ("PLACED", "FIXED", "COVER"):
+            orientation_faults.append(f"{name} is not placed")
+            continue
+
+        # keep-out: rows cut, no cell inside, or a halo or blockage that covers it
+        zone = layout_data.grow(rect, halo_dbu - 1)
+        covered = component.halo is not None and min(component.halo) >= halo_dbu or any(
+            kind == "PLACEMENT" and b[0] <= zone[0] and b[1] <= zone[1] and b[2] >= zone[2] and b[3] >= zone[3]
+            for kind, b in design.blockages)
+        row_hits = sum(1 for row in rows if layout_data.overlap(row, zone))
+        cell_hits = [c for c, r in cells if layout_data.overlap(r, zone)]
+        if cell_hits or (row_hits and not covered):
+            keepout_faults.append(f"{name}: {row_hits} rows and {len(cell_hits)} cells within {halo:g} um")
+
+        # orientation
+        rotated = component.orient in layout_data.ROTATED
+        wanted = component.master == STRIP_MASTER
+        if rotated != wanted:
+            orientation_faults.append(f"{name} orientation {component.orient}")
+
+        # pin edge faces a channel
+        slab, direction = facing_slab(rect, master, component, pin_edge(master), round(channel * dbu), dbu)
+        inside = core[0] <= slab[0] and core[1] <= slab[1] and slab[2] <= core[2] and slab[3] <= core[3]
+        blocked = [other for other, r in macros.items() if other != name and layout_data.overlap(r, slab)]
+        free = free_depth(rect, direction, core, macros, name) / dbu
+        rows_summary.append([layout_data.unescape(name), component.orient, direction, f"{free:.0f}"])
+        if not inside or blocked:
+            channel_faults.append(f"{name} pins face {direction} with {free:.0f} um free")
+    report.table(["macro", "orient", "pins face", "free um"], rows_summary)
+    report.check(not keepout_faults, "keep-out around every macro" +
+                 (": " + "; ".join(keepout_faults[:4]) if keepout_faults else ""), key="floorplan_keepout",
+                 figure=f"{len(keepout_faults)} macros with cells or rows in the keep-out")
+    report.check(not orientation_faults, "1024x64 RAMs rotated into strips, 256x32 unrotated" +
+                 (": " + "; ".join(orientation_faults[:4]) if orientation_faults else ""),
+                 key="floorplan_orientation", figure=f"{len(orientation_faults)} macros in the wrong orientation")
+    report.check(not channel_faults, f"every pin edge faces at least {channel:g} um of free core" +
+                 (": " + "; ".join(channel_faults[:4]) if channel_faults else ""), key="floorplan_channels",
+                 figure=f"{len(channel_faults)} macro pin edges face less than {channel:g} um of free core")
+
+
+def free_depth(rect, direction, core, macros, name):
+    x0, y0, x1, y1 = rect
+    if direction == "east":
+        limit = core[2] - x1
+        blockers = [r[0] - x1 for n, r in macros.items() if n != name and r[0] >= x1 and r[1] < y1 and r[3] > y0]
+    elif direction == "west":
+        limit = x0 - core[0]
+        blockers = [x0 - r[2] for n, r in macros.items() if n != name and r[2] <= x0 and r[1] < y1 and r[3] > y0]
+    elif direction == "north":
+        limit = core[3] - y1
+        blockers = [r[1] - y1 for n, r in macros.items() if n != name and r[1] >= y1 and r[0] < x1 and r[2] > x0]
+    else:
+        limit = y0 - core[1]
+        blockers = [y0 - r[3] for n, r in macros.items() if n != name and r[3] <= y0 and r[0] < x1 and r[2] > x0]
+    return min([limit] + blockers)
+
+
+def check_scan(report, design, tracer):
+    report.say()
+    report.say("scan chains")
+    flops = tracer.flops()
+    plain = [name for name in flops if not scan_chains.SCAN_FLOP.match(design.components[name].master)]
+    report.check(not plain, f"every flip-flop is a scan flip-flop ({len(flops) - len(plain)} of {len(flops)})",
+                 key="floorplan_scan_flops", figure=f"{len(plain)} of {len(flops)} flip-flops without scan")
+
+    chains = []
+    faults = []
+    for port in scan_chains.CHAIN_INPUTS:
+        if port not in design.ports:
+            continue
+        chain, end, inversions, error = tracer.trace(port)
+        if error:
+            if chain or "stops" not in error:
+                faults.append(f"{port}: {error} after {len(chain)} flip-flops")
+            continue
+        clocks = collections.Counter()
+        edges = set()
+        falling_seen_after_rising = False
+        rising_seen = False
+        for flop, _ in chain:
+            source, inversions_clock = tracer.clock_source(flop)
+            if source is None:
+                clocks[f"unknown ({inversions_clock})"] += 1
+                continue
+            clocks[source] += 1
+            falling = inversions_clock % 2 == 1
+            edges.add("falling" if falling else "rising")
+            if falling and rising_seen:
+                falling_seen_after_rising = True
+            rising_seen = rising_seen or not falling
+        chains.append((port, end, chain, clocks, edges, falling_seen_after_rising))
+
+    if not chains:
+        report.check(False, "no scan chain runs from the adc pads to the demod pads", key="floorplan_scan_chains",
+                     figure="no stitched scan chain found")
+        for fault in faults[:5]:
+            report.say(f"      {fault}")
+        return
+
+    rows = []
+    chained = set()
+    per_clock = collections.defaultdict(list)
+    for port, end, chain, clocks, edges, misordered in chains:
+        chained.update(flop for flop, _ in chain)
+        clock = "/".join(sorted(clocks))
+        per_clock[clock].append(len(chain))
+        last = layout_data.unescape(chain[-1][0]) if chain else "-"
+        rows.append([port, end, len(chain), clock, "/".join(sorted(edges)), last])
+        if len(clocks) != 1:
+            faults.append(f"{port}: chain mixes clocks {dict(clocks)}")
+        if misordered:
+            faults.append(f"{port}: a falling-edge flip-flop follows a rising-edge one")
+        if chain and scan_chains.SYNC_FIRST_STAGE.search(layout_data.unescape(chain[-1][0])):
+            faults.append(f"{port}: chain ends on synchronizer stage {layout_data.unescape(chain[-1][0])}")
+    report.table(["input", "output", "length", "clock", "edge", "last flip-flop"], rows)
+
+    unchained = [f for f in flops if f not in chained and scan_chains.SCAN_FLOP.match(design.components[f].master)]
+    report.check(not unchained, f"every scan flip-flop is on a chain ({len(unchained)} left off)",
+                 key="floorplan_scan_chains", figure=f"{len(unchained)} scan flip-flops on no chain")
+    report.check(not faults, "chains run from the adc pads to the demod pads, one clock each, no chain ends on a"
+                 " synchronizer's first stage" + (": " + "; ".join(faults[:4]) if faults else ""),
+                 key="floorplan_scan_chains", figure=f"{len(faults)} chain faults, first: {faults[0] if faults else ''}")
+    for clock in ("adc_clk", "spi_sclk"):
+        count = len(per_clock.get(clock, []))
+        report.check(count == 1, f"{count} chains on {clock}, planned 1", key="floorplan_scan_chains",
+                     figure=f"{count} chains on {clock}, planned 1")
+    lengths = per_clock.get("clk_sys", [])
+    if not lengths:
+        report.check(False, "no clk_sys chain", key="floorplan_scan_balance", figure="no clk_sys chain")
+        return
+    spread = (max(lengths) - min(lengths)) / min(lengths) if min(lengths) else float("inf")
+    report.check(spread <= CHAIN_BALANCE,
+                 f"{len(lengths)} clk_sys chains of {min(lengths)} to {max(lengths)} flip-flops, "
+                 f"longest {100 * spread:.1f}% over the shortest, limit {100 * CHAIN_BALANCE:.0f}%",
+                 key="floorplan_scan_balance",
+                 figure=f"clk_sys chains {min(lengths)} to {max(lengths)}, {100 * spread:.1f}% apart, limit 10%")
+
+
+def check_layers(report, settings_path, flow_dir, settings):
+    report.say()
+    report.say("routing layers")
+    tops = []
+    for name, value in settings.items():
+        if re.search(r"(max|top).*(routing|signal).*layer", name, re.I) and value in LAYERS:
+            tops.append((f"settings {name}", value))
+    for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
+        for line in open(path):
+            if line.lstrip().startswith("#"):
+                continue
+            match = re.search(r"set_routing_layers\b.*-signal\s+\{?\s*(\S+?)-(\S+?)\}?(\s|$)", line)
+            if match:
+                value = match.group(2)
+                if value.startswith("$"):
+                    value = settings.get(value.lstrip("$:"), value)
+                tops.append((os.path.basename(path), value))
+    if not tops:
+        report.check(False, "no top signal layer is set in the flow settings or scripts", key="floorplan_layers",
+                     figure="no top signal layer set in the flow")
+        return
+    for where, value in tops:
+        report.check(value == SIGNAL_TOP_LAYER, f"top signal layer {value} in {where}, planned {SIGNAL_TOP_LAYER}",
+                     key="floorplan_layers", figure=f"top signal layer {value} in {where}, planned Metal5")
+
+
+def main(report, args):
+    def_path = args.def_path or newest_placed_def()
+    report.require(def_path, "placed DEF under build/tpsmon")
+    report.require(args.settings, "flow settings")
+    report.require(args.pads, "pad table")
+    report.say(f"layout {def_path}")
+    report.say(f"settings {args.settings}")
+
+    names = ["macro_halo", "scan_clocks", "scan_pairs"]
+    for line in open(args.settings):
+        match = re.match(r"\s*set\s+(\w+)", line)
+        if match:
+            names.append(match.group(1))
+    settings = layout_data.read_settings(args.settings, sorted(set(names)))
+    masters = layout_data.read_lef(layout_data.kit_lefs())
+    design = layout_data.read_def(def_path)
+    unknown = sorted({c.master for c in design.components.values() if c.master not in masters})
+    if unknown:
+        raise CheckFailed(f"no LEF view of {', '.join(unknown[:5])}")
+    unplaced = [n for n, c in design.components.items() if not c.status]
+    report.check(not unplaced, f"every instance is placed ({len(unplaced)} unplaced)", key="floorplan_placed",
+                 figure=f"{len(unplaced)} instances unplaced")
+    netlist = layout_data.Netlist(design, masters)
+    tracer = scan_chains.Tracer(netlist)
+
+    core, rows, macros = check_utilization(report, design, masters)
+    check_macros(report, design, masters, settings, core, rows, macros)
+    check_pads(report, design, masters, netlist, tracer, pad_table(args.pads))
+    check_scan(report, design, tracer)
+    check_layers(report, args.settings, args.flow_dir, settings)
+
+
+if __name__ == "__main__":
+    check_report.run("floorplan", sys.modules[__name__])

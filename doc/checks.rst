@@ -1,0 +1,145 @@
+Project checks
+==============
+
+The sign-off command judges timing, the layout, the power grid and the testbench. The targets that it does not measure are held by short scripts of the project under ``checks/``, one script a check, run by make. ``make checks`` runs them all and ``make check_NAME`` runs one. Each writes ``build/checks/NAME.txt``, whose last line is ``NAME: PASS`` or ``NAME: FAIL``, and exits non-zero on a failure. A check that cannot run (a missing input, a tool error, a report line it cannot read, a time-out) fails too.
+
+A check that fails also writes one row for each missed target into ``build/checks/pending.txt``, in the form of the pending list (a key without a colon, two spaces, the reason with its figure), for example ``power_tracking_ratio  71.0% of acquisition, limit 65%``. The rows of a check are replaced at each of its runs, so the file always holds the latest state of every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measures
+     - Limit
+     - Input
+   * - floorplan
+     - utilization, macro keep-outs, orientation and channels, pad edges, scan chains, top signal layer
+     - see below
+     - newest placed DEF, flow settings
+   * - power
+     - standard-cell power of the three workloads, gated flip-flops, RAM enables
+     - idle 15% and tracking 65% of acquisition, 90% gated, no enable in idle, none to the correlator RAMs in tracking
+     - netlist, bench
+   * - scan_shift
+     - a pattern through every scan chain
+     - every bit arrives after the chain length
+     - stitched netlist
+   * - reset_x
+     - unknown control outputs and clock-gate enables after the shortest reset
+     - none
+     - RTL and final netlist
+   * - adc_skew
+     - adc_clk skew at every corner, pass-through registers
+     - 0.8 ns, four sample clocks
+     - final netlist and parasitics
+   * - utilization
+     - utilization of the final layout
+     - 53% with 3 points either way
+     - final DEF
+   * - tm2
+     - TopMetal2 spacing of wide lines (TM2.bR)
+     - 5 um where a line is wider than 5 um over a parallel run of more than 50 um
+     - final GDS
+   * - bist_netlist
+     - the bench run ``+test=bist`` on the final netlist
+     - BENCH PASS
+     - final netlist, bench
+   * - clock_slew
+     - clock-pin slew, where a constraint file limits it
+     - the constraint's own
+     - constraints, final netlist and parasitics
+
+The limits are the specification's. Only the utilization tolerance and the channel width below are the checks' own.
+
+Inputs
+------
+
+The checks read the build outputs through make variables, which can be set on the command line (``make check_power POWER_NETLIST=build/tpsmon/synth.v``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Used by
+   * - PLACED_DEF
+     - newest ``build/tpsmon/*place*.def``
+     - floorplan
+   * - FINAL_NETLIST
+     - ``build/tpsmon/final.v``
+     - scan_shift, reset_x, adc_skew, bist_netlist, clock_slew
+   * - FINAL_DEF, FINAL_GDS
+     - ``build/tpsmon/final.def``, ``build/tpsmon/final.gds``
+     - utilization, tm2
+   * - FINAL_SPEF
+     - ``build/tpsmon/final.spef``, or one file a corner where the name holds ``{corner}`` (slow, typ, fast)
+     - adc_skew, clock_slew, power
+   * - POWER_NETLIST
+     - FINAL_NETLIST
+     - power
+   * - FOUR_STATE_SIM
+     - from the tool settings under ``tools/``
+     - reset_x
+
+Gate-level simulations take the standard cells from the typical Liberty (read as behavioural models, generated into ``build/checks/models``), the clock gates sg13g2_slgcp_1 and sg13g2_lgcp_1 from hand-written models in ``checks/cells``, because the Liberty leaves their latch function out, the RAMs from the PDK's models, and the pads from directional stand-ins, because the PDK's pad models have inout pad pins.
+
+floorplan
+---------
+
+The floorplan check runs in CI after placement and takes a few seconds. It reads the DEF and the LEF views of the PDK with its own parser and sources the flow settings in tclsh.
+
+Utilization is the area of the standard cells (fill and decap cells left out) and the macros over the core, which is the bounding box of the rows. It must lie within 3 points of the planned 53%. The macros take about 2.95 mm2 of the 7 mm2 core, so 3 points correspond to about 0.2 mm2 of standard cells, roughly a quarter of them. That covers the buffers and resizing added by placement and a change of FFT_BUTTERFLIES, while a core that was sized for another cell area fails.
+
+Every macro must lie inside the core and keep the keep-out of the flow settings (``macro_halo``, which must be positive) free of rows and cells, unless a halo or placement blockage in the DEF covers it. The eleven 1024x64 RAMs must be rotated (E, W, FE or FW) and the 256x32 RAM unrotated. The pin edge of every RAM, found from the signal pins of its LEF, must face free core at least two keep-outs plus 20 um deep, so that at least 20 um of rows lie between the keep-outs for the read registers.
+
+Every pad of the pad order table (Specification, Pads) must be placed on its edge, and the table must agree with the plan (adc_* west, demod_* east, clocks, reset, SPI, wake_n and test pins north, only supply pads south). A signal pad is matched to its port through its net, a supply pad by its name. adc_clk and demod_clk must lie within one pad pitch of the middle of their edges.
+
+Every flip-flop must be a scan flip-flop. The chains are traced from the adc_i and adc_q pads through SCD pins, buffers, inverters and the multiplexers whose select comes from test_mode, to the demod_i and demod_q pads. Every scan flip-flop must be on a chain, each chain on one clock, with falling-edge flip-flops only ahead of rising-edge ones. There must be one adc_clk chain and one spi_sclk chain, and the longest clk_sys chain may be at most 10% longer than the shortest. No chain may end on the first stage of a synchronizer, which is recognised by its name (stage1 in sync_2ff). The top signal layer, set in the flow settings (a variable named like ``max_routing_layer``) or by ``set_routing_layers -signal`` in a flow script, must be Metal5.
+
+The check does not judge placement legality, congestion or the order of the pads along an edge.
+
+power
+-----
+
+The bench is built in Verilator around the netlist with a harness of its own (``checks/saif_main.cpp``) that records SAIF between two times. Each workload (``+test=acquisition``, ``+test=tracking``, ``+test=idle``) runs twice. The first run finds the window from the FIGURE lines window_start_ns and window_end_ns, and the second records the activity of exactly that window. The three workloads run side by side. The timer then reads the typical Liberty of the cells, RAMs and pads, the functional constraints, the parasitics where given and each activity file, and reports power. Standard-cell power is the sum of the sequential, combinational and clock groups, so the RAMs and pads are left out. Idle must stay at or below 15% of acquisition and tracking at or below 65%.
+
+A flip-flop counts as gated when the path from its clock pin back to the clock port passes a clock-gate cell, which the check traces through the netlist. At least 90% of the flip-flops must be gated. A RAM counts as enabled in a workload when its A_MEN or A_BIST_MEN net is high at any time in the window. No RAM may be enabled in idle, and none of the three correlator RAMs (instances whose path contains corr) in tracking.
+
+Without parasitics the figures rest on pin loads alone. Glitches are not counted, because the simulation has no delays. The RAMs are not measured, since their power comes from their Liberty only. No estimate from RTL activity is made. Before layout the synthesized netlist serves instead (``make check_power POWER_NETLIST=build/tpsmon/synth.v``), without parasitics.
+
+scan_shift
+----------
+
+The chains are traced from the netlist as in the floorplan check, and a testbench is generated that holds scan_en and test_mode high and rst_n inactive, runs the three clocks together at 40 ns, and shifts a random pattern into every chain at once. spi_cs_n is held low, because spi_cs_n high resets the SPI frame logic even in test mode. Each chain output is compared in every cycle after the chain's latency, which follows from the number of flip-flops and their clock edges. The simulation runs in Icarus Verilog. Capture, the clock gates' functional enables and the RAMs are not tested.
+
+reset_x
+-------
+
+The four-state simulator runs a testbench of the check (``checks/reset_x_tb.sv``) twice, on the RTL and on the final netlist. Every register starts unknown. With clk_sys and adc_clk running, rst_n is held low for 20 ns, the specification's minimum. From the end of that pulse, wake_n, demod_i and demod_q must be 0 or 1 at every clk_sys edge for 2 us, spi_miso must be high impedance outside a frame and 0 or 1 inside a read frame, and the enable of every clock gate must be 0 or 1 at each rising edge of its clock. The clock-gate models report that when the macro RESET_X_WATCH is defined. Errors and assertion failures before the reset has acted are reported but not counted, because the RTL's assertions see the unknown start. spi_cs_n starts unknown and then rises, since in simulation only that edge clears the SPI frame logic. Soft reset and the reset of one domain alone are covered by the bench, not here.
+
+adc_skew
+--------
+
+For each corner (slow, typical, fast) the timer reads that corner's Liberty, the final netlist, the parasitics and the functional constraints with propagated clocks, and reports the latency of adc_clk at every register clock pin. The rise skew, the largest latency less the smallest, must be at most 0.8 ns at every corner. The corners run side by side.
+
+The pass-through latency is counted from the netlist structure: the number of adc_clk registers between each adc pad and the demod pad of the same bit, through combinational cells and the functional input of the scan-out multiplexers. A sample reaches the demodulator that many sample clocks after its capture, and the count must be at most four.
+
+utilization
+-----------
+
+The final DEF is measured as in the floorplan check, against the same 53% with 3 points either way, because the core is fixed and growth beyond the tolerance means that buffering or repair took the margin of the floorplan.
+
+tm2
+---
+
+KLayout reads the final GDS and merges every shape on TopMetal2 (134/0 in the PDK's layer table), power straps and rings included. Lines wider than 5 um are those that survive an opening by 2.5 um, so straps of exactly 5 um are not wide. Every place where such a line lies closer than 5 um to another TopMetal2 shape over a projected run of more than 50 um is a fault (TM2.bR of the PDK's rules). Inductor areas are not excluded, since the design has none.
+
+bist_netlist
+------------
+
+The bench is built in Verilator around the final netlist, with the cell models above, and run with ``+test=bist``. The run must end with BENCH PASS and no error. The RAMs are the PDK's behavioural models, so the figures of the run are estimates for the memories.
+
+clock_slew
+----------
+
+The check reads every constraint file under ``constraints/``. Where none sets ``set_max_transition -clock_path``, it passes and says that no limit is set. Otherwise each such mode is timed at each corner on the final netlist with its parasitics and propagated clocks, and every pin over a slew limit fails the check.
