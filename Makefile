@@ -98,6 +98,11 @@ $(PICTURES)/report_place.txt: $(BUILD)/report.hash
 	@grep -E '^(standard cells|Design area|tns|wns|worst slack)' $@
 report: $(PICTURES)/report_place.txt
 
+# pictures for the documents, scaled down from the flow's own
+doc/images/placed.png: $(PICTURES)/report_place.txt
+	@mkdir -p $(@D)
+	convert $(PICTURES)/6_detail_place.png -resize 800x800 -colors 64 $@
+
 # placed design against its constraints, macros and supplies
 check_place: $(BUILD)/4_place.def
 	$(PNR) flow/check_place.tcl > $(BUILD)/check_place.log 2>&1 || { grep -E '^FAIL|check:' $(BUILD)/check_place.log; exit 1; }

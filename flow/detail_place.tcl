@@ -6,6 +6,9 @@ load_timing constraints/func.sdc
 # slew, capacitance and fanout, the scan_en tree included, now that every cell has a place
 repair_design
 
+# setup at the slow corner before the tree, so that the tree starts from met paths; pins keep their logic
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+
 detailed_placement
 check_placement -verbose
 

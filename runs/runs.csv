@@ -9,3 +9,4 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 008,tpsmon RTL (one butterfly),detail_place,8,52928,906206,55.5,-0.72,-2.26,-0.68,0.0984,,core 2641.4 um square from the synthesized area
 009,tpsmon RTL (one butterfly),detail_place,8,52472,900039,55.4,-1.20,-8.34,-0.64,0.0999,,halo blockages for global placement
 010,tpsmon RTL (one butterfly),detail_place,8,52545,900590,55.4,-1.08,-8.66,-0.66,0.0491,,global placement to 5% overflow
+011,tpsmon RTL (one butterfly),detail_place,8,51971,898868,55.0,1.41,0.00,-0.59,0.0491,,setup repair after placement
