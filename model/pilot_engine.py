@@ -176,7 +176,8 @@ class PilotEngine:
 
         if search:
             if self.search_previous is not None and best == self.search_previous:
-                self.int_found = 1
+                if best == 0:
+                    self.int_found = 1
                 if best != 0:
                     self.int_offset = saturate(self.int_offset + best, 8)
                     self.settle = SETTLE_BUFFERS

@@ -256,11 +256,14 @@ Mode control is a state machine with three start states beside the four that STA
    * - idle
      - SOFT_RESET stays. bist_start with RUN 0 or 3, start BIST. RUN 1, start acquisition. RUN 2, start tracking.
      - as given
-   * - start acquisition, start tracking
-     - SOFT_RESET or RUN 0 or 3, idle. RUN of the other start, that start. Four cycles in the state, acquisition or tracking.
+   * - start acquisition
+     - SOFT_RESET or RUN 0 or 3, idle. RUN changed to 2, start tracking. Four cycles in the state, acquisition.
+     - as given
+   * - start tracking
+     - SOFT_RESET or RUN 0 or 3, idle. RUN 1, start acquisition. Four cycles in the state, tracking.
      - as given
    * - acquisition
-     - SOFT_RESET or RUN 0 or 3, idle. RUN 2, start tracking. corr_lock and int_found with a peak since entry, tracking.
+     - SOFT_RESET or RUN 0 or 3, idle. RUN changed to 2, start tracking. corr_lock and int_found with a peak since entry, tracking.
      - as given
    * - tracking
      - SOFT_RESET or RUN 0 or 3, idle. RUN changed to 2, start tracking. RUN changed to 1, or loss of lock with AUTO_REACQUIRE, start acquisition.
@@ -275,6 +278,8 @@ Mode control is a state machine with three start states beside the four that STA
 A start state turns the branch clocks on four cycles before the run levels rise, so the units get at least three clock edges with run low, and the datapath reset, which clock_reset releases one cycle after SOFT_RESET falls, is already released. Entering acquisition raises restart for one cycle with the run levels. Leaving a state lowers the run levels at once, and a branch enable stays high for two more cycles, so each unit sees run low on two clock edges before its clock stops and can park its RAM enables. The front enable has no run level and falls at once. Enables and run levels are registers, and an assertion in the RTL checks that no run level is high without its enable.
 
 In acquisition every corr_valid loads the window. timing_load is raised one cycle later with timing_start = corr_end + 1 + G, where G is the guard length of the peak's hypothesis (N/32 to N/4 with N = 2048 or 8192). sym_mode_8k and sym_guard take the peak's hypothesis, and coarse_freq takes coarse_freq + corr_freq modulo 2^16, because corr_freq is the offset still left in the rotated samples. A peak with a new hypothesis therefore moves the window at once. Peaks in other states are ignored, and coarse_freq holds in tracking.
+
+RUN 2 is taken as a request when it is written, so a warm-started chip that loses lock with AUTO_REACQUIRE set searches in acquisition like any other, and finds its way back to tracking by lock.
 
 A warm start loads sym_mode_8k, sym_guard, coarse_freq and timing_start from the registers when start tracking is entered, and raises timing_load and int_load (with int_set, which is cfg_int) in the first cycle of tracking. The window therefore opens at TIMING_SET, which must lie ahead of the sample count that is reached five cycles after the write of RUN lands.
 
