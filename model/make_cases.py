@@ -184,7 +184,7 @@ def case_fft8k(out_dir):
 
 
 # acquisition and tracking in 2k
-ACQ_SYMBOLS = 12
+ACQ_SYMBOLS = 15
 ACQ_OFFSET = 2.3
 ACQ_START = 700
 ACQ_SNR = 20.0
