@@ -30,7 +30,7 @@ for script in tests/unit/*/run.sh; do
 done
 
 # sign-off on sources
-step signoff_sources signoff run signoff/tpsmon.toml --only lock,design,bench,mutants --out build/signoff/ci_sources
+step signoff_sources signoff run signoff/tpsmon.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_sources
 
 # flow through global placement
 step flow make detail_place
