@@ -229,6 +229,11 @@ Transform and pilots
      - To
      - Width
      - Meaning
+   * - prune
+     - tpsmon_core (mode control's state is tracking and FFT_HOLD is clear)
+     - fft_engine
+     - 1
+     - a transform that starts with prune high skips the butterflies of its last five stages that feed no pilot or TPS carrier
    * - fft_start
      - fft_engine
      - mode_control, register_file

@@ -2,6 +2,8 @@ from collections import defaultdict
 
 import numpy as np
 
+import dvbt_tables
+
 INPUT_SHIFT = 3
 STAGE_SHIFTS = {
     False: (1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0),
@@ -12,6 +14,8 @@ READ_LATENCY = 4
 START_LATENCY = 3
 TWIDDLE_ONE = 32767
 OCTANT_ENTRIES = 1025
+PRUNED_SPANS = 5
+PRUNE_WORD = 16
 
 
 def size(mode_8k):
@@ -45,6 +49,43 @@ def bit_reverse(value, bits):
     for position in range(bits):
         result |= ((value >> position) & 1) << (bits - 1 - position)
     return result
+
+
+# pruning in tracking
+
+def tracking_bins(mode_8k):
+    """Bins that the pilot engine reads in tracking, the continual pilots and the TPS carriers."""
+    mode = "8k" if mode_8k else "2k"
+    carriers = list(dvbt_tables.CONTINUAL[mode]) + list(dvbt_tables.TPS_CARRIERS[mode])
+    return np.unique(dvbt_tables.carrier_bin(mode, carriers))
+
+
+def prune_flags(mode_8k):
+    """One flag per pair j of the last stage, set where one of its four positions holds a tracking bin."""
+    n = size(mode_8k)
+    position = bit_reverse(tracking_bins(mode_8k), stages(mode_8k))
+    flags = np.zeros(n // 4, dtype=np.int64)
+    flags[(position % (n // 2)) >> 1] = 1
+    return flags
+
+
+def prune_table(mode_8k):
+    """The flags in words of 16, flag n of word g for pair 16g + n."""
+    flags = prune_flags(mode_8k).reshape(-1, PRUNE_WORD)
+    return [int(np.sum(row << np.arange(PRUNE_WORD))) for row in flags]
+
+
+def slot_kept(pair, stage, mode_8k):
+    """A pair of a pruned transform is computed when a flag is set among the pairs that share pair >> span.
+
+    Only the last PRUNED_SPANS stages are pruned. An earlier stage feeds every bin that the later ones read.
+    """
+    pair = np.asarray(pair, dtype=np.int64)
+    span = span_bit(stage, mode_8k)
+    if stage == 0 or span >= PRUNED_SPANS:
+        return np.ones(pair.shape, dtype=bool)
+    flags = prune_flags(mode_8k).reshape(-1, 1 << span).any(axis=1)
+    return flags[pair >> span]
 
 
 # twiddles
@@ -103,8 +144,11 @@ def load(samples_i, samples_q):
     return re, im
 
 
-def transform_positions(re, im, mode_8k, shifts=None, peaks=None):
-    """In-place DIF transform of the buffer in sample positions (word + half * N/2)."""
+def transform_positions(re, im, mode_8k, shifts=None, peaks=None, pruned=False):
+    """In-place DIF transform of the buffer in sample positions (word + half * N/2).
+
+    A pruned transform leaves the positions of a skipped pair as the stage before wrote them.
+    """
     n = size(mode_8k)
     count = stages(mode_8k)
     if shifts is None:
@@ -115,6 +159,11 @@ def transform_positions(re, im, mode_8k, shifts=None, peaks=None):
     for stage in range(count):
         half = n >> (stage + 1)
         lower = position[(position % (2 * half)) < half]
+        if pruned and stage > 0:
+            word = lower % (n // 2)
+            span = span_bit(stage, mode_8k)
+            pair = ((word >> (span + 1)) << span) | (word & ((1 << span) - 1))
+            lower = lower[slot_kept(pair, stage, mode_8k)]
         upper = lower + half
         exponent = ((lower % half) << stage) * (8192 // n)
         w_re, w_im = twiddle(exponent)
@@ -131,11 +180,20 @@ def bins_from_positions(re, im, mode_8k):
     return re[position], im[position]
 
 
-def transform(samples_i, samples_q, mode_8k):
+def transform(samples_i, samples_q, mode_8k, pruned=False):
     """Bins 0..N-1 as the read port gives them, from N rotator samples (rot_i, rot_q)."""
     re, im = load(samples_i, samples_q)
-    re, im = transform_positions(re, im, mode_8k)
+    re, im = transform_positions(re, im, mode_8k, pruned=pruned)
     return bins_from_positions(re, im, mode_8k)
+
+
+def check_prune(samples_i, samples_q, mode_8k):
+    """The tracking bins of a pruned transform equal those of the full one."""
+    full_re, full_im = transform(samples_i, samples_q, mode_8k)
+    pruned_re, pruned_im = transform(samples_i, samples_q, mode_8k, pruned=True)
+    read = tracking_bins(mode_8k)
+    assert np.array_equal(full_re[read], pruned_re[read]) and np.array_equal(full_im[read], pruned_im[read])
+    return pruned_re, pruned_im
 
 
 def words(re, im, mode_8k):
@@ -207,8 +265,11 @@ def twiddle_exponent(lower, stage, mode_8k):
     return exponent >> 1 if stage == 0 else exponent
 
 
-def schedule(mode_8k, butterflies=2):
-    """Every RAM access of one transform: (cycle, kind, bank, address, word, mask), cycle 0 being the first read."""
+def schedule(mode_8k, butterflies=2, pruned=False):
+    """Every RAM access of one transform: (cycle, kind, bank, address, word, mask), cycle 0 being the first read.
+
+    A pruned transform keeps the cycles of a full one and leaves out the accesses of skipped pairs.
+    """
     pairs = size(mode_8k) // 4
     slot = 2 // butterflies
     accesses = []
@@ -216,8 +277,11 @@ def schedule(mode_8k, butterflies=2):
     for stage in range(stages(mode_8k)):
         count = np.arange(pairs)
         lower, upper = pair_words(count, stage, mode_8k, butterflies)
+        kept = slot_kept(pair_order(count, span_bit(stage, mode_8k), butterflies), stage, mode_8k)
         for m in range(pairs):
             cycle = start + slot * m
+            if pruned and not kept[m]:
+                continue
             for word in (lower[m], upper[m]):
                 accesses.append((cycle, "read", int(bank(word)), int(address(word)), int(word), 3))
             write = cycle + PIPELINE_LATENCY
@@ -235,15 +299,18 @@ def schedule(mode_8k, butterflies=2):
     return accesses
 
 
-def check_schedule(mode_8k, butterflies=2):
-    """No RAM takes two accesses in a cycle, and every stage reads each word once and writes it back."""
-    accesses = schedule(mode_8k, butterflies)
+def check_schedule(mode_8k, butterflies=2, pruned=False):
+    """No RAM takes two accesses in a cycle, and every stage of a full transform reads each word once and writes it
+    back."""
+    accesses = schedule(mode_8k, butterflies, pruned)
     busy = {}
     for cycle, kind, ram, _, _, _ in accesses:
         key = (cycle, ram)
         assert key not in busy, f"{kind} at cycle {cycle} meets {busy[key]} on RAM {ram}"
         busy[key] = kind
     words_per_buffer = size(mode_8k) // 2
+    if pruned:
+        return len(accesses)
     reads = sorted(word for _, kind, _, _, word, _ in accesses if kind == "read")
     expected = sorted(list(range(words_per_buffer)) * stages(mode_8k))
     assert reads == expected

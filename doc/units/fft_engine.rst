@@ -25,6 +25,10 @@ Ports
      - in
      - 1
      - strobe: drop the symbol being collected and wait for a new timing_load
+   * - prune
+     - in
+     - 1
+     - a transform that starts while prune is high is pruned to the bins read in tracking, as described under Pruning
    * - sym_mode_8k, sym_guard
      - in
      - 1, 2
@@ -94,7 +98,7 @@ Ports
      - 8
      - one bit per RAM, bit i for fft i
 
-The parameter ``FFT_BUTTERFLIES`` sets the number of butterfly units. It is 2 in the chip. The value 1 halves the arithmetic and doubles the transform time, and every other rule of this chapter holds for it unchanged except where stated.
+The parameter ``FFT_BUTTERFLIES`` sets the number of butterfly units. It is 1 in the chip, which halves the arithmetic of two units and doubles the transform time, and every other rule of this chapter holds for it unchanged except where stated.
 
 Buffers and words
 ^^^^^^^^^^^^^^^^^
@@ -280,7 +284,37 @@ The first read of a transform reaches the RAMs three cycles after fft_start. fft
      - 26,717
      - 53,341
 
-Both 8K figures are well below the 95,172 cycles of the shortest 8K symbol.
+Both 8K figures are well below the 95,172 cycles of the shortest 8K symbol. A pruned transform has the same length.
+
+Pruning
+^^^^^^^
+
+In tracking the pilot engine reads only the continual pilots and the TPS carriers, 62 bins in 2K and 245 in 8K, where carrier c lies at bin (c - 852) mod 2048 or (c - 3408) mod 8192. A transform whose fft_start comes while prune is high is pruned: in its last five stages it computes only the slots whose results reach one of these bins. prune is taken in the cycle of fft_start and holds for the whole transform, so a change during a transform takes effect with the next one. tpsmon_core drives prune high while the chip is in tracking and FFT_HOLD is low.
+
+A skipped slot keeps its cycles but makes no RAM access, computes no twiddle and starts no butterfly, so its two words keep the values of the stage before. The length of a pruned transform, fft_cycles and the cycle of fft_done are those of a full transform (11,343 cycles in 2K and 53,341 in 8K with one butterfly), and its last write can come earlier. The tracking bins are bit-exact with those of a full transform. Every other bin holds an intermediate value, which the model gives but which is of no use.
+
+Bin k lies in the last stage in pair j = (bitrev(k) mod N/2) >> 1, since that pair combines the positions 2j and 2j+1 of both halves. A flag is set for each pair that holds a tracking bin. In a stage with span bit b ≤ 4 (stages 6 to 10 in 2K and 8 to 12 in 8K) the slot of pair j is computed when a flag is set for any pair j' with j' >> b = j >> b, because the later stages combine its two words only with words that agree with them above bit b. The earlier stages are never pruned, since every slot there feeds a tracking bin. The flags are a table in fft_address of 16 flags a word, addressed by the mode and slot >> 4, which holds for both values of FFT_BUTTERFLIES because the pair order changes only bits 0 to 2 of the slot.
+
+.. list-table:: Slots computed in the pruned stages
+   :header-rows: 1
+
+   * - Mode
+     - Slots a stage
+     - Stages
+     - Computed, last five stages
+     - Share of the whole transform
+   * - 2K
+     - 512
+     - 6 to 10
+     - 432, 328, 200, 116, 60
+     - 4,208 of 5,632 (74.7%)
+   * - 8K
+     - 2,048
+     - 8 to 12
+     - 1,664, 1,216, 772, 436, 230
+     - 20,702 of 26,624 (77.8%)
+
+A pruned transform is never marked for hold, because the debug port may read any bin of a held buffer.
 
 Read ports
 ^^^^^^^^^^
@@ -292,7 +326,7 @@ dbg_rd and dbg_bin read the held buffer in the same way and with the same latenc
 Hold
 ^^^^
 
-While hold is high, the first transform to finish marks its buffer for hold. From that moment the engine collects no symbols: a window being collected and a full buffer are dropped, and later windows are skipped. The marked buffer is announced and read as usual. When the pilot engine releases it, the buffer is held and held rises. When hold falls, the held buffer is freed, held falls, and collection resumes with the next window. The mark is cleared if hold falls before the release.
+While hold is high, the first transform to finish that is not pruned marks its buffer for hold. From that moment the engine collects no symbols: a window being collected and a full buffer are dropped, and later windows are skipped. The marked buffer is announced and read as usual. When the pilot engine releases it, the buffer is held and held rises. When hold falls, the held buffer is freed, held falls, and collection resumes with the next window. The mark is cleared if hold falls before the release.
 
 Run, restart and reset
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -318,7 +352,7 @@ Pipeline
    * - 0
      - RAM inputs (address, data, mask, enables) in the bank's channel
    * - 2
-     - read data, one register on each RAM output
+     - read data, one register on each RAM output, loaded in the cycle after a read
    * - 0 to 3
      - twiddle: table index, table value, octant, quadrant and -j
    * - 3
@@ -332,7 +366,7 @@ Pipeline
    * - 7
      - RAM inputs of the write
 
-Cycle 0 is the cycle in which the read is at the RAM pins. Every RAM input comes from a register, and every RAM output goes into a register with no logic in front of it. The multiplication takes two stages after the register of the difference.
+Cycle 0 is the cycle in which the read is at the RAM pins. Every RAM input comes from a register, and every RAM output goes into a register with no logic in front of it. The enable of that register is a registered copy of the RAM's read strobe and must be turned into a clock gate by synthesis. The flag of a pruned slot is formed at cycle -1 with the word addresses and travels with the read. The multiplication takes two stages after the register of the difference.
 
 BIST
 ^^^^
@@ -342,9 +376,9 @@ Every RAM has an ``mbist_collar`` beside it on the same clock, wired to the RAM'
 Reference model and unit test
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-model/fft_engine.py gives the transform bit-exactly: ``transform(samples_i, samples_q, mode_8k)`` takes the N samples of a window as rot_i and rot_q, and returns the bins 0 to N-1 as rd_re and rd_im give them. It also gives the windows that a sample stream with loads, moves and stops yields (``windows``), the placement of words (``bank``, ``address``, ``read_location``, ``write_location``), every RAM access of a transform (``schedule``) and the transform length (``transform_cycles``).
+model/fft_engine.py gives the transform bit-exactly: ``transform(samples_i, samples_q, mode_8k, pruned)`` takes the N samples of a window as rot_i and rot_q, and returns the bins 0 to N-1 as rd_re and rd_im give them, of a full or a pruned transform. ``check_prune`` asserts that the tracking bins (``tracking_bins``) of both agree, and ``prune_table`` gives the flags of fft_address. It also gives the windows that a sample stream with loads, moves and stops yields (``windows``), the placement of words (``bank``, ``address``, ``read_location``, ``write_location``), every RAM access of a full or pruned transform (``schedule``) and the transform length (``transform_cycles``).
 
-tests/unit/fft_engine/run.sh builds the testbench in Verilator with the kit's RAM model for both values of FFT_BUTTERFLIES, generates the cases below from the model and fails on the first mismatch. In every run the testbench reads each announced buffer in full through the read port and compares every bin, checks fft_buf_mode_8k, fft_buf_move and fft_cycles, checks that rd_valid follows every rd_en by exactly four cycles, measures the cycles from fft_start to the last write at the RAM pins, and at the end checks that no A_MEN is high after run falls.
+tests/unit/fft_engine/run.sh builds the testbench in Verilator with the kit's RAM model for both values of FFT_BUTTERFLIES, generates the cases below from the model, checks the flags in fft_address against ``prune_table`` and fails on the first mismatch. In every run the testbench reads each announced buffer in full through the read port and compares every bin, checks fft_buf_mode_8k, fft_buf_move and fft_cycles, checks that rd_valid follows every rd_en by exactly four cycles, measures the cycles from fft_start to the last write at the RAM pins (at most fft_cycles for a pruned transform, exactly fft_cycles otherwise), checks that fft_done comes fft_cycles after fft_start, and at the end checks that no A_MEN is high after run falls. A pruned buffer is compared in every bin with the pruned model, so a slot that is computed when it should be skipped fails as well.
 
 .. list-table::
    :header-rows: 1
@@ -370,5 +404,14 @@ tests/unit/fft_engine/run.sh builds the testbench in Verilator with the kit's RA
    * - single_2k
      - 1
      - two 2K windows at guard 1/4 with a move
+   * - prune_2k
+     - 2 and 1
+     - six 2K windows, a full-scale tone among them, with prune changing during transforms, so that full and pruned transforms alternate
+   * - prune_8k
+     - 1
+     - one pruned 8K window at guard 1/32
+   * - prune_hold_2k
+     - 1
+     - hold raised while prune falls during a pruned transform, which is read and freed, so the next transform is held
 
-Not covered by the unit test: a change of mode during a collection, run falling during a transform, a hold that falls before the release, and the BIST port.
+Not covered by the unit test: a change of mode during a collection, run falling during a transform, a hold that falls before the release, the BIST port, and the drive of prune in tpsmon_core.

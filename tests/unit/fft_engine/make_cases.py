@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 
 import numpy as np
@@ -77,6 +78,19 @@ class Case:
         self.flags[rise] |= 1 << 52
         self.flags[fall] |= 1 << 53
 
+    def prune(self, sample, level):
+        self.flags[sample] |= 1 << (59 if level else 60)
+
+    def pruned(self, start):
+        """prune as the transform of the window at start takes it, shortly after the window's last sample."""
+        end = start + fft_engine.size(self.mode_8k)
+        changes = np.nonzero(self.flags & (3 << 59))[0]
+        assert not np.any(np.abs(changes - end) < 100), "prune changes too close to a transform start"
+        level = False
+        for sample in changes[changes < end]:
+            level = bool(self.flags[sample] & (1 << 59))
+        return level
+
     def write(self, folder, windows):
         os.makedirs(folder, exist_ok=True)
         n = fft_engine.size(self.mode_8k)
@@ -97,7 +111,12 @@ class Case:
                 handle.write(f"{int(self.mode_8k) << 4 | (move & 15):02x}\n")
         with open(os.path.join(folder, "bins.hex"), "w") as handle:
             for start, _ in windows:
-                re, im = fft_engine.transform(self.samples[0, start:start + n], self.samples[1, start:start + n], self.mode_8k)
+                samples_i = self.samples[0, start:start + n]
+                samples_q = self.samples[1, start:start + n]
+                if self.pruned(start):
+                    re, im = fft_engine.check_prune(samples_i, samples_q, self.mode_8k)
+                else:
+                    re, im = fft_engine.transform(samples_i, samples_q, self.mode_8k)
                 for value_re, value_im in zip(re, im):
                     handle.write(f"{(int(value_re) & 0xFFFF) << 16 | (int(value_im) & 0xFFFF):08x}\n")
         with open(os.path.join(folder, "case.args"), "w") as handle:
@@ -214,6 +233,42 @@ def restart_2k(generator):
     return case, case_windows(case)
 
 
+def prune_2k(generator):
+    """2K windows with prune changing during transforms, which finish as they started."""
+    samples = symbol_stream(False, 0, [9.0, 8.5, 9.5, "tone", 9.0, 8.0], generator)
+    case = Case("prune_2k", False, 0, samples, 12000, generator)
+    case.load(3, int(case.counts[64]))
+    windows = case_windows(case)
+    case.prune(10, True)
+    case.prune(windows[1][0] + 300, False)
+    case.prune(windows[2][0] + 300, True)
+    case.prune(windows[4][0] + 300, False)
+    case.prune(windows[5][0] + 300, True)
+    return case, windows
+
+
+def prune_8k(generator):
+    """One pruned 8K window at guard 1/32."""
+    case, windows = long_8k(generator)
+    case.name = "prune_8k"
+    case.prune(2, True)
+    return case, windows
+
+
+def prune_hold_2k(generator):
+    """FFT_HOLD raised during a pruned transform, which is read and freed, so the next one is held."""
+    samples = symbol_stream(False, 0, [9.0, 8.5, 9.0, 8.0, 9.0, 8.5, 9.0, 9.5], generator)
+    case = Case("prune_hold_2k", False, 0, samples, 2000, generator)
+    case.load(3, int(case.counts[64]))
+    windows = case_windows(case)
+    case.prune(10, True)
+    rise = windows[2][0] + 2048 + 300
+    case.prune(rise, False)
+    case.hold(rise, windows[5][0] + 100)
+    case.held = 3
+    return case, windows[:4] + windows[6:]
+
+
 CASES = {
     "short_2k": short_2k,
     "long_8k": long_8k,
@@ -221,7 +276,22 @@ CASES = {
     "late_2k": late_2k,
     "restart_2k": restart_2k,
     "single_2k": single_2k,
+    "prune_2k": prune_2k,
+    "prune_8k": prune_8k,
+    "prune_hold_2k": prune_hold_2k,
 }
+
+
+def check_prune_table():
+    """The flags typed into fft_address are those of the model."""
+    text = open(os.path.join(HERE, "..", "..", "..", "rtl", "fft_address.v")).read()
+    found = {int(key, 16): int(word, 16) for key, word in re.findall(r"8'h([0-9a-f]{2}): prune_word = 16'h([0-9a-f]{4});", text)}
+    expected = {}
+    for mode_8k in (False, True):
+        for group, word in enumerate(fft_engine.prune_table(mode_8k)):
+            if word:
+                expected[int(mode_8k) << 7 | group] = word
+    assert found == expected, "the prune table of rtl/fft_address.v differs from the model"
 
 
 def main():
@@ -229,6 +299,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("names", nargs="*", default=sorted(CASES))
     arguments = parser.parse_args()
+    check_prune_table()
     for name in arguments.names:
         case, windows = CASES[name](np.random.default_rng(7))
         case.write(os.path.join(arguments.folder, name), windows)

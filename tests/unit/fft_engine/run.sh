@@ -42,4 +42,8 @@ run_case 2 late_2k
 run_case 2 restart_2k
 run_case 1 single_2k
 run_case 1 long_8k
+run_case 2 prune_2k
+run_case 1 prune_2k
+run_case 1 prune_8k
+run_case 1 prune_hold_2k
 echo "fft_engine unit test: PASS"

@@ -8,6 +8,7 @@ module tb_fft_engine;
     reg         rst_n = 1'b0;
     reg         run = 1'b0;
     reg         restart = 1'b0;
+    reg         prune = 1'b0;
     reg         sym_mode_8k = 1'b0;
     reg  [1:0]  sym_guard = 2'd0;
     reg         rot_valid = 1'b0;
@@ -48,6 +49,7 @@ module tb_fft_engine;
         .rst_n           (rst_n),
         .run             (run),
         .restart         (restart),
+        .prune           (prune),
         .sym_mode_8k     (sym_mode_8k),
         .sym_guard       (sym_guard),
         .rot_valid       (rot_valid),
@@ -168,6 +170,12 @@ module tb_fft_engine;
                 if (word[58]) begin
                     run = 1'b1;
                 end
+                if (word[59]) begin
+                    prune = 1'b1;
+                end
+                if (word[60]) begin
+                    prune = 1'b0;
+                end
                 for (step = 1; step < gap; step = step + 1) begin
                     @(posedge clk);
                     #1;
@@ -253,6 +261,7 @@ module tb_fft_engine;
     integer start_cycle = 0;
     integer last_write_cycle = 0;
     reg     transform_in_b = 1'b0;
+    reg     transform_pruned = 1'b0;
     integer starts = 0;
     integer announced = 0;
     integer expected_cycles;
@@ -261,6 +270,7 @@ module tb_fft_engine;
         if (fft_start) begin
             start_cycle = cycle;
             transform_in_b = (dut.state_b == 3'd3);
+            transform_pruned = prune;
             starts = starts + 1;
             if (held) begin
                 fail("transform started while a buffer is held");
@@ -271,14 +281,15 @@ module tb_fft_engine;
         end
         if (fft_done) begin
             announced = announced + 1;
-            if (last_write_cycle - start_cycle !== fft_cycles) begin
+            // a pruned transform may skip the slots of its last writes
+            if (transform_pruned ? (last_write_cycle - start_cycle > fft_cycles) : (last_write_cycle - start_cycle !== fft_cycles)) begin
                 fail($sformatf("last write %0d cycles after fft_start, fft_cycles %0d", last_write_cycle - start_cycle, fft_cycles));
             end
             if (fft_cycles !== expected_cycles) begin
                 fail($sformatf("fft_cycles %0d, expected %0d", fft_cycles, expected_cycles));
             end
-            if (last_write_cycle !== cycle && !announce_late) begin
-                fail("fft_done is not in the cycle of the last write");
+            if (cycle - start_cycle !== fft_cycles && !announce_late) begin
+                fail("fft_done is not fft_cycles after fft_start");
             end
             announce_late = 1'b0;
         end
