@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/eqcheck.mk
 include checks/checks.mk
+include flow/backend.mk
 
 BUILD := build/tpsmon
 PICTURES := build/flow

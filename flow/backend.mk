@@ -74,5 +74,5 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 	@start=$$(date +%s); PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py \
 	    -rd layout_def=$(BUILD)/final.def -rd output=$@ > $(BUILD)/gds.log 2>&1 \
 	    || { tail -n 40 $(BUILD)/gds.log; exit 1; }; echo "gds: $$(( $$(date +%s) - start )) s"
-	@grep -E '^density' $(BUILD)/gds.log
+	@grep -aE '^density' $(BUILD)/gds.log
 gds: $(BUILD)/final.gds

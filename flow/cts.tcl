@@ -55,7 +55,7 @@ if {[$clock_pad getNet] ne $adc_root} {
     error "demod_clk pad is not on the adc_clk root net"
 }
 
-# registers in three leaves by height, the clock pad on a leaf of its own beside it
+# registers in leaves of at most eight by height, the clock pad on a leaf of its own
 set registers {}
 foreach sink $demod_sinks {
     set box [[[lindex $sink 1] getInst] getBBox]
@@ -81,15 +81,16 @@ proc place_at {inst iterms} {
     }
     set count [llength $iterms]
     set core [[ord::get_db_block] getCoreArea]
-    set x [expr {min(max($x / $count, [$core xMin]), [$core xMax] - 20000)}]
-    set y [expr {min(max($y / $count, [$core yMin]), [$core yMax] - 20000)}]
+    set margin [expr {20 * $::dbu}]
+    set x [expr {min(max($x / $count, [$core xMin]), [$core xMax] - $margin)}]
+    set y [expr {min(max($y / $count, [$core yMin]), [$core yMax] - $margin)}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
 
 set clock_buffer [$db findMaster sg13g2_buf_8]
 set parent [odb::dbInst_create $block $clock_buffer demod_clock_parent]
-set parent_net [odb::dbNet_create $block demod_clock_parent]
+set parent_net [odb::dbNet_create $block demod_clock_parent_out]
 $parent_net setSigType CLOCK
 [$parent findITerm A] connect $adc_root
 [$parent findITerm X] connect $parent_net
@@ -97,7 +98,7 @@ set leaf_inputs {}
 set index 0
 foreach loads $leaves {
     set leaf [odb::dbInst_create $block $clock_buffer demod_clock_leaf_$index]
-    set leaf_net [odb::dbNet_create $block demod_clock_leaf_$index]
+    set leaf_net [odb::dbNet_create $block demod_clock_leaf_${index}_out]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $parent_net
     [$leaf findITerm X] connect $leaf_net

@@ -6,8 +6,8 @@ load_checkpoint 10_route
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
 # The scenes come before the constraints, so that the port budgets see every corner's tree.
+set ::clock_tree_built 1
 foreach mode {func shift} {
     set_mode $mode
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs
@@ -52,7 +52,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
     detailed_placement
 

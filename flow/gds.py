@@ -93,7 +93,7 @@ declaration = library.layout().pcell_declaration("sealring")
 defaults = declaration.params_as_hash(declaration.get_parameters())
 edge_box = float(re.sub("[a-zA-Z]+", "", defaults["edgeBox"].default))
 side = die_side - 2 * edge_box
-seal = layout.add_pcell_variant(library, declaration.id(), {"w": f"{side}u", "l": f"{side}u"})
+seal = layout.add_pcell_variant(library, declaration.id(), {"w": f"{side:.3f}u", "l": f"{side:.3f}u"})
 top.insert(pya.CellInstArray(seal, pya.Trans())).flatten()
 note("seal ring")
 
@@ -103,42 +103,36 @@ um = lambda value: int(round(value / dbu))
 inside = pya.Region(top.shapes(layer(EDGESEAL, DRAWING))).holes()
 if inside.is_empty():
     raise SystemExit("the seal ring has no inner edge")
+pad_cells = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
 blocks = pya.Region()
 rows = pya.Region()
+macros = pya.Region()
 for instance in top.each_inst():
-    cell = instance.cell
-    box = pya.Region(instance.bbox())
-    if cell.name.startswith("sg13g2_") and not cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner",
-                                                                       "sg13g2_Filler")):
-        rows += box
-    else:
-        blocks += box
+    name = instance.cell.name
+    if name.startswith("RM_IHPSG13"):
+        macros.insert(instance.bbox())
+        blocks.insert(instance.bbox())
+    elif name.startswith(pad_cells):
+        blocks.insert(instance.bbox())
+    elif name.startswith("sg13g2_"):
+        rows.insert(instance.bbox())
 rows.merge()
 blocks.merge()
+macros.merge()
 free = inside - blocks.sized(um(2.0))
 open_area = free - rows.sized(um(1.5))
 note("fill regions")
 
 
 skipped = sorted({instance.cell.cell_index() for instance in top.each_inst()
-                  if not instance.cell.name.startswith("sg13g2_")
-                  or instance.cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler"))})
+                  if instance.cell.name.startswith(("RM_IHPSG13",) + pad_cells)})
 
 
 def shapes_outside_blocks(number, datatype):
-    # top wiring and standard cells, flattened; macros and pads are kept out whole
+    # wiring, vias and standard cells, flattened; macros and pads are kept out whole
     iterator = top.begin_shapes_rec(layer(number, datatype))
     iterator.unselect_cells(skipped)
     return pya.Region(iterator)
-
-
-def fill(region, pattern_cell, width, height, pitch_x, pitch_y):
-    if region.is_empty():
-        return 0
-    origin = pya.Point(0, 0)
-    before = top.child_instances()
-    top.fill_region(region, pattern_cell.cell_index(), pya.Box(0, 0, um(pitch_x), um(pitch_y)), origin)
-    return top.child_instances() - before
 
 
 def pattern(name, shapes):
@@ -148,47 +142,85 @@ def pattern(name, shapes):
     return cell
 
 
-# metal fill: 5 x 2 um bars on a 6.2 x 3.2 um grid (50 %), clear of every wire and pin of the layer
-metal_space = {"Metal1": 1.5, "Metal2": 1.5, "Metal3": 2.0, "Metal4": 2.0, "Metal5": 2.0}
+def fill(region, cell, pitch_x, pitch_y, space, on_grid=True):
+    # tiles on a fixed grid, or fitted to each piece; returns what is left free, less the space to the tiles laid
+    left = pya.Region()
+    if not region.is_empty():
+        top.fill_region(region, cell.cell_index(), pya.Box(0, 0, um(pitch_x), um(pitch_y)),
+                        pya.Point(0, 0) if on_grid else None, left, pya.Vector(um(space), um(space)), None)
+    return left
+
+
+# metal fill: 4.4 um squares at 5.2 um (72 %, under the 75 % that any window allows), then 1 um squares in what is
+# left, 0.6 and 0.5 um clear of the layer's own wires and pins (the kit asks 0.42). Over the rows Metal1 fills only
+# between the rails. The SRAMs hold no Metal5, so Metal5 fills over them too, clear of the wires that cross them.
 no_metal = pya.Region(top.begin_shapes_rec(layer(NO_METAL_FILLER, DRAWING)))
 for name, number in METALS.items():
     if name.startswith("TopMetal"):
         continue
-    occupied = shapes_outside_blocks(number, DRAWING) + shapes_outside_blocks(number, PIN)
+    if name == "Metal5":
+        occupied = pya.Region(top.begin_shapes_rec(layer(number, DRAWING)))
+        occupied += pya.Region(top.begin_shapes_rec(layer(number, PIN)))
+        area = (free + (macros & inside)).merged()
+    else:
+        occupied = shapes_outside_blocks(number, DRAWING) + shapes_outside_blocks(number, PIN)
+        area = free
     occupied += pya.Region(top.begin_shapes_rec(layer(number, NOFILL)))
-    target = free - occupied.sized(um(metal_space[name])) - no_metal
+    target = area - occupied.sized(um(0.6)) - no_metal
+    small = pattern(f"fill_{name}_small", [((number, FILLER), (0.3, 0.3, 1.3, 1.3))])
     if name == "Metal1":
-        target -= rows
-    cell = pattern(f"fill_{name}", [((number, FILLER), (0.6, 0.6, 5.6, 2.6))])
-    note(f"{name} fill: {fill(target, cell, 5.0, 2.0, 6.2, 3.2)} bars")
+        fill(target, small, 1.6, 1.6, 0.0, on_grid=False)
+    else:
+        large = pattern(f"fill_{name}_large", [((number, FILLER), (0.4, 0.4, 4.8, 4.8))])
+        taken = target - fill(target, large, 5.2, 5.2, 0.6)
+        target = area - occupied.sized(um(0.5)) - no_metal - taken
+        taken += target - fill(target, small, 1.6, 1.6, 0.3, on_grid=False)
 
-# top metal fill: 10 x 5 um plates on a 13 x 8 um grid, 3 um from the grid and the ring
+        # Metal2, and Metal5 over the RAM strips and the butterfly band, stay under their minimum density with
+        # squares alone, so 0.5 um bars along the wires take the gaps between them, 0.45 um away.
+        bars = {"Metal2": ((0.25, 0.25, 0.75, 2.25), 1.0, 2.5), "Metal5": ((0.25, 0.5, 2.25, 1.0), 2.5, 1.5)}
+        if name in bars:
+            box, pitch_x, pitch_y = bars[name]
+            target = area - occupied.sized(um(0.45)) - no_metal - taken
+            fill(target, pattern(f"fill_{name}_bar", [((number, FILLER), box)]), pitch_x, pitch_y, 0.0, on_grid=False)
+    note(f"{name} fill")
+
+# top metal fill: 10 x 5 um plates at 13 x 8 um, 3 um clear of the grid and the ring
 for name in ("TopMetal1", "TopMetal2"):
     number = METALS[name]
     occupied = pya.Region(top.begin_shapes_rec(layer(number, DRAWING)))
     target = free - occupied.sized(um(3.0)) - no_metal
-    cell = pattern(f"fill_{name}", [((number, FILLER), (1.5, 1.5, 11.5, 6.5))])
-    note(f"{name} fill: {fill(target, cell, 10.0, 5.0, 13.0, 8.0)} plates")
+    fill(target, pattern(f"fill_{name}", [((number, FILLER), (1.5, 1.5, 11.5, 6.5))]), 13.0, 8.0, 0.0)
+    note(f"{name} fill")
 
-# Activ and GatPoly fill only where no cell stands, since the rows hold wells and gates of their own
+# Activ and then GatPoly fill only where no cell stands, since the rows hold wells and gates of their own
 front_end = pya.Region()
 for number in (ACTIV, GATPOLY, CONT, NWELL, PSD, SALBLOCK, TRANS):
     front_end += pya.Region(top.shapes(layer(number, DRAWING)))
 target = open_area - front_end.sized(um(1.5))
-cell = pattern("fill_Activ_GatPoly", [((ACTIV, FILLER), (0.0, 0.0, 3.4, 3.4)),
-                                      ((GATPOLY, FILLER), (4.5, 1.0, 9.5, 2.4))])
-note(f"Activ and GatPoly fill: {fill(target, cell, 11.0, 5.0, 11.0, 5.0)} tiles")
+activ = pattern("fill_Activ", [((ACTIV, FILLER), (0.8, 0.8, 4.2, 4.2))])
+gatpoly = pattern("fill_GatPoly", [((GATPOLY, FILLER), (0.5, 0.5, 5.5, 1.9))])
+fill(fill(target, activ, 5.0, 5.0, 0.3), gatpoly, 10.0, 2.5, 0.0)
+note("Activ and GatPoly fill")
 
-# global densities over the die
-die = pya.Region(pya.Box(0, 0, um(die_side), um(die_side)))
-die_area = die.area()
+# global densities: each cell's own area times its placements, then the top cell's shapes and fill
+placements = {}
+for instance in top.each_inst():
+    placements[instance.cell.cell_index()] = placements.get(instance.cell.cell_index(), 0) + instance.size()
+die_area = (um(die_side)) ** 2
 for name, number in [("Activ", ACTIV), ("GatPoly", GATPOLY)] + list(METALS.items()):
     area = 0
     for datatype in (DRAWING, FILLER):
-        region = pya.Region(top.begin_shapes_rec(layer(number, datatype)))
-        region.merge()
-        area += region.area()
+        index = layer(number, datatype)
+        for cell_index, count in placements.items():
+            region = pya.Region(layout.cell(cell_index).begin_shapes_rec(index))
+            area += count * region.merged().area()
+        area += pya.Region(top.shapes(index)).merged().area()
     print(f"density {name} {100.0 * area / die_area:.1f} %", flush=True)
+
+# pattern and seal ring cells left over as top cells
+for cell_index in [cell.cell_index() for cell in layout.top_cells() if cell.name != top_name]:
+    layout.prune_cell(cell_index, -1)
 
 layout.write(gds_file)
 note(f"wrote {gds_file}")

@@ -7,8 +7,8 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # both modes at the slow and fast corners, with port budgets against the tree
+# The scenes come before the constraints, so that the budgets see every corner's tree.
 set ::clock_tree_built 1
-# The scenes come before the constraints, so that the port budgets see every corner's tree.
 foreach mode {func shift} {
     set_mode $mode
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs

@@ -10,3 +10,8 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 009,tpsmon RTL (one butterfly),detail_place,8,52472,900039,55.4,-1.20,-8.34,-0.64,0.0999,,halo blockages for global placement
 010,tpsmon RTL (one butterfly),detail_place,8,52545,900590,55.4,-1.08,-8.66,-0.66,0.0491,,global placement to 5% overflow
 011,tpsmon RTL (one butterfly),detail_place,8,51971,898868,55.0,1.41,0.00,-0.59,0.0491,,setup repair after placement
+101,stand-in core,cts,8,,,,0.17,0.00,-0.68,,,no bound on the distance between clock buffers (160 um gave 53 levels and 4.7 ns of latency)
+102,stand-in core,cts,8,,,,,,,,,demod_clk pad on a leaf of its own: adc_clk register slew from 604.6 to 149.4 ps
+103,tpsmon RTL (one butterfly),global_route,8,57788,959306,56.2,1.30,0.00,0.10,500 tracks,,layer adjustment 0.05 (0.65/0.5/0.15 left 10737 tracks at the FFT channel mouths)
+104,tpsmon RTL (one butterfly),final,8,58095,962349,56.3,0.06,0.00,0.09,500 tracks,0,first routed chip from the run 010 placement
+105,tpsmon RTL (one butterfly),gds,1,58095,962349,56.3,,,,,,own fill with bars: all global densities met; M5Fil.h short in one window (24.81%)
