@@ -143,7 +143,7 @@ foreach chain $chains {
     set functional [$c2p getNet]
     set name scan_out_mux_$chain_index
     set mux [odb::dbInst_create $block $mux_master $name]
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_out]
     $c2p disconnect
     $c2p connect $out
     [$mux findITerm X] connect $out
