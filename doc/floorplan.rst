@@ -6,23 +6,28 @@ The chip is a square die with the pad ring on all four edges and one core inside
 Core size
 ---------
 
-The core is sized for 53% starting utilization of the RAM area plus the standard-cell area of the synthesized netlist (``make synth`` on the RTL with one butterfly unit).
+The core is sized for 53% starting utilization of the RAM area plus the standard-cell area of the synthesized netlist (``make synth`` on the RTL with one butterfly unit). The outline was set from the first netlist with one butterfly and checked again at RTL freeze against the frozen netlist (commit of the RTL freeze, 46,025 cells).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2)
+     - First netlist (um2)
+     - Frozen netlist (um2)
    * - eleven 1024x64 RAMs, 784.48 x 336.46 um each
+     - 2,903,408
      - 2,903,408
    * - one 256x32 RAM, 416.64 x 118.78 um
      - 49,488
+     - 49,488
    * - standard cells of the netlist, pads left out
      - 744,283
+     - 750,226
    * - total
      - 3,697,179
+     - 3,703,122
 
-At 53% this needs 6.976 mm2, a square of 2,641.2 um. The core is 5,503 sites of 0.48 um wide and 699 rows of 3.78 um high, 2,641.4 by 2,642.2 um (6.979 mm2). The standard-cell figure is the netlist's cell area less the RAMs and pads, as the cell report of synthesis lists it. The side is computed again in this way from the netlist at RTL freeze. Scan replacement, the scan_en tree and repair bring the cells to about 0.90 mm2 after detailed placement, 55% of the core with the RAMs.
+At 53% the first netlist needs 6.976 mm2, a square of 2,641.2 um. The core is 5,503 sites of 0.48 um wide and 699 rows of 3.78 um high, 2,641.4 by 2,642.2 um (6.979 mm2). The frozen netlist fills that core to 53.06% at the start, so the outline stays as it is. The standard-cell figure is the netlist's cell area less the RAMs and pads, as the cell report of synthesis lists it. Scan replacement, the scan_en tree and repair bring the cells to about 0.90 mm2 after detailed placement, 55% of the core with the RAMs, and the clock trees and hold repair to about 0.97 mm2 after routing.
 
 Die and pad ring
 ----------------

@@ -79,6 +79,25 @@ clk_sys is divided into six branches by five clock gates (``clock_gate``, sg13g2
 
 During BIST the bist branch and every branch that holds a RAM are on. A stopped branch holds its RAMs' A_MEN low.
 
+RTL freeze
+----------
+
+The RTL is frozen with FFT_BUTTERFLIES set to 1. Later changes to rtl/ need a reason from a report, a review finding or a failing test, and are recorded in runs/. The frozen netlist (``make synth``) has 46,025 cells, 7,359 of them registers, and 750,226 um2 of standard cells besides 2,952,896 um2 of RAM. The outline that follows from it at 53% starting utilization is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 3,352 x 3,352 um, 11,235,904 um2
+   * - core
+     - 2,641.44 x 2,642.22 um, 6,979,265 um2
+   * - starting utilization
+     - 53.06% (RAM and standard cells of the frozen netlist)
+
+The planned size was about 32,000 placed instances. With FFT_BUTTERFLIES at 1 the chip places 51,971 standard cells (run 011) and routes with 58,189 (the routed layout of the RTL freeze), because the correlator evaluates the full metric of eight hypotheses in every sample and the FFT needs four 17 by 16 products for each butterfly. Nothing was cut or added to move the count.
+
 Unit interfaces
 ---------------
 

@@ -13,7 +13,7 @@ done
 iverilog -g2012 -o tb_io.vvp \
     "$root/tests/unit/io/tb_io.v" \
     "$root/rtl/clock_reset.v" "$root/rtl/adc_capture.v" "$root/rtl/demod_launch.v" "$root/rtl/sample_sync.v" \
-    "$root/rtl/clock_gate.v" "$root/rtl/sync_2ff.v" "$root/tests/models/sg13g2_slgcp_1.v"
+    "$root/rtl/clock_gate.v" "$root/rtl/sync_2ff.v" "$root/tests/models/sg13g2_slgcp_1.v" "$root/tests/models/sg13g2_mux2_1.v"
 
 status=0
 seed=0

@@ -1,0 +1,11 @@
+// behavioural stand-in of the kit's two-input mux, for unit simulations outside sign-off
+module sg13g2_mux2_1 (
+    output wire X,
+    input  wire A0,
+    input  wire A1,
+    input  wire S
+);
+
+    assign X = S ? A1 : A0;
+
+endmodule
