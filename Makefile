@@ -9,7 +9,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place report check_place test clean FORCE
+.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place report check_place signoff test clean FORCE
 
 all: report
 
@@ -108,6 +108,17 @@ doc/images/placed.png: $(PICTURES)/report_place.txt
 check_place: $(BUILD)/4_place.def
 	$(PNR) flow/check_place.tcl > $(BUILD)/check_place.log 2>&1 || { grep -E '^FAIL|check:' $(BUILD)/check_place.log; exit 1; }
 	@grep -E 'check:' $(BUILD)/check_place.log
+
+# the whole sign-off from a clean checkout: the chip to GDS, the sign-off command, then the project's own checks
+# on the same layout, with the parasitics that the command extracted
+SIGNOFF_OUT := build/signoff/tpsmon
+signoff: $(BUILD)/final.gds
+	@status=0; signoff run signoff/tpsmon.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/$$corner.spef $(BUILD)/final_$${corner%%_*}.spef; \
+	done; \
+	$(MAKE) --no-print-directory checks FINAL_SPEF=$(BUILD)/final_{corner}.spef POWER_SPEF=$(BUILD)/final_typ.spef || status=1; \
+	exit $$status
 
 # everything that CI runs
 test:

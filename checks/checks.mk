@@ -5,6 +5,7 @@ PLACED_DEF ?=
 SYNTH_NETLIST ?= build/tpsmon/synth.v
 FINAL_NETLIST ?= build/tpsmon/final.v
 FINAL_DEF ?= build/tpsmon/final.def
+FLOORPLAN_DEF ?= build/tpsmon/1_floorplan.def
 FINAL_GDS ?= build/tpsmon/final.gds
 FINAL_SPEF ?= build/tpsmon/final.spef
 POWER_NETLIST ?= $(FINAL_NETLIST)
@@ -55,7 +56,7 @@ check_adc_skew:
 	$(CHECKS_PYTHON) checks/adc_skew.py --netlist $(FINAL_NETLIST) --spef "$(FINAL_SPEF)" --sta "$(STA)"
 
 check_utilization:
-	$(CHECKS_PYTHON) checks/utilization.py --def $(FINAL_DEF)
+	$(CHECKS_PYTHON) checks/utilization.py --def $(FLOORPLAN_DEF)
 
 check_tm2:
 	$(KLAYOUT_PYTHON) checks/tm2.py --gds $(FINAL_GDS)

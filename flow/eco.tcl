@@ -46,12 +46,16 @@ proc layout_state {} {
     list $cells $nets
 }
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+# sign-off reads the slow corner with 12% more capacitance than this extraction, so loads are repaired with that margin
+set load_misses [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+puts "before the ECO: $load_misses capacitance and slew misses, the pads' board loads among them"
+
+if {$setup_slack < 0 || $hold_slack < 0 || $load_misses > 0} {
     remove_fillers
     lassign [layout_state] cells_before nets_before
 
     global_route -start_incremental
-    repair_design
+    repair_design -cap_margin 15 -slew_margin 15
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
     detailed_placement
