@@ -9,7 +9,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place report check_place signoff test clean FORCE
+.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place report check_place signoff pictures test clean FORCE
 
 all: report
 
@@ -103,6 +103,12 @@ report: $(PICTURES)/report_place.txt
 doc/images/placed.png: $(PICTURES)/report_place.txt
 	@mkdir -p $(@D)
 	convert $(PICTURES)/6_detail_place.png -resize 800x800 -colors 64 $@
+
+doc/images/routed.png: $(BUILD)/final.def
+	@mkdir -p $(@D)
+	convert $(PICTURES)/final.png -resize 800x800 -colors 64 $@
+
+pictures: doc/images/placed.png doc/images/routed.png
 
 # placed design against its constraints, macros and supplies
 check_place: $(BUILD)/4_place.def

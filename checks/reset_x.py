@@ -77,7 +77,9 @@ def main(report, args):
     if args.only != "netlist":
         design = json.load(open(report.require(args.design, "design description")))
         rtl = [report.require(path, "RTL file") for path in design["files"]]
-        simulate(report, args.simulator, "rtl", [BENCH] + rtl + cell_files() + bench_sim.kit_models(), args.work)
+        # kit cells that the RTL instantiates, beside the clock gate
+        rtl_cells = [os.path.join(os.path.dirname(bench_sim.CHECKS), "tests", "models", "sg13g2_mux2_1.v")]
+        simulate(report, args.simulator, "rtl", [BENCH] + rtl + cell_files() + rtl_cells + bench_sim.kit_models(), args.work)
     if args.only != "rtl":
         report.require(args.netlist, "final netlist")
         report.require(args.cell_models, "cell models")
