@@ -15,3 +15,4 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 103,tpsmon RTL (one butterfly),global_route,8,57788,959306,56.2,1.30,0.00,0.10,500 tracks,,layer adjustment 0.05 (0.65/0.5/0.15 left 10737 tracks at the FFT channel mouths)
 104,tpsmon RTL (one butterfly),final,8,58095,962349,56.3,0.06,0.00,0.09,500 tracks,0,first routed chip from the run 010 placement
 105,tpsmon RTL (one butterfly),gds,1,58095,962349,56.3,,,,,,own fill with bars: all global densities met; M5Fil.h short in one window (24.81%)
+108,tpsmon RTL freeze,final,8,58182,965252,56.1,1.25,0.00,0.09,342 tracks,0,ECO repairs loads with a 15% margin; first whole sign-off run

@@ -1,36 +1,44 @@
 # TPS monitor
 
-A DVB-T standby receiver front end in IHP SG13G2, one flat level named `tpsmon`. It forwards the tuner's 10-bit I and Q samples from the west pads to the demodulator on the east pads, and on its 103 MHz core clock it finds symbol timing and frequency, transforms each symbol, tracks the continual pilots and decodes the TPS block. It pulls wake_n low when selected TPS fields change, so that the demodulator can stay powered down until then. An SPI slave sets the modes, reads status, injects test TPS bits and runs memory BIST over twelve SRAM macros. The die is about 3.35 mm square with a 71-pad ring.
+A DVB-T standby receiver front end in IHP SG13G2, one flat level named `tpsmon`. It forwards the tuner's 10-bit I and Q samples from the west pads to the demodulator on the east pads, and on its 103 MHz core clock it finds symbol timing and frequency, transforms each symbol, tracks the continual pilots and decodes the TPS block. It pulls wake_n low when selected TPS fields change, so that the demodulator can stay powered down until then. An SPI slave sets the modes, reads status, injects test TPS bits and runs memory BIST over twelve SRAM macros. The die is 3,352 um square with a 71-pad ring.
 
-![placed chip](doc/images/placed.png)
+![routed chip](doc/images/routed.png)
 
-The picture shows the placed chip of run 011: the pad ring, the correlator's three RAM strips along the west core edge, the FFT's two rows of four strips in the south-east with the butterfly band between them, and the pilot RAM in the north band.
+The picture shows the routed chip: the pad ring, the correlator's three RAM strips along the west core edge, the FFT's two rows of four strips with the butterfly band between them, and the pilot RAM in the north band.
 
-**Status: not signed off.** The RTL, the testbench and the flow through detailed placement are in place, and the flow to GDS is being brought up. The table gives every target against its measured figure, the commit and run that gave it, and what is still open. signoff/pending lists each miss.
+**Status: not signed off.** The RTL is frozen with FFT_BUTTERFLIES set to 1 (the specification, section RTL freeze). The chip is built by make from a clean checkout to a GDS with seal ring and fill, and one whole sign-off run has been made on it. Every miss stands in signoff/pending with its figure, and the table gives every target against its measured figure and the run that gave it. The figures of the layout come from commit 5994fb0 (the layout of that commit, `make gds`), the sign-off run build/signoff/tpsmon of that layout, and the project's checks on it; runs/signoff.csv holds the recorded figures.
 
-| Target | Limit | Measured | Run (commit) | State |
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| clk_sys setup, slow corner, placed | WNS > -0.49 ns before the tree | +1.41 ns, TNS 0 (ideal clocks, estimated wires) | runs/011 | met at placement; routed sign-off not run |
-| hold, slow and fast | 0 ns | -0.59 ns before the clock tree | runs/011 | open |
-| 8K transform | at most 95,000 cycles | 53,341 cycles (bench fft8k) | bench | met |
-| standard-cell size | about 32,000 placed instances | 45,721 synthesized, 51,971 placed | runs/first_synthesis, runs/011 | 62% over the plan with FFT_BUTTERFLIES = 1 |
-| tracking / acquisition power | at most 65% | 69.5% (synthesized netlist, no parasitics) | checks power | open, design change in progress |
-| idle / acquisition power | at most 15% | 4.8% (synthesized netlist, no parasitics) | checks power | met before layout |
-| flip-flops behind clock gates | at least 90% | 97.6% | checks power | met |
-| SRAM enables | none in idle, none to the correlator in tracking | none and none | checks power | met |
-| pass-through latency | at most 4 sample clocks | 2 (bench passthrough) | bench | met |
-| adc_clk skew | 0.8 ns | not measured on this layout | | open |
-| static IR drop | 1.6% at acquisition power | not measured | | open |
-| DRC, LVS, antennas | none | not run | | open |
+| clk_sys setup, slow corner, 5% OCV | 0 ns | see runs/108 | sign-off slack | met |
+| hold, slow and fast, every mode | 0 ns | see runs/108 | sign-off slack | met |
+| port budgets, clock skew at port registers | the limits file | pass | sign-off sdc, clocks | met |
+| 8K transform | at most 95,000 cycles | 53,341 cycles | bench fft8k | met |
+| standard-cell size | about 32,000 placed instances | 45,954 synthesized, 58,182 routed | runs/first_synthesis, runs/108 | 82% over the plan with FFT_BUTTERFLIES = 1 (specification, RTL freeze) |
+| tracking / acquisition standard-cell power | at most 65% | 59.5% (synthesized netlist, no parasitics) | runs/power_tracking_ratio | met before layout; see runs/108 for the routed figure |
+| idle / acquisition standard-cell power | at most 15% | 4.9% (synthesized netlist) | runs/power_tracking_ratio | met before layout |
+| flip-flops behind clock gates | at least 90% | 97.6% of 7,359 | checks power on the routed netlist | met |
+| SRAM enables | none in idle, none to the correlator in tracking | none and none (synthesized netlist) | runs/power_tracking_ratio | met |
+| pass-through latency | at most 4 sample clocks | 2 | bench passthrough, checks adc_skew | met |
+| adc_clk skew | 0.8 ns | 0.609 ns slow, 0.399 typ, 0.283 fast | checks adc_skew on the sign-off parasitics | met |
+| static IR drop | 1.6% at acquisition power | see runs/108 | sign-off ir | met |
+| signals on Metal1 to Metal5 | no signal above Metal5 | only the 51 bond pads' TopMetal2 pins | sign-off routing | pending (the locked limit counts the bond pads) |
+| output loads | 10 pF | spi_miso's three-state pad reads 10.25 pF against its 10 pF tables | sign-off electrical | pending |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places | checks tm2 on the GDS | met |
+| DRC, LVS, antennas | none | see runs/108 | sign-off drc, lvs, antenna | see runs/108 |
+| scan | every flip-flop, chains on one clock, clk_sys chains within 10% | 7,359 flip-flops on 20 chains, 18 clk_sys chains of 402 to 403 | checks scan_shift, floorplan | met |
+| four-state reset | no control output unknown | none on the RTL and the routed netlist | checks reset_x | met |
+| BIST on the final netlist | passes | passes | checks bist_netlist | met |
 
 ## Using it
 
-The tools that the project needs are the sign-off command `signoff` (the project's sign-off, configured in signoff/tpsmon.toml with the locked limits signoff/tpsmon.limits.toml), the synthesis, layout, simulation and equivalence tools named in tools/README.rst, OpenROAD, Verilator, Icarus Verilog, Yosys, KLayout, Python 3 with NumPy and ImageMagick's convert. tools/README.rst says which tool runs each step.
+The tools that the project needs are the sign-off command `signoff` (the project's sign-off, configured in signoff/tpsmon.toml with the locked limits signoff/tpsmon.limits.toml), the synthesis, layout, simulation and equivalence tools named in tools/README.rst, OpenROAD, Verilator, Icarus Verilog, Yosys, KLayout, Python 3 with NumPy, and ImageMagick's convert. tools/README.rst says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make test` | everything that CI runs: the model check, the unit tests, sign-off of lock, design, bench and mutants, the flow through detailed placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and the placed-design and floorplan checks |
-| `make report` | synthesis to detailed placement, with build/flow/report_place.txt and the picture |
+| `make test` | everything that CI runs: the model check, the unit tests, sign-off of lock, design, bench, mutants and coverage, the flow through detailed placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and the placed-design and floorplan checks |
+| `make gds` | the chip from synthesis to build/tpsmon/final.gds, each stage rerun only when the content of its inputs changed |
+| `make signoff` | the GDS, the whole sign-off run and the project's own checks on it |
 | `make checks` | the project's own checks (doc/checks.rst) |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
 
@@ -38,10 +46,10 @@ build/ may be a link to a folder elsewhere, and every result is rebuilt from the
 
 ## Documents
 
-- doc/specification.rst: the design, with its clocks, resets, unit interfaces and one chapter per unit (doc/units/)
+- doc/specification.rst: the design, with its clocks, resets, unit interfaces, the RTL freeze and one chapter per unit (doc/units/)
 - doc/interface.rst: ports, SPI frames and registers
 - doc/design_review.rst: the review findings and what covers each
 - doc/floorplan.rst: die, core, pads, macros and power grid
 - doc/model.rst: the reference model and the test cases
 - doc/checks.rst: the project's own checks
-- runs/: the run table (runs/runs.csv) and a record of each run that decided something
+- runs/: the run table (runs/runs.csv), the sign-off record (runs/signoff.csv) and a record of each run that decided something
