@@ -51,7 +51,7 @@ All positions are measured from the core origin. RAM orientation R90 puts the pi
      - west core edge, from south to north, 110 um apart
      - R90, pins into the west channel
    * - fft banks 4 to 7 (buffer B)
-     - south core edge, ending 130 um short of the east core edge
+     - south core edge, ending 130 um short of the east core edge, with 4.8 um between the back-to-back strips of banks 5 and 6 (and 1 and 2)
      - R90, R270, R90, R270
    * - fft banks 0 to 3 (buffer A)
      - above buffer B and the 300 um butterfly band

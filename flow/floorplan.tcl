@@ -135,13 +135,13 @@ set fft [macro_instances $ram_master $fft_pattern]
 if {[llength $fft] != 8} {
     error "expected eight fft RAMs, found: $fft"
 }
-set bank_width [expr {4 * $strip_width + 2 * $fft_channel}]
+set bank_width [expr {4 * $strip_width + 2 * $fft_channel + $fft_back_gap}]
 set bank_x [expr {$core_x + $core_width - $east_column - $bank_width}]
 set bank_x [expr {round($bank_x / $site_width) * $site_width}]
 set row_b $core_y
 set row_a [expr {$core_y + $strip_height + $butterfly_band}]
-set offsets [list 0.0 [expr {$strip_width + $fft_channel}] [expr {2 * $strip_width + $fft_channel}] \
-    [expr {3 * $strip_width + 2 * $fft_channel}]]
+set offsets [list 0.0 [expr {$strip_width + $fft_channel}] [expr {2 * $strip_width + $fft_channel + $fft_back_gap}] \
+    [expr {3 * $strip_width + 2 * $fft_channel + $fft_back_gap}]]
 set orientations {R90 R270 R90 R270}
 foreach index {0 1 2 3} {
     set x [expr {$bank_x + [lindex $offsets $index]}]

@@ -68,6 +68,8 @@ set corr_pattern *corr*
 set fft_pattern *fft*
 set corr_gap 110.0
 set fft_channel 120.0
+# back-to-back strips keep apart, because their Metal2 and N-well next to the shared edge break M2.b and NW.b1 when they abut
+set fft_back_gap 4.8
 set butterfly_band 300.0
 set east_column 130.0
 set pilot_x 1760.0

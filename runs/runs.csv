@@ -16,3 +16,4 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 104,tpsmon RTL (one butterfly),final,8,58095,962349,56.3,0.06,0.00,0.09,500 tracks,0,first routed chip from the run 010 placement
 105,tpsmon RTL (one butterfly),gds,1,58095,962349,56.3,,,,,,own fill with bars: all global densities met; M5Fil.h short in one window (24.81%)
 108,tpsmon RTL freeze,final,8,58182,965252,56.1,1.25,0.00,0.09,342 tracks,0,ECO repairs loads with a 15% margin; first whole sign-off run
+109,tpsmon RTL freeze,gds,8,58260,974404,,0.49,0.00,0.09,,0,4.8 um between the back-to-back FFT strips; kit well deck clean

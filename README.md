@@ -27,7 +27,7 @@ The picture shows the routed chip: the pad ring, the correlator's three RAM stri
 | output loads | 10 pF | spi_miso's three-state pad reads 10.25 pF against its 10 pF tables | sign-off electrical | pending |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places | checks tm2 on the GDS | met |
 | LVS, antennas | none | LVS 26 of 26 items, no antenna violation | sign-off lvs, antenna | met |
-| DRC | no marker | 2,576 M2.b and 516 NW.b1 markers on the abutment of the back-to-back FFT strips; one extra rule deck not finished | sign-off drc, runs/108 | pending |
+| DRC | no marker | 2,576 M2.b and 516 NW.b1 markers on the abutment of the back-to-back FFT strips; one extra rule deck not finished | sign-off drc, runs/108 | pending; the floorplan now keeps the strips 4.8 um apart, and the kit's well deck finds no NW.b1 on that layout (runs/109), which has not been signed off again |
 | scan | every flip-flop, chains on one clock, clk_sys chains within 10% | 7,359 flip-flops on 20 chains, 18 clk_sys chains of 402 to 403 | checks scan_shift, floorplan | met |
 | four-state reset | no control output unknown | none on the RTL and the routed netlist | checks reset_x | met |
 | BIST on the final netlist | passes | passes | checks bist_netlist | met |
