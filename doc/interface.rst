@@ -279,7 +279,7 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
      - DET_FREQ
      - R
      - 0x0000
-     - coarse frequency in use, as FREQ_SET: FREQ_SET after a warm start, plus every estimate of the correlator since
+     - coarse frequency in use, as FREQ_SET: FREQ_SET after a warm start, plus the fresh estimates that the correlator has given since in acquisition, up to the finding of the integer offset (see the specification, Mode control)
    * - 0x15
      - DET_INT
      - R

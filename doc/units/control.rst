@@ -277,7 +277,16 @@ Mode control is a state machine with three start states beside the four that STA
 
 A start state turns the branch clocks on four cycles before the run levels rise, so the units get at least three clock edges with run low, and the datapath reset, which clock_reset releases one cycle after SOFT_RESET falls, is already released. Entering acquisition raises restart for one cycle with the run levels. Leaving a state lowers the run levels at once, and a branch enable stays high for two more cycles, so each unit sees run low on two clock edges before its clock stops and can park its RAM enables. The front enable has no run level and falls at once. Enables and run levels are registers, and an assertion in the RTL checks that no run level is high without its enable.
 
-In acquisition every corr_valid loads the window. timing_load is raised one cycle later with timing_start = corr_end + 1 + G, where G is the guard length of the peak's hypothesis (N/32 to N/4 with N = 2048 or 8192). sym_mode_8k and sym_guard take the peak's hypothesis, and coarse_freq takes coarse_freq + corr_freq modulo 2^16, because corr_freq is the offset still left in the rotated samples. A peak with a new hypothesis therefore moves the window at once. Peaks in other states are ignored, and coarse_freq holds in tracking.
+In acquisition every corr_valid loads the window. timing_load is raised one cycle later with timing_start = corr_end + 1 + G, where G is the guard length of the peak's hypothesis (N/32 to N/4 with N = 2048 or 8192). sym_mode_8k and sym_guard take the peak's hypothesis. A peak with a new hypothesis therefore moves the window at once. Peaks in other states are ignored, and coarse_freq holds in tracking.
+
+corr_freq is the offset still left in the rotated samples, so a peak adds it to coarse_freq (modulo 2^16), but only when the estimate is fresh and int_found is low:
+
+- The lag products of a peak's window reach N + G samples back from corr_end, and the rotator turns up to two samples after a change with the old increment. The estimate span S of a hypothesis is therefore N + G + 4 samples: 2116, 2180, 2308 and 2564 in 2K and 8452, 8708, 9220 and 10244 in 8K, for guards 1/32 to 1/4.
+- The mark is rot_count in the cycle of the last change of the rotator's increment in this acquisition: an update of coarse_freq, a step of int_offset by the pilot engine's search, or a peak whose mode differs from sym_mode_8k, because the mode scales the integer step.
+- An estimate is fresh when no mark has been set since acquisition was entered, or when corr_end - mark, taken modulo 2^16 as a signed number, is S or more. A report of a shorter guard confirms sooner than that of a longer one, so later reports of the same symbol can end ahead of the mark and read negative.
+- Once int_found is set the pilot engine's fine loop owns the frequency, and coarse_freq holds.
+
+Without the rule, every report in the first symbol of a long guard (one for each shorter guard, as the Guard correlator's Decision section says) would add the same offset, and a window that straddles an integer step would add an angle that is not a frequency. A report whose corr_end lies 32,768 to 65,535 samples after the mark (modulo 2^16) also reads as not fresh. In acquisition a fresh report comes every two symbols or so and sets a new mark, so this needs a gap of over 3.5 ms without a fresh report, and then costs the frequency of the reports in up to 3.6 ms more. Their timing and hypothesis still load.
 
 RUN 2 is taken as a request when it is written, so a warm-started chip that loses lock with AUTO_REACQUIRE set searches in acquisition like any other, and finds its way back to tracking by lock.
 
@@ -320,9 +329,13 @@ SOFT_RESET does not reset mode control. It sends the state to idle, so timing_st
      - in
      - 1, 16, 1, 2, 16, 1
      - from the guard correlator
-   * - int_found, pilot_ok
+   * - rot_count
      - in
-     - 1, 1
+     - 16
+     - from the rotator, the count of the last rotated sample
+   * - int_offset, int_found, pilot_ok
+     - in
+     - 8, 1, 1
      - from the pilot engine
    * - sync_lost
      - in

@@ -19,12 +19,14 @@ module mode_control_tb;
     logic [7:0]  cfg_int = 8'd0;
     logic        bist_start = 1'b0;
     logic        bist_done = 1'b0;
+    logic [15:0] rot_count = 16'd0;
     logic        corr_valid = 1'b0;
     logic [15:0] corr_end = 16'd0;
     logic        corr_mode_8k = 1'b0;
     logic [1:0]  corr_guard = 2'd0;
     logic [15:0] corr_freq = 16'd0;
     logic        corr_lock = 1'b0;
+    logic [7:0]  int_offset = 8'd0;
     logic        int_found = 1'b0;
     logic        pilot_ok = 1'b1;
     logic        sync_lost = 1'b0;
@@ -64,12 +66,14 @@ module mode_control_tb;
         .cfg_int            (cfg_int),
         .bist_start         (bist_start),
         .bist_done          (bist_done),
+        .rot_count          (rot_count),
         .corr_valid         (corr_valid),
         .corr_end           (corr_end),
         .corr_mode_8k       (corr_mode_8k),
         .corr_guard         (corr_guard),
         .corr_freq          (corr_freq),
         .corr_lock          (corr_lock),
+        .int_offset         (int_offset),
         .int_found          (int_found),
         .pilot_ok           (pilot_ok),
         .sync_lost          (sync_lost),
@@ -191,6 +195,53 @@ module mode_control_tb;
         corr_valid = 1'b0;
     endtask
 
+    // estimate span S for guards 1/32 to 1/4, 2K then 8K
+    int spans [8] = '{2116, 2180, 2308, 2564, 8452, 8708, 9220, 10244};
+
+    function automatic logic [15:0] span(input int hypothesis);
+        return 16'(spans[hypothesis]);
+    endfunction
+
+    // A peak always loads timing and mode. The bench holds rot_count at count
+    // through the peak, so a peak that adds leaves its mark at count.
+    task automatic frequency_peak(input logic [15:0] last, input int hypothesis, input logic [15:0] count,
+                                  input bit adds, input string what);
+        logic [15:0] freq = 16'($urandom_range(1, 65535));
+        logic [15:0] coarse = coarse_freq;
+        logic [15:0] expected = adds ? coarse + freq : coarse;
+        int loads = timing_loads;
+        rot_count = count;
+        peak(last, hypothesis[2], hypothesis[1:0], freq);
+        @(negedge clk);
+        check(timing_loads == loads + 1, $sformatf("%s: one timing_load per peak", what));
+        check(timing_start == window(last, hypothesis[2], hypothesis[1:0]),
+              $sformatf("%s: timing_start for hypothesis %0d", what, hypothesis));
+        check(sym_mode_8k == hypothesis[2] && sym_guard == hypothesis[1:0],
+              $sformatf("%s: mode from hypothesis %0d", what, hypothesis));
+        check(coarse_freq == expected,
+              $sformatf("%s: coarse_freq %04x after corr_freq %04x, expected %04x (hypothesis %0d, corr_end %0d)",
+                        what, coarse_freq, freq, expected, hypothesis, last));
+    endtask
+
+    // int_offset moves in the cycle that carries count, and rot_count runs on after it
+    task automatic step_int(input logic [7:0] value, input logic [15:0] count);
+        @(negedge clk);
+        int_offset = value;
+        rot_count = count;
+        @(negedge clk);
+        rot_count = count + 16'd7;
+        cycles(2);
+    endtask
+
+    task automatic enter_acquisition(input string what);
+        cfg_run = 2'd0;
+        cycles(4);
+        check(state == 2'd0, $sformatf("%s: not idle", what));
+        cfg_run = 2'd1;
+        wait_running(what);
+        check(state == 2'd1, $sformatf("%s: not in acquisition", what));
+    endtask
+
     task automatic test_reset;
         check({en_front, en_corr, en_fft, en_pilot, en_bist} == 5'd0, "enables after reset");
         check({run_corr, run_fft, run_pilot, acquire, restart, timing_load, int_load, bist_launch} == 8'd0, "strobes after reset");
@@ -210,23 +261,29 @@ module mode_control_tb;
         cycles(20);
         check(state == 2'd1, "lock taken before any peak");
         corr_lock = 1'b0;
-        for (int hypothesis = 0; hypothesis < 8; hypothesis++) begin
-            logic [15:0] last = $urandom;
-            logic [15:0] freq = $urandom;
-            int loads = timing_loads;
-            logic [15:0] coarse = coarse_freq;
-            peak(last, hypothesis[2], hypothesis[1:0], freq);
-            @(negedge clk);
-            check(timing_loads == loads + 1, "one timing_load per peak");
-            check(timing_start == window(last, hypothesis[2], hypothesis[1:0]), $sformatf("timing_start for hypothesis %0d", hypothesis));
-            check(coarse_freq == coarse + freq && sym_mode_8k == hypothesis[2] && sym_guard == hypothesis[1:0], "coarse and mode from the peak");
+
+        // each peak at S or more after the last one adds
+        int_found = 1'b0;
+        begin
+            logic [15:0] mark;
+            for (int hypothesis = 0; hypothesis < 8; hypothesis++) begin
+                logic [15:0] last = $urandom;
+                logic [15:0] count;
+                if (hypothesis > 0) last = mark + span(hypothesis) + 16'($urandom_range(0, 4000));
+                count = last + 16'($urandom_range(1, 1500));
+                frequency_peak(last, hypothesis, count, 1'b1, "coarse and mode from the peak");
+                mark = count;
+            end
         end
         check(state == 2'd1, "no lock without corr_lock");
+
+        // int_found is high at lock, so the locking peak adds nothing
+        int_found = 1'b1;
         begin
             logic [15:0] coarse = coarse_freq;
             peak(16'd100, 1'b0, 2'd0, 16'h0123, 1'b1);
             wait_state(2'd2, 4, "lock");
-            check(coarse_freq == coarse + 16'h0123, "coarse frequency at lock");
+            check(coarse_freq == coarse, "coarse frequency held at lock");
         end
         cycles(1);
         check(!run_corr && run_fft && run_pilot && !acquire && peak_lock, "tracking levels");
@@ -356,6 +413,86 @@ module mode_control_tb;
         check(restarts == previous + 1, "restart after the soft reset");
     endtask
 
+    task automatic test_fresh;
+        logic [15:0] mark;
+        logic [15:0] count;
+        corr_lock = 1'b0;
+        int_found = 1'b0;
+        enter_acquisition("fresh estimates");
+
+        // no mark yet
+        mark = $urandom;
+        frequency_peak(mark - 16'd1500, 0, mark, 1'b1, "first peak after acquisition entry");
+
+        // S - 1 and S after the mark, corr_end wrapping at the 8K guard 1/32
+        for (int hypothesis = 0; hypothesis < 8; hypothesis++) begin
+            logic [15:0] next = (hypothesis == 3) ? 16'hFC00 : 16'($urandom);
+
+            // other mode, not fresh
+            if (hypothesis == 4) begin
+                frequency_peak(mark + span(hypothesis) - 16'd1, hypothesis, mark + 16'd3000, 1'b0,
+                               $sformatf("other mode, corr_end S - 1 after the mark, hypothesis %0d", hypothesis));
+                frequency_peak(mark + span(hypothesis), hypothesis, mark + 16'd4000, 1'b0,
+                               $sformatf("corr_end S after the mark that a mode change moved, hypothesis %0d", hypothesis));
+                mark = mark + 16'd3000;
+            end
+
+            frequency_peak(mark + span(hypothesis) - 16'd1, hypothesis, mark + 16'd3000, 1'b0,
+                           $sformatf("corr_end S - 1 after the mark, hypothesis %0d", hypothesis));
+            frequency_peak(mark + span(hypothesis), hypothesis, next, 1'b1,
+                           $sformatf("corr_end S after the mark, hypothesis %0d", hypothesis));
+            mark = next;
+        end
+
+        // shorter guards of the same symbol end ahead of the mark
+        frequency_peak(mark - 16'd1, 4, mark + 16'd40, 1'b0, "corr_end one sample ahead of the mark");
+        frequency_peak(mark - 16'd704, 5, mark + 16'd80, 1'b0, "corr_end ahead of the mark");
+        frequency_peak(mark + 16'd32768, 7, mark + 16'd33000, 1'b0, "corr_end 32768 after the mark");
+        count = mark + 16'd33500;
+        frequency_peak(mark + 16'd32767, 7, count, 1'b1, "corr_end 32767 after the mark");
+        mark = count;
+
+        // an int_offset step sets the mark
+        count = mark + 16'd12000;
+        step_int(8'hFD, count);
+        frequency_peak(count + span(6) - 16'd1, 6, count + 16'd9300, 1'b0, "corr_end S - 1 after an int_offset step, 8K");
+        mark = count + 16'd9400;
+        frequency_peak(count + span(6), 6, mark, 1'b1, "corr_end S after an int_offset step, 8K");
+
+        // other mode with int_found high
+        int_found = 1'b1;
+        count = mark + span(0) + 16'd200;
+        frequency_peak(mark + span(0) + 16'd100, 0, count, 1'b0, "other mode, fresh peak with int_found");
+        int_found = 1'b0;
+        mark = count;
+        frequency_peak(mark + span(0) - 16'd1, 0, mark + 16'd2500, 1'b0, "corr_end S - 1 after a mode change with int_found");
+        count = mark + 16'd2600;
+        frequency_peak(mark + span(0), 0, count, 1'b1, "corr_end S after a mode change with int_found");
+        mark = count;
+
+        // same mode with int_found high adds nothing and leaves the mark alone
+        int_found = 1'b1;
+        frequency_peak(mark + span(0) + 16'd100, 0, mark + span(0) + 16'd200, 1'b0, "fresh peak with int_found");
+        int_found = 1'b0;
+        count = mark + span(0) + 16'd1000;
+        frequency_peak(mark + span(0) + 16'd300, 0, count, 1'b1, "first fresh peak after int_found fell");
+        mark = count;
+
+        // an upward int_offset step in 2K
+        count = mark + 16'd20000;
+        step_int(8'h02, count);
+        frequency_peak(count + span(2) - 16'd1, 2, count + 16'd2400, 1'b0, "corr_end S - 1 after an int_offset step");
+        mark = count + 16'd2500;
+        frequency_peak(count + span(2), 2, mark, 1'b1, "corr_end S after an int_offset step");
+
+        // a new entry forgets the mark, and a step made outside acquisition
+        cfg_run = 2'd0;
+        cycles(4);
+        step_int(8'h00, mark + 16'd10);
+        enter_acquisition("second entry");
+        frequency_peak(mark + 16'd12, 5, mark + 16'd20, 1'b1, "first peak after a new acquisition entry");
+    endtask
+
     task automatic test_random;
         for (int step = 0; step < 4000; step++) begin
             @(negedge clk);
@@ -366,6 +503,8 @@ module mode_control_tb;
             bist_done = $urandom_range(0, 20) == 0;
             corr_valid = $urandom_range(0, 30) == 0;
             corr_end = $urandom;
+            rot_count = $urandom;
+            if ($urandom_range(0, 40) == 0) int_offset = $urandom;
             corr_lock = $urandom;
             int_found = $urandom;
             pilot_ok = $urandom_range(0, 3) != 0;
@@ -394,6 +533,7 @@ module mode_control_tb;
         test_warm_start();
         test_idle_and_bist();
         test_soft_reset();
+        test_fresh();
         test_random();
         rst_n = 1'b0;
         #20;
