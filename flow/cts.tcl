@@ -55,7 +55,8 @@ if {[$clock_pad getNet] ne $adc_root} {
     error "demod_clk pad is not on the adc_clk root net"
 }
 
-# registers in leaves of at most eight by height, the clock pad on a leaf of its own
+# registers in leaves of at most four by height, the clock pad on a leaf of its own
+# Leaves of seven registers reached 154 ps of clock slew at typical, against 150.
 set registers {}
 foreach sink $demod_sinks {
     set box [[[lindex $sink 1] getInst] getBBox]
@@ -63,7 +64,7 @@ foreach sink $demod_sinks {
 }
 set registers [lmap entry [lsort -integer -index 0 $registers] {lindex $entry 1}]
 set leaves {}
-set leaf_count [expr {([llength $registers] + 7) / 8}]
+set leaf_count [expr {([llength $registers] + 3) / 4}]
 for {set index 0} {$index < $leaf_count} {incr index} {
     set first [expr {$index * [llength $registers] / $leaf_count}]
     set last [expr {($index + 1) * [llength $registers] / $leaf_count - 1}]
