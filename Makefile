@@ -118,8 +118,9 @@ check_place: $(BUILD)/4_place.def
 # the whole sign-off from a clean checkout: the chip to GDS, the sign-off command, then the project's own checks
 # on the same layout, with the parasitics that the command extracted
 SIGNOFF_OUT := build/signoff/tpsmon
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
-	@status=0; signoff run signoff/tpsmon.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	@status=0; signoff run signoff/tpsmon.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/$$corner.spef $(BUILD)/final_$${corner%%_*}.spef; \
 	done; \
