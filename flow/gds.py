@@ -151,9 +151,11 @@ def fill(region, cell, pitch_x, pitch_y, space, on_grid=True):
     return left
 
 
-# metal fill: 4.4 um squares at 5.2 um (72 %, under the 75 % that any window allows), then 1 um squares in what is
-# left, 0.6 and 0.5 um clear of the layer's own wires and pins (the kit asks 0.42). Over the rows Metal1 fills only
-# between the rails. The SRAMs hold no Metal5, so Metal5 fills over them too, clear of the wires that cross them.
+# metal fill: 4.4 um squares at 5.2 um (72 %, under the 75 % that any window allows), 0.6 um clear of the layer's
+# own wires and pins, then 1 um squares at 1.42 um in what is left. The small squares keep 0.25 um to the wires plus
+# 0.21 um inside their tile, so that they stand 0.42 um from wires and from each other, the kit's filler space, and
+# fit any gap of 1.92 um. Over the rows Metal1 fills only between the rails. The SRAMs hold no Metal5, so Metal5
+# fills over them too, clear of the wires that cross them.
 no_metal = pya.Region(top.begin_shapes_rec(layer(NO_METAL_FILLER, DRAWING)))
 for name, number in METALS.items():
     if name.startswith("TopMetal"):
@@ -167,22 +169,15 @@ for name, number in METALS.items():
         area = free
     occupied += pya.Region(top.begin_shapes_rec(layer(number, NOFILL)))
     target = area - occupied.sized(um(0.6)) - no_metal
-    small = pattern(f"fill_{name}_small", [((number, FILLER), (0.3, 0.3, 1.3, 1.3))])
     if name == "Metal1":
+        small = pattern(f"fill_{name}_small", [((number, FILLER), (0.3, 0.3, 1.3, 1.3))])
         fill(target, small, 1.6, 1.6, 0.0, on_grid=False)
     else:
         large = pattern(f"fill_{name}_large", [((number, FILLER), (0.4, 0.4, 4.8, 4.8))])
         taken = target - fill(target, large, 5.2, 5.2, 0.6)
-        target = area - occupied.sized(um(0.5)) - no_metal - taken
-        taken += target - fill(target, small, 1.6, 1.6, 0.3, on_grid=False)
-
-        # Metal2, and Metal5 over the RAM strips and the butterfly band, stay under their minimum density with
-        # squares alone, so 0.5 um bars along the wires take the gaps between them, 0.45 um away.
-        bars = {"Metal2": ((0.25, 0.25, 0.75, 2.25), 1.0, 2.5), "Metal5": ((0.25, 0.5, 2.25, 1.0), 2.5, 1.5)}
-        if name in bars:
-            box, pitch_x, pitch_y = bars[name]
-            target = area - occupied.sized(um(0.45)) - no_metal - taken
-            fill(target, pattern(f"fill_{name}_bar", [((number, FILLER), box)]), pitch_x, pitch_y, 0.0, on_grid=False)
+        target = area - occupied.sized(um(0.25)) - no_metal - taken
+        small = pattern(f"fill_{name}_small", [((number, FILLER), (0.21, 0.21, 1.21, 1.21))])
+        fill(target, small, 1.42, 1.42, 0.0, on_grid=False)
     note(f"{name} fill")
 
 # top metal fill: 10 x 5 um plates at 13 x 8 um, 3 um clear of the grid and the ring
