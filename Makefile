@@ -1,5 +1,5 @@
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include checks/checks.mk
 include flow/backend.mk
 
