@@ -65,7 +65,7 @@ All positions are measured from the core origin. RAM orientation R90 puts the pi
 
 Each FFT row is two facing pairs around a 120 um channel, 4 x 336.46 + 2 x 120 = 1,585.8 um wide, and ends 130 um short of the east core edge, which leaves the demod_launch column. The FFT bank is 2 x 784.48 + 300 = 1,869.0 um tall, so the north band is 769.5 um. The correlator column is 3 x 784.48 + 2 x 110 = 2,573.4 um tall, and its two gaps let the west pad nets reach the west channel on the lower metals. Rows are cut 10 um around every macro, and a placement blockage of the same 10 um halo keeps global placement off the macros.
 
-The 20 demod output registers are fenced into the east column by an inclusive region, 130 um wide along the east core edge and reaching 130 um beyond the first and last demod pads, so that each stands beside its pad. Other cells may share the column. Their demod_clk leaves take four registers each, which keeps the clock slew at the output registers near 66 ps at typical, where leaves of seven registers spread over the middle of the die had reached 154 ps.
+The 20 demod output registers are fenced into the east column by an inclusive region, 130 um wide along the east core edge and reaching 130 um beyond the first and last demod pads, so that each stands at about the height of its pad. Other cells may share the column. Their demod_clk leaves take four registers each, so that the worst clock slew of the chip at typical is 66 ps (runs/111), where leaves of seven registers spread over the middle of the die had reached 154 ps at one output register.
 
 Power grid
 ----------

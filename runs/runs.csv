@@ -17,3 +17,7 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 105,tpsmon RTL (one butterfly),gds,1,58095,962349,56.3,,,,,,own fill with bars: all global densities met; M5Fil.h short in one window (24.81%)
 108,tpsmon RTL freeze,final,8,58182,965252,56.1,1.25,0.00,0.09,342 tracks,0,ECO repairs loads with a 15% margin; first whole sign-off run
 109,tpsmon RTL freeze,gds,8,58260,974404,,0.49,0.00,0.09,,0,4.8 um between the back-to-back FFT strips; kit well deck clean
+110,tpsmon fresh-window frequency,final,8,59104,977009,56.3,0.16,0.00,0.09,45 tracks,0,mode control takes only fresh coarse-frequency estimates (46215 synthesized cells)
+111,tpsmon fresh-window frequency,final,8,58859,977051,56.3,0.65,0.00,0.09,117 tracks,0,demod_launch fenced in the east column with four registers a demod leaf; sign-off clock slew 66 ps at typical
+112,tpsmon fresh-window frequency,gds,1,58859,977051,56.3,,,,,,1 um fill squares at 0.42 um; lowest 800 um window 26.41% Metal2 and 28.94% Metal3
+113,tpsmon fresh-window frequency,signoff,8,58859,977051,56.3,1.12,0.00,0.06,,0,whole sign-off run: open on the two pending rows only; every DRC deck clean

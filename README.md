@@ -6,31 +6,39 @@ A DVB-T standby receiver front end in IHP SG13G2, one flat level named `tpsmon`.
 
 The picture shows the routed chip: the pad ring, the correlator's three RAM strips along the west core edge, the FFT's two rows of four strips with the butterfly band between them, and the pilot RAM in the north band.
 
-**Status: not signed off.** The RTL is frozen with FFT_BUTTERFLIES set to 1 (the specification, section RTL freeze). The chip is built by make from a clean checkout to a GDS with seal ring and fill, and one whole sign-off run has been made on it. Every miss stands in signoff/pending with its figure, and the table gives every target against its measured figure and the run that gave it. The figures of the layout come from commit 5994fb0 (the layout that `make gds` builds at that commit), from the whole sign-off run of that layout (runs/108, stopped in its last extra DRC deck) and from the project's checks on it. runs/signoff.csv holds the timing and area figures, recorded by a timing and placement run of the same layout.
+**Status: not signed off.** The RTL is frozen with FFT_BUTTERFLIES set to 1 (the specification, section RTL freeze), with one later change in mode control that a failing testbench check called for (runs/110). The chip is built by make from a clean checkout to a GDS with seal ring and fill. The whole sign-off run of commit 4ca1e75 (runs/113) went through every check, every DRC deck included, and ended open on the two pending rows alone (SIGNOFF OPEN, 27 checks passed). Every miss stands in signoff/pending with its figure, and the table gives every target against its measured figure and the run that gave it. All layout figures come from that commit's layout (`make gds`), from that run and from the project's checks on it. runs/signoff.csv holds the figures that the run recorded.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| setup, every mode and corner, 5% OCV | 0 ns | +1.310 ns (func, slow), +3.000 ns (shift, slow) | sign-off slack, runs/108 | met |
-| hold, every mode and corner | 0 ns | +0.087 ns (func, fast), +0.255 ns (func, slow) | sign-off slack, runs/108 | met |
-| port budgets, clock skew at port registers | the limits file | port skew 0.185 ns, clock skew 0.418 ns | sign-off sdc, clocks | met |
+| setup, every mode and corner, 5% OCV | 0 ns | +1.122 ns (func, slow), +2.389 ns (shift, slow) | sign-off slack, runs/113 | met |
+| hold, every mode and corner | 0 ns | +0.064 ns (func, fast), +0.250 ns (func, slow) | sign-off slack, runs/113 | met |
+| port budgets, clock skew at port registers | the limits file | port skew 0.225 ns, clock skew 0.524 ns, clock slew 66 ps | sign-off sdc, clocks, runs/113 | met |
 | 8K transform | at most 95,000 cycles | 53,341 cycles | bench fft8k | met |
-| standard-cell size | about 32,000 placed instances | 45,954 synthesized, 58,182 routed | runs/first_synthesis, runs/108 | 82% over the plan with FFT_BUTTERFLIES = 1 (specification, RTL freeze) |
-| bench, coverage, mutants, gate-level simulation, equivalence | sign-off bars | all pass | sign-off, runs/108 | met |
-| tracking / acquisition standard-cell power | at most 65% | 56.8% (17.41 of 30.66 mW, routed netlist with sign-off parasitics) | checks power, runs/108 | met |
-| idle / acquisition standard-cell power | at most 15% | 4.3% (1.30 mW) | checks power, runs/108 | met |
-| flip-flops behind clock gates | at least 90% | 97.6% of 7,359 | checks power on the routed netlist | met |
-| SRAM enables | none in idle, none to the correlator in tracking | none and none | checks power, runs/108 | met |
+| standard-cell size | about 32,000 placed instances | 46,215 synthesized, 58,859 routed | runs/110, runs/111 | 84% over the plan with FFT_BUTTERFLIES = 1 (specification, RTL freeze) |
+| bench, coverage, gate-level simulation, equivalence | sign-off bars | all pass | sign-off, runs/113 | met |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 (runs/113); 27 of 30 and 18 of 20 on the bench of de227a5 | sign-off mutants, runs/113 | met, with survivors listed in runs/113 |
+| tracking / acquisition standard-cell power | at most 65% | 56.7% (17.46 of 30.77 mW, routed netlist with sign-off parasitics) | checks power, runs/113 | met |
+| idle / acquisition standard-cell power | at most 15% | 4.6% (1.42 mW) | checks power, runs/113 | met |
+| flip-flops behind clock gates | at least 90% | 97.5% of 7,384 | checks power on the routed netlist | met |
+| SRAM enables | none in idle, none to the correlator in tracking | none and none | checks power, runs/113 | met |
 | pass-through latency | at most 4 sample clocks | 2 | bench passthrough, checks adc_skew | met |
-| adc_clk skew | 0.8 ns | 0.609 ns slow, 0.399 typ, 0.283 fast | checks adc_skew on the sign-off parasitics | met |
-| static IR drop | 1.6% at acquisition power | 0.47% on VDD, 0.72% on VSS | sign-off ir, runs/108 | met |
+| adc_clk skew | 0.8 ns | 0.451 ns slow, 0.294 typ, 0.213 fast | checks adc_skew on the sign-off parasitics | met |
+| static IR drop | 1.6% at acquisition power | 0.48% on VDD, 0.77% on VSS | sign-off ir, runs/113 | met |
 | signals on Metal1 to Metal5 | no signal above Metal5 | only the 51 bond pads' TopMetal2 pins | sign-off routing | pending (the locked limit counts the bond pads) |
 | output loads | 10 pF | spi_miso's three-state pad reads 10.25 pF against its 10 pF tables | sign-off electrical | pending |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places | checks tm2 on the GDS | met |
 | LVS, antennas | none | LVS 26 of 26 items, no antenna violation | sign-off lvs, antenna | met |
-| DRC | no marker | 2,576 M2.b and 516 NW.b1 markers on the abutment of the back-to-back FFT strips; one extra rule deck not finished | sign-off drc, runs/108 | pending; the floorplan now keeps the strips 4.8 um apart, and the kit's well deck finds no NW.b1 on that layout (runs/109), which has not been signed off again |
-| scan | every flip-flop, chains on one clock, clk_sys chains within 10% | 7,359 flip-flops on 20 chains, 18 clk_sys chains of 402 to 403 | checks scan_shift, floorplan | met |
+| DRC, every deck | no marker | no counted marker in any deck (887 Pad.fR marks where the kit's bond pads meet their I/O cells, which sign-off does not count) | sign-off drc, runs/113 | met |
+| scan | every flip-flop, chains on one clock, clk_sys chains within 10% | 7,384 flip-flops on 20 chains, 18 clk_sys chains of 404 to 405, every chain shifts on the routed netlist | checks scan_shift, floorplan | met |
 | four-state reset | no control output unknown | none on the RTL and the routed netlist | checks reset_x | met |
 | BIST on the final netlist | passes | passes | checks bist_netlist | met |
+
+Open besides the two pending rows:
+
+- Global routing leaves 117 edges one track over the adjusted capacity at the FFT channel mouths (runs/111), all with free tracks, and the router routes them without a violation.
+- No test case has sample-clock drift, so no bench run sees the timing loop move the window in tracking. Two mutants survive for that reason, and two more change no output (runs/113).
+- The bench checks the detected frequency at 2K guards 1/32, 1/16 and 1/4, but not after an 8K acquisition beyond the first report.
+- The equivalence check in CI proves the placed netlist against the RTL; sign-off's equiv check covers the synthesized netlist and the routed one.
 
 ## Using it
 
@@ -40,7 +48,7 @@ The tools that the project needs are the sign-off command `signoff` (the project
 |---|---|
 | `make test` | everything that CI runs: the model check, the unit tests, sign-off of lock, design, bench, mutants and coverage, the flow through detailed placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and the placed-design and floorplan checks |
 | `make gds` | the chip from synthesis to build/tpsmon/final.gds, each stage rerun only when the content of its inputs changed |
-| `make signoff` | the GDS, the whole sign-off run and the project's own checks on it |
+| `make signoff` | the GDS, the whole sign-off run and the project's own checks on it; `SIGNOFF_ARGS=--record` records the run's figures in runs/signoff.csv |
 | `make checks` | the project's own checks (doc/checks.rst) |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
 
