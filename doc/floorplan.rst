@@ -6,7 +6,7 @@ The chip is a square die with the pad ring on all four edges and one core inside
 Core size
 ---------
 
-The core is sized for 53% starting utilization of the RAM area plus the standard-cell area of the synthesized netlist (``make synth`` on the RTL with one butterfly unit). The outline was set from the first netlist with one butterfly and checked again at RTL freeze against the frozen netlist (commit of the RTL freeze, 45,954 cells).
+The core is sized for 53% starting utilization of the RAM area plus the standard-cell area of the synthesized netlist (``make synth`` on the RTL with one butterfly unit). The outline was set from the first netlist with one butterfly and checked again at RTL freeze against the frozen netlist (45,954 cells in the synthesis log then, 46,215 since the change of run 110, as the specification's RTL freeze section counts them).
 
 .. list-table::
    :header-rows: 1

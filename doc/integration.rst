@@ -84,7 +84,7 @@ The three input clocks are asynchronous to each other. Setup uncertainty is 3% o
 Board loads
 -----------
 
-The constraints take 10 pF on demod_clk, demod_i, demod_q and wake_n, 8 pF on spi_miso, and an sg13g2_buf_4 as the driver of every input. The outputs are sg13g2_IOPadOut16mA cells, whose Liberty limit is 2.1 pF at the slow corner but whose delay tables reach 15 pF, so the sign-off configuration holds their pad pins to the tables. spi_miso is an sg13g2_IOPadTriOut16mA, whose tables end at 10 pF. Its board load is 8 pF, so that the pad's own 0.25 pF keeps the total inside the tables (Specification, Board loads), while in scan shift every output, spi_miso too, is timed at a 10 pF tester load. spi_miso then reads 10.25 pF in shift mode, beyond its tables, and that item stays open in signoff/pending. spi_miso carries no scan chain. A heavier load on any output than these is not covered by the timing.
+The constraints take 10 pF on demod_clk, demod_i, demod_q and wake_n, 8 pF on spi_miso, and an sg13g2_buf_4 as the driver of every input. The outputs are sg13g2_IOPadOut16mA cells, whose Liberty limit is 2.1 pF at the slow corner but whose delay tables reach 15 pF, so the sign-off configuration holds their pad pins to the tables. spi_miso is an sg13g2_IOPadTriOut16mA, whose tables end at 10 pF. Its load is 8 pF on the board and on the tester in scan shift, so that the pad's own 0.25 pF keeps the total inside the tables (Specification, Board loads). In scan shift the other outputs are timed at a 10 pF tester load. spi_miso carries no scan chain. A heavier load on any output than these is not covered by the timing.
 
 Port timing
 -----------

@@ -123,7 +123,7 @@ The chip drives spi_miso from the first rising edge of a frame until spi_cs_n ri
      - 0 ns
    * - spi_miso, setup time that the master needs before the next rising edge
      - 40 ns at most
-   * - spi_miso, board load
+   * - spi_miso, load on the board and on the tester in scan shift
      - 8 pF at most
    * - spi_cs_n high between frames
      - at least 100 ns

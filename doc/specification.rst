@@ -92,12 +92,12 @@ Board loads
    * - spi_miso
      - 8 pF
 
-spi_miso has a three-state pad, and the kit characterizes its three-state pads to 10 pF at the pad, which the pad's own 0.25 pF and a 10 pF board load would exceed. Its board load is therefore 8 pF. In scan shift every output is taken at a 10 pF tester load, spi_miso too, which lies 0.25 pF beyond its pad's tables. spi_miso carries no scan chain, so no shift-mode path ends there.
+spi_miso has a three-state pad, and the kit characterizes its three-state pads to 10 pF at the pad, which the pad's own 0.25 pF and a 10 pF board load would exceed. Its load is therefore 8 pF in every mode, on the board and on the tester in scan shift, where the other outputs are taken at a 10 pF tester load. spi_miso carries no scan chain, so no shift-mode path ends there.
 
 RTL freeze
 ----------
 
-The RTL is frozen with FFT_BUTTERFLIES set to 1. Later changes to rtl/ need a reason from a report, a review finding or a failing test, and are recorded in runs/. The frozen netlist (``make synth``) has 45,954 cells, 7,359 of them registers, and 750,485 um2 of standard cells besides 2,952,896 um2 of RAM. The outline that follows from it at 53% starting utilization is fixed:
+The RTL is frozen with FFT_BUTTERFLIES set to 1. Later changes to rtl/ need a reason from a report, a review finding or a failing test, and are recorded in runs/. The frozen netlist (``make synth``) had 45,954 cells in the synthesis log, 7,359 of them registers, and 750,485 um2 of standard cells besides 2,952,896 um2 of RAM. The outline that follows from it at 53% starting utilization is fixed:
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +111,29 @@ The RTL is frozen with FFT_BUTTERFLIES set to 1. Later changes to rtl/ need a re
    * - starting utilization
      - 53.06% (RAM and standard cells of the frozen netlist)
 
-One change followed the freeze, in mode control (run 110). The testbench's modes run had checked the detected frequency only at guard 1/32, and with the check at guards 1/4 and 1/16 DET_FREQ was off by 1,177 and 774 units against a tolerance of 409, because every shorter-guard report of the first symbol added the same offset and windows across an integer step added false angles. Mode control now takes a report's frequency only when its window lies wholly after the last change of the rotator's increment, and only until the integer offset is found (Mode control). The netlist grew by 25 registers to 46,215 cells and 7,384 registers, which leaves the outline as it is.
+Two changes followed the freeze. The first, in mode control (run 110), came from the testbench's modes run, which had checked the detected frequency only at guard 1/32. With the check at guards 1/4 and 1/16, DET_FREQ was off by 1,177 and 774 units against a tolerance of 409, because every shorter-guard report of the first symbol added the same offset and windows across an integer step added false angles. Mode control now takes a report's frequency only when its window lies wholly after the last change of the rotator's increment, and only until the integer offset is found (Mode control). The netlist grew by 25 registers, which leaves the outline as it is. The second (run 118) holds the simulation assertions of the guard correlator, mode control and the rotator off while their domain's reset is asserted, because the testbench stopped inside the first reset from one random start state. It leaves the synthesized netlist unchanged.
 
-The planned size was about 32,000 placed instances. With FFT_BUTTERFLIES at 1 the chip places 51,971 standard cells (run 011) and routes with 58,189 (the routed layout of the RTL freeze), with 58,859 after the one later change (run 111), and with 58,516 in release 1.0 (run 115), because the correlator evaluates the full metric of eight hypotheses in every sample and the FFT needs four 17 by 16 products for each butterfly. Nothing was cut or added to move the count.
+The size of the chip is quoted by the figures below, each from the source named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source and what it counts
+   * - synthesized cells
+     - 46,215
+     - the ``cells`` line of the synthesis log (``make synth``): every instance of the netlist, that is 46,132 standard cells (7,384 of them registers), the twelve RAMs and the 71 pads
+   * - sign-off's synth_cells
+     - 46,183
+     - sign-off's size check on the same netlist (runs/signoff.csv). Its help says that it counts all cells. It lies 32 below the synthesis log, which equals the twelve RAMs and the twenty supply pads, whose instances have no connected pin, but the help does not name what it leaves out. Its logic_cells (43,933) also leaves out buffers and ties.
+   * - routed standard cells
+     - see the README's size row
+     - the ``standard cells`` line of the layout's final report (``make final``): every standard cell of the routed chip but the fill cells, so the clock tree, repair buffers, scan multiplexers and antenna diodes are counted
+
+The documents quote the synthesized size as 46,215 cells from the synthesis log, and the routed size from the layout's final report of the release named with it.
+
+The planned size was about 32,000 placed instances. With FFT_BUTTERFLIES at 1 the chip places 51,971 standard cells (run 011) and routes with 58,189 (the routed layout of the RTL freeze), because the correlator evaluates the full metric of eight hypotheses in every sample and the FFT needs four 17 by 16 products for each butterfly. Nothing was cut or added to move the count.
 
 Unit interfaces
 ---------------
