@@ -22,7 +22,7 @@ CELL_MODELS := $(CHECKS_OUT)/models/sg13g2_stdcell.v
 TYPICAL_STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 CHECK_NAMES := check_floorplan check_power check_scan_shift check_reset_x check_adc_skew check_utilization check_tm2 check_bist_netlist check_clock_slew \
-    check_layers
+    check_layers equivalence_routed
 
 .PHONY: checks $(CHECK_NAMES)
 
