@@ -55,8 +55,11 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_OUT)/views.hash
 
 # Timing model of each corner, from the extracted chip in func mode. The 51 nets from the bond pads to their I/O
 # cells are drawn as special wires and carry no parasitics; any other timer warning means that the parasitics
-# belong to another layout.
-LIBERTY_INPUTS := flow/handoff_liberty.tcl flow/handoff_ports.tcl constraints/func.sdc $(HANDOFF_COMMON)
+# belong to another layout. The timer gives every supply the core voltage and writes every check as setup or hold,
+# so the model is finished with the pad supplies of the kit's I/O Liberty that sign-off names for the corner, and
+# with recovery and removal where the timer ended every path of an input on an asynchronous pin.
+LIBERTY_INPUTS := flow/handoff_liberty.tcl flow/handoff_ports.tcl flow/handoff_models.py constraints/func.sdc \
+    signoff/tpsmon.toml $(HANDOFF_COMMON)
 $(patsubst %,$(HANDOFF_OUT)/liberty_%.hash,$(HANDOFF_CORNERS)): $(HANDOFF_OUT)/liberty_%.hash: $(LIBERTY_INPUTS) FORCE
 	$(call nonempty,$(BUILD)/final.def $(call spef_of,$*))
 	$(call stamp,$(BUILD)/final.def $(call spef_of,$*) $(LIBERTY_INPUTS),$(PNR) $*)
@@ -66,7 +69,9 @@ $(HANDOFF_LIBERTY): $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_OUT)/liberty_
 	    || { tail -n 40 $(HANDOFF_OUT)/liberty_$*.log; exit 1; }
 	@if grep -E '^\[WARNING STA-' $(HANDOFF_OUT)/liberty_$*.log | grep -vE 'STA-3366\] 51 nets '; then \
 	    echo "handoff: the parasitics of $* do not match the layout"; exit 1; fi
-	$(call nonempty,$@ $(HANDOFF_OUT)/flat_$*.txt)
+	$(call nonempty,$(HANDOFF_OUT)/liberty_$*.lib $(HANDOFF_OUT)/roles_$*.txt $(HANDOFF_OUT)/flat_$*.txt)
+	$(HANDOFF_PYTHON) flow/handoff_models.py finish --model $(HANDOFF_OUT)/liberty_$*.lib --corner $* \
+	    --config signoff/tpsmon.toml --def $(BUILD)/final.def --roles $(HANDOFF_OUT)/roles_$*.txt --output $@
 
 # sign-off parasitics of each corner, named by corner
 $(patsubst %,$(HANDOFF_OUT)/spef_%.hash,$(HANDOFF_CORNERS)): $(HANDOFF_OUT)/spef_%.hash: FORCE
@@ -76,11 +81,13 @@ $(HANDOFF_SPEFS): $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_OUT)/spef_%.ha
 	cp $(call spef_of,$*) $@
 
 # every view read back: the abstract and the logical netlist with its constraints, the two netlists by their ports
-# and cells, and each model in sta against the flat chip's port slacks
+# and cells, each model in sta against the flat chip's port slacks, and each model's ports and supplies against the
+# netlist, the layout and the kit
 CHECK_INPUTS := flow/handoff_check.tcl flow/handoff_netlists.py flow/handoff_model_check.tcl flow/handoff_ports.tcl \
-    $(HANDOFF_FILES)
+    flow/handoff_models.py signoff/tpsmon.toml $(HANDOFF_FILES)
 $(HANDOFF_OUT)/check.hash: $(CHECK_INPUTS) FORCE
-	$(call stamp,$(CHECK_INPUTS),$(PNR) $(STA))
+	$(call nonempty,$(BUILD)/final.def)
+	$(call stamp,$(BUILD)/final.def $(CHECK_INPUTS),$(PNR) $(STA))
 $(HANDOFF_OUT)/check.txt: $(HANDOFF_OUT)/check.hash
 	HANDOFF_OUT=$(HANDOFF_OUT) $(PNR) flow/handoff_check.tcl > $(HANDOFF_OUT)/check_views.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_OUT)/check_views.log; exit 1; }
@@ -93,10 +100,15 @@ $(HANDOFF_OUT)/check.txt: $(HANDOFF_OUT)/check.hash
 	@for corner in $(HANDOFF_CORNERS); do \
 	    HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_OUT) $(STA) -no_init -no_splash -exit flow/handoff_model_check.tcl \
 	        > $(HANDOFF_OUT)/check_model_$$corner.log 2>&1 || { grep -v '^Warning' $(HANDOFF_OUT)/check_model_$$corner.log | tail -n 20; exit 1; }; \
+	    $(HANDOFF_PYTHON) flow/handoff_models.py check --model $(HANDOFF_OUT)/$(HANDOFF_TOP)_$$corner.lib --corner $$corner \
+	        --config signoff/tpsmon.toml --def $(BUILD)/final.def --netlist $(HANDOFF_OUT)/$(HANDOFF_TOP).v \
+	        --top $(HANDOFF_TOP) --sdc $(HANDOFF_OUT)/liberty_$$corner.sdc \
+	        > $(HANDOFF_OUT)/check_liberty_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_OUT)/check_liberty_$$corner.log; exit 1; }; \
 	done
 	@{ grep -E '^(netlist|constraints|abstract|obstructions|views):' $(HANDOFF_OUT)/check_views.log; \
 	    cat $(HANDOFF_OUT)/check_netlists.log; \
-	    for corner in $(HANDOFF_CORNERS); do grep -E '^(model|not compared)' $(HANDOFF_OUT)/check_model_$$corner.log; done; \
+	    for corner in $(HANDOFF_CORNERS); do grep -E '^model' $(HANDOFF_OUT)/check_model_$$corner.log; \
+	        cat $(HANDOFF_OUT)/check_liberty_$$corner.log; done; \
 	} > $@
 	@cat $@
 

@@ -10,45 +10,36 @@ read_sdc $out/liberty_$corner.sdc
 source flow/handoff_ports.tcl
 write_port_slacks $out/model_$corner.txt
 
-# Every port against the flat chip. The model may be pessimistic by the common path of the launch clock and
-# demod_clk, whose reconvergence pessimism it can no longer remove (0.13 ns at slow), and never optimistic.
-# rst_n and wake_n are bounded by set_max_delay -ignore_clock_latency, which the model does not carry, so they are
-# listed and not compared.
+# Every port against the flat chip, clock by clock, with the same check on both sides. The model may be pessimistic
+# by the common path of the launch clock and demod_clk, whose reconvergence pessimism it can no longer remove
+# (0.13 ns at slow), and never optimistic.
 set optimism 0.05
 set pessimism 0.15
-set asynchronous {rst_n wake_n}
-set flat {}
-set file [open $out/flat_$corner.txt]
-foreach line [split [string trim [read $file]] \n] {
-    dict set flat [lindex $line 0] [lrange $line 1 2]
+foreach side {flat model} {
+    set $side {}
+    set file [open $out/${side}_$corner.txt]
+    foreach line [split [string trim [read $file]] \n] {
+        dict set $side [lrange $line 0 1] [lrange $line 2 5]
+    }
+    close $file
 }
-close $file
-set model {}
-set file [open $out/model_$corner.txt]
-foreach line [split [string trim [read $file]] \n] {
-    dict set model [lindex $line 0] [lrange $line 1 2]
-}
-close $file
 
 set misses 0
 set compared 0
-dict for {port slacks} $flat {
-    if {$port in $asynchronous} {
-        puts "not compared $port: flat $slacks, model [dict get $model $port]"
-        continue
-    }
-    if {![dict exists $model $port]} {
-        puts "FAIL $port: no such pin in the model"
+foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
+    if {![dict exists $flat $key] || ![dict exists $model $key]} {
+        set where [expr {[dict exists $flat $key] ? "the model" : "the flat chip"}]
+        puts "FAIL [join $key]: no timed path in $where"
         incr misses
         continue
     }
-    foreach side {setup hold} flat_slack $slacks model_slack [dict get $model $port] {
+    foreach side {setup hold} {flat_slack flat_role} [dict get $flat $key] {model_slack model_role} [dict get $model $key] {
         if {$flat_slack eq "-" && $model_slack eq "-"} {
             continue
         }
         if {$flat_slack eq "-" || $model_slack eq "-" || $model_slack > $flat_slack + $optimism
-            || $model_slack < $flat_slack - $pessimism} {
-            puts "FAIL $port $side: flat $flat_slack ns, model $model_slack ns"
+            || $model_slack < $flat_slack - $pessimism || $flat_role ne $model_role} {
+            puts "FAIL [join $key] $side: flat $flat_slack ns ($flat_role), model $model_slack ns ($model_role)"
             incr misses
         } else {
             incr compared

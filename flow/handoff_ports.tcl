@@ -1,22 +1,36 @@
-# worst setup and hold slack through each signal port, one line a port, "-" where no path is timed
+# worst setup and hold slack through each signal port, one line a port and capturing clock, each slack with the check
+# that gave it (recovery and removal included), "-" where a side is not timed
 proc write_port_slacks {path} {
     set file [open $path w]
     set names [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]
     foreach name [lsort $names] {
-        set line [list $name]
+        set worst {}
         foreach side {max min} {
-            set report [list report_checks -through [get_ports $name] -path_delay $side -format end]
-            with_output_to_variable text $report
-            set slacks [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text]
-            set worst "-"
-            foreach {match slack} $slacks {
-                if {$worst eq "-" || $slack < $worst} {
-                    set worst $slack
+            set ends [find_timing_paths -through [get_ports $name] -path_delay $side \
+                -group_path_count 100000 -endpoint_path_count 10]
+            foreach end $ends {
+                set target [$end target_clk]
+                set clock [expr {$target in {"" NULL} ? "none" : [get_name $target]}]
+                set slack [sta::format_time [$end slack] 2]
+                if {![dict exists $worst $clock $side] || $slack < [lindex [dict get $worst $clock $side] 0]} {
+                    dict set worst $clock $side [list $slack [string map {" " _} [$end check_role]]]
                 }
             }
-            lappend line $worst
         }
-        puts $file [join $line]
+        if {![dict size $worst]} {
+            puts $file "$name - - - - -"
+        }
+        foreach clock [lsort [dict keys $worst]] {
+            set line [list $name $clock]
+            foreach side {max min} {
+                if {[dict exists $worst $clock $side]} {
+                    lappend line {*}[dict get $worst $clock $side]
+                } else {
+                    lappend line - -
+                }
+            }
+            puts $file [join $line]
+        }
     }
     close $file
 }
