@@ -28,8 +28,8 @@ set misses 0
 set compared 0
 foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
     if {![dict exists $flat $key] || ![dict exists $model $key]} {
-        set where [expr {[dict exists $flat $key] ? "the model" : "the flat chip"}]
-        puts "FAIL [join $key]: no timed path in $where"
+        set where [expr {[dict exists $flat $key] ? "the flat chip" : "the model"}]
+        puts "FAIL [join $key]: in the port slacks of $where only"
         incr misses
         continue
     }
