@@ -185,7 +185,7 @@ During the test every register can be read and written. RUN and SOFT_RESET take 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the routed chip as it stands (``BUILD``, by default ``build/tpsmon``) and the sign-off parasitics that ``make signoff`` links beside it. It does not rebuild the layout, so ``make gds`` and ``make signoff`` come first. A single view can be made by its path, for example ``make build/handoff/tpsmon_chip.lef``. Every rule hashes its inputs as the flow does and fails when an input or an output is missing or empty. ``HANDOFF_OUT`` sets the output folder, ``HANDOFF_SPEF`` the parasitics (with ``{corner}`` standing for slow, typ and fast) and ``LAYOUT_COMMIT`` the commit that the pinout names. The views described here were made from the clean checkout of release 1.0 (commit 9eb648a) after its make signoff, with ``make handoff`` (run 117).
+``make handoff`` writes the views into ``build/handoff`` from the routed chip as it stands (``BUILD``, by default ``build/tpsmon``) and the sign-off parasitics that ``make signoff`` links beside it. It does not rebuild the layout, so ``make gds`` and ``make signoff`` come first. A single view can be made by its path, for example ``make build/handoff/tpsmon_chip.lef``. Every rule hashes its inputs as the flow does and fails when an input or an output is missing or empty. ``HANDOFF_OUT`` sets the output folder, ``HANDOFF_SPEF`` the parasitics (with ``{corner}`` standing for slow, typ and fast) and ``LAYOUT_COMMIT`` the commit that the pinout names. The views described here were made from the clean checkout of release 1.0 (commit 9eb648a) after its make signoff, with ``make handoff`` (run 117). The timing models and their checks were then changed as described under Timing models below, and their figures come from a test run of ``make handoff`` on the same layout of release 1.0 (commit 9eb648a). The next release's hand-off run replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +201,7 @@ Hand-off views
      - the layout tool's abstract writer (``write_abstract_lef -bloat_occupied_layers``), then ``flow/handoff_lef.py``, which opens the bond pads in the TopMetal2 obstruction
    * - Liberty timing model at slow, typical and fast, func mode
      - ``tpsmon_chip_slow_1p08V_125C.lib``, ``tpsmon_chip_typ_1p20V_25C.lib``, ``tpsmon_chip_fast_1p32V_m40C.lib``
-     - the layout tool's timer (``write_timing_model``), one session a corner with only that corner's libraries and parasitics
+     - the layout tool's timer (``write_timing_model``), one session a corner with only that corner's libraries and parasitics, then ``flow/handoff_models.py``, which sets the supplies and the asynchronous arcs (Timing models)
    * - logical netlist, without fill, decap, I/O filler, corner and bond pad cells
      - ``tpsmon_chip.v``
      - the layout tool (``write_verilog -remove_cells``)
@@ -218,7 +218,97 @@ Hand-off views
      - the pinout (Pinout)
      - ``flow/pinout.py`` (``make pinout``, also run by ``make handoff``)
 
-Each view was read back by ``make handoff`` itself, with these results on the layout of release 1.0 (run 117):
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own from the flat chip with that corner's libraries and sign-off parasitics, under the functional constraints less the board's driving cell. The timer characterizes every input against each clock whose registers it reaches and every output from each clock that launches it, and writes the model without derates, so a board flow applies its own. Its constraints are written beside the model as ``liberty_<corner>.sdc``.
+
+The functional constraints bound rst_n and wake_n with set_max_delay -ignore_clock_latency, which a Liberty model cannot hold, because the clock latency lies inside its arcs. The model constraints therefore drop these four lines and time both ports against their clocks. rst_n gets an input delay of 0 against each input clock (clk_sys, adc_clk and spi_sclk), with false paths from each of these clocks through rst_n to the other two, so that a release is timed only against the clock of the registers that take it. wake_n gets an output delay of 0 against clk_sys, the clock of its register. ``flow/handoff_liberty.tcl`` stops if the functional constraints bound the two ports in any other way, or if another exception on them is left after reading.
+
+The timer writes every check arc as setup or hold. The model session therefore also lists the check at the end of every path from each input, and where every path of an input against a clock ends on an asynchronous pin, ``flow/handoff_models.py`` turns that input's setup and hold arcs against that clock into recovery and removal arcs. This holds for rst_n against all three clocks and for spi_cs_n against spi_sclk, whose every path in func mode ends on the reset pins of the SPI frame logic. An input that meets both kinds of check against one clock stops the script. The resulting arcs mean the following:
+
+* rst_n has recovery_rising and removal_rising arcs against clk_sys, adc_clk and spi_sclk, measured from the clock's edge at its pad. They tell the board when a release is taken at that edge. A board need not meet them, because clk_sys and adc_clk release through two-stage synchronizers, and a release next to the first spi_sclk edge of a frame executes or drops the frame as a whole (Specification, SPI slave, register file and mode control).
+* spi_cs_n has recovery_rising and removal_rising arcs against spi_sclk for its falling edge, which ends the reset of the frame logic.
+* wake_n has rising_edge arcs from clk_sys, which hold the clock tree, the register and the pad, as a function of the load.
+* scan_en and test_mode have no arcs, because the functional constraints hold them at 0.
+
+The slacks below come from the test run (layout of release 1.0, commit 9eb648a). The model and the flat chip give the same figures at every corner. The rst_n figures are for a release exactly at a rising edge at the clock's pad. The negative removal slack against clk_sys means that a release less than about 1 ns after a clk_sys edge at the pad can be taken at that edge or the next, which the synchronizer resolves. The wake_n figures take an output delay of 0 against clk_sys, so the delay from clk_sys at its pad to wake_n at 10 pF is 8.36 ns at slow and 3.46 ns at fast at the latest (the period less the setup uncertainty and the slack).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Check
+     - Slow
+     - Typical
+     - Fast
+   * - rst_n
+     - clk_sys
+     - recovery, removal
+     - 9.88 ns, -0.96 ns
+     - 9.72 ns, -0.63 ns
+     - 9.63 ns, -0.44 ns
+   * - rst_n
+     - adc_clk
+     - recovery, removal
+     - 105.51 ns, 0.18 ns
+     - 105.75 ns, 0.06 ns
+     - 105.88 ns, 0.01 ns
+   * - rst_n
+     - spi_sclk
+     - recovery, removal
+     - 95.71 ns, 0.66 ns
+     - 96.21 ns, 0.38 ns
+     - 96.50 ns, 0.23 ns
+   * - spi_cs_n
+     - spi_sclk
+     - recovery, removal, within the SPI input budget
+     - 55.09 ns, 0.63 ns
+     - 55.82 ns, 0.35 ns
+     - 56.23 ns, 0.18 ns
+   * - wake_n
+     - clk_sys
+     - output setup, output hold
+     - 1.06 ns, 7.19 ns
+     - 4.33 ns, 4.19 ns
+     - 5.96 ns, 2.73 ns
+
+The timer gives every supply the core voltage of the corner. ``flow/handoff_models.py`` takes the supplies from the routed chip instead. Each supply net of the DEF is followed to the supply pins of the I/O cells that it joins, and those pins' voltage names are looked up in the kit's I/O Liberty of the corner, the file that the sign-off configuration names for it. The script stops if one net joins pins of two voltages. It then writes each net's voltage into the model's voltage_map, and gives every signal pin the related_power_pin and related_ground_pin of the pad pin behind it, which are IOVDD and IOVSS for all 51. The model's pg_pin names are the chip's supply nets, each with a voltage_name of the same name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pg_pin
+     - Supply pads
+     - Slow
+     - Typical
+     - Fast
+   * - VDD
+     - 6
+     - 1.08 V
+     - 1.2 V
+     - 1.32 V
+   * - VSS
+     - 6
+     - 0 V
+     - 0 V
+     - 0 V
+   * - IOVDD
+     - 4
+     - 3.0 V
+     - 3.3 V
+     - 3.6 V
+   * - IOVSS
+     - 4
+     - 0 V
+     - 0 V
+     - 0 V
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+Each view is read back by ``make handoff`` itself. The Liberty rows below come from the test run on the layout of release 1.0 (commit 9eb648a), and the other rows are those of run 117, which the test run repeated.
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +325,15 @@ Each view was read back by ``make handoff`` itself, with these results on the la
    * - both netlists
      - ports counted and compared with the abstract's signal pins, cells counted by type
      - 51 ports each, equal to the pins. The physical netlist has 286,912 cells, of which 228,313 are physical-only and the other 58,599 are those of the logical netlist.
-   * - Liberty
-     - in sta, one corner at a time, on a board netlist of one chip instance with every port of the logical netlist and under the functional constraints. Each port's worst setup and hold slack is compared with the flat chip's.
-     - 86 of 86 port slacks agree at each corner
+   * - Liberty timing
+     - in sta, one corner at a time, on a board netlist of one chip instance with every port of the logical netlist, under the model constraints. For each port and each clock that captures its paths, the worst setup and hold slack and the check that gave it (setup, recovery, output setup and so on) are compared with the flat chip's.
+     - 94 of 94 port slacks agree at each corner, rst_n and wake_n among them
+   * - Liberty ports
+     - every port of the logical netlist is a pin of the model and has at least one arc, unless the model constraints hold it constant
+     - 51 of 51 ports, 49 with arcs, scan_en and test_mode held at 0 without arcs
+   * - Liberty supplies
+     - every supply pad's net is a pg_pin, every pg_pin's voltage_name is in the voltage_map at the voltage of the kit's I/O Liberty, its pg_type matches the DEF, and every signal pin is related to the supplies of its pad
+     - VDD, VSS, IOVDD and IOVSS on 6, 6, 4 and 4 pads, at the voltages above at each corner
    * - SPEF
      - read in each corner's model session
      - only the 51 nets between the bond pads and their I/O cells have no parasitics
@@ -245,15 +341,44 @@ Each view was read back by ``make handoff`` itself, with these results on the la
      - compared with the sign-off's GDS
      - identical
 
-A model slack agrees when it is at most 0.05 ns more optimistic and at most 0.15 ns more pessimistic than the flat chip's. The model is pessimistic by up to 0.13 ns on the demod outputs, because it cannot remove the pessimism of the clock path that the launch registers and demod_clk share. Each check was seen to fail once on a bad input: the slow model checked as the fast one (86 of 86 port slacks apart), the parasitics of the routed stage before the ECO (rejected for nets without their pins), the abstract before its bond pads were opened (71 pads covered), the physical netlist given as the logical one, a functional SDC with a port that the netlist lacks, an empty GDS, and a copy of the specification's pad table with test_mode and scan_en swapped (one disagreement in the pinout).
+A model slack agrees when it is at most 0.05 ns more optimistic and at most 0.15 ns more pessimistic than the flat chip's, with the same check. The model is pessimistic by up to 0.14 ns on the demod outputs, because it cannot remove the pessimism of the clock path that the launch registers and demod_clk share. Each check was seen to fail once on a bad input: the slow model checked as the fast one (86 of 86 port slacks apart), the parasitics of the routed stage before the ECO (rejected for nets without their pins), the abstract before its bond pads were opened (71 pads covered), the physical netlist given as the logical one, a functional SDC with a port that the netlist lacks, an empty GDS, and a copy of the specification's pad table with test_mode and scan_en swapped (one disagreement in the pinout).
+
+The checks and stops of this section were seen to fail on bad inputs made from the test run's files, most of them copies of its slow model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - IOVDD at the old 1.08 V in the voltage_map
+     - FAIL, IOVDD at 1.08 V in the model and 3 V in the kit's I/O Liberty
+   * - the model as the timer wrote it, before ``flow/handoff_models.py``
+     - FAIL on IOVDD and on the supplies of all 51 pins
+   * - rst_n's recovery arc against clk_sys removed
+     - FAIL, 93 of 94 port slacks agree, rst_n against clk_sys has no setup side in the model
+   * - every arc of rst_n removed
+     - FAIL, rst_n against its three clocks in the flat chip's slacks only, and rst_n without an arc and not held constant
+   * - rst_n's arcs left as setup and hold
+     - FAIL, 88 of 94 agree, the six slacks of rst_n equal but from setup and hold against recovery and removal
+   * - IOVSS's voltage_name changed to one outside the voltage_map
+     - FAIL, voltage_name not in the voltage_map
+   * - the IOVSS pg_pin removed
+     - FAIL, a supply of 4 pads is no pg_pin, and 51 pins related to a missing pg_pin
+   * - adc_clk related to VDD
+     - FAIL, adc_clk related to VDD where its pad is on IOVDD
+   * - functional constraints with a second bound on wake_n
+     - the model session stops on the exception left on wake_n
+   * - a check list in which rst_n meets a setup check of clk_sys besides its recovery
+     - ``flow/handoff_models.py`` stops on rst_n against clk_sys
 
 Estimated, unchecked and not signed off
 ---------------------------------------
 
 * The chip is not signed off. Release 1.0 (commit 9eb648a) ended SIGNOFF OPEN in its make signoff run (run 115) and SIGNOFF FAIL in its release run (run 116), both on one item alone: spi_miso's pad capacitance in scan shift, where the locked rule loads every port with 10 pF and the three-state pad's tables end at 10 pF. Every other check and every project check passed. The views of this manual are of that layout, and a later layout needs ``make handoff`` again.
-* The models leave out the set_max_delay bounds of rst_n and wake_n, which ignore clock latency, so the checks list these two ports without comparing them. The model reads rst_n up to 1.4 ns more optimistic and wake_n up to 2.7 ns more pessimistic than the flat chip. Both signals are asynchronous to the host, and the flat figures above govern them.
-* The models give IOVDD the core voltage of their corner in their voltage maps, for example 1.08 V at slow, where the I/O ring runs at 3.0 V.
-* Only func mode has timing models. Shift mode is covered by the SDC and the flat timing of the sign-off.
+* The models cannot hold the functional bounds of rst_n and wake_n, which ignore clock latency. They time both ports against their clocks at the pads instead (Timing models), and the flat figures of Port timing govern them.
+* Only func mode has timing models. scan_en and test_mode have no arcs, and shift mode is covered by the SDC and the flat timing of the sign-off.
+* The models hold no derate, no power or current data, no input or output voltage levels of the pads and no noise data. A board flow applies its own derates, and the models agree with the flat chip only with the 5% derates of the functional constraints applied.
+* The outputs keep the pads' own max_capacitance (2.1 pF at slow, 4.2 pF at typical and 6.5 pF at fast), below the 10 pF and 8 pF board loads, which lie inside the pads' delay tables (Board loads). A board flow that checks capacitance will report every output.
 * The SPEF has no parasitics on the 51 short nets from each bond pad to its I/O cell, because they are drawn as special wires.
 * The BIST passes on the routed netlist with the kit's behavioural RAM models, so its memory behaviour is an estimate.
 * No supply order at power-up, no ESD or latch-up figure and no package were checked.
