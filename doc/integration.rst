@@ -350,6 +350,8 @@ The checks and stops of this section were seen to fail on bad inputs made from t
 
    * - Bad input
      - Result
+   * - the slow model given as the fast one
+     - FAIL, 0 of 94 port slacks agree, and IOVDD at 3 V and VDD at 1.08 V against the kit's 3.6 V and 1.32 V
    * - IOVDD at the old 1.08 V in the voltage_map
      - FAIL, IOVDD at 1.08 V in the model and 3 V in the kit's I/O Liberty
    * - the model as the timer wrote it, before ``flow/handoff_models.py``
