@@ -274,6 +274,8 @@ The slacks below come from the test run (layout of release 1.0, commit 9eb648a).
      - 4.33 ns, 4.19 ns
      - 5.96 ns, 2.73 ns
 
+The timer also gives each output the pad pin's own Liberty limits, a max_capacitance of 2.1 pF at slow (4.2 pF at typical, 6.5 pF at fast) and the library's default max_transition of 1.2 ns, below the board loads that the pads' delay tables cover (Board loads), so a board flow would have reported every output. ``flow/handoff_models.py`` sets each output's max_capacitance to the last load of its own tables less the pad pin's capacitance, 15 pF on the sg13g2_IOPadOut16mA outputs and 9.75 pF on spi_miso, and drops the transition limit, which the kit's pad pins do not carry. The check compares every output's limit with the load that the functional constraints give it and fails on a model whose spi_miso limit is left at 2.2 pF.
+
 The timer gives every supply the core voltage of the corner. ``flow/handoff_models.py`` takes the supplies from the routed chip instead. Each supply net of the DEF is followed to the supply pins of the I/O cells that it joins, and those pins' voltage names are looked up in the kit's I/O Liberty of the corner, the file that the sign-off configuration names for it. The script stops if one net joins pins of two voltages. It then writes each net's voltage into the model's voltage_map, and gives every signal pin the related_power_pin and related_ground_pin of the pad pin behind it, which are IOVDD and IOVSS for all 51. The model's pg_pin names are the chip's supply nets, each with a voltage_name of the same name.
 
 .. list-table::
@@ -380,7 +382,6 @@ Estimated, unchecked and not signed off
 * The models cannot hold the functional bounds of rst_n and wake_n, which ignore clock latency. They time both ports against their clocks at the pads instead (Timing models), and the flat figures of Port timing govern them.
 * Only func mode has timing models. scan_en and test_mode have no arcs, and shift mode is covered by the SDC and the flat timing of the sign-off.
 * The models hold no derate, no power or current data, no input or output voltage levels of the pads and no noise data. A board flow applies its own derates, and the models agree with the flat chip only with the 5% derates of the functional constraints applied.
-* The outputs keep the pads' own max_capacitance (2.1 pF at slow, 4.2 pF at typical and 6.5 pF at fast), below the 10 pF and 8 pF board loads, which lie inside the pads' delay tables (Board loads). A board flow that checks capacitance will report every output.
 * The SPEF has no parasitics on the 51 short nets from each bond pad to its I/O cell, because they are drawn as special wires.
 * The BIST passes on the routed netlist with the kit's behavioural RAM models, so its memory behaviour is an estimate.
 * No supply order at power-up, no ESD or latch-up figure and no package were checked.

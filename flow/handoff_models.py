@@ -211,6 +211,31 @@ if args.action == "finish":
     renames = {"setup_rising": "recovery_rising", "setup_falling": "recovery_falling",
                "hold_rising": "removal_rising", "hold_falling": "removal_falling"}
 
+    # The timer gives each output the pad's Liberty limits (2.1 pF, and the library's default transition), which
+    # lie below the board loads that the tables cover. An output's load limit becomes the end of its own tables,
+    # less the pad pin, and the transition limit is dropped, as the kit's pad pins carry none.
+    written = read_liberty(args.model)
+    templates = {}
+    for template in groups(written, "lu_table_template"):
+        variables = [attribute(template, f"variable_{number}") for number in (1, 2)]
+        indices = [template[2].get(f"index_{number}", [[""]])[0] for number in (1, 2)]
+        for variable, index in zip(variables, indices):
+            if variable == "total_output_net_capacitance":
+                values = [float(value) for value in ",".join(index).replace(",", " ").split()]
+                templates[template[1][0]] = max(values)
+    load_limits = {}
+    for pin in [pin for cell in groups(written, "cell") for pin in groups(cell, "pin")
+                + [member for bus in groups(cell, "bus") for member in groups(bus, "pin")]]:
+        if attribute(pin, "direction") != "output":
+            continue
+        ends = [templates[table[1][0]] for arc in groups(pin, "timing") for table in arc[3]
+                if table[1] and table[1][0] in templates]
+        if not ends:
+            failures.append(f"output {pin[1][0]} has no table over its load")
+            continue
+        load_limits[pin[1][0]] = min(ends) - float(attribute(pin, "capacitance") or 0.0)
+    limited = set()
+
     result = []
     stack = []
     timing = None
@@ -254,6 +279,11 @@ if args.action == "finish":
                             renamed.add((pin, clock))
                 result.extend(timing)
                 timing = None
+        elif stack and stack[-1][0] == "pin" and stack[-1][1] in load_limits and stripped.startswith("max_capacitance"):
+            result[-1] = f"{indent}max_capacitance : {load_limits[stack[-1][1]]:.4f};"
+            limited.add(stack[-1][1])
+        elif stack and stack[-1][0] == "pin" and stack[-1][1] in load_limits and stripped.startswith("max_transition"):
+            result.pop()
         elif stack and stack[-1][0] == "pin" and stripped.startswith("direction") and stack[-1][1] in port_supplies:
             power, ground = port_supplies[stack[-1][1]]
             result.append(f'{indent}related_power_pin : "{power}";')
@@ -267,6 +297,8 @@ if args.action == "finish":
         failures.append(f"the model has no voltage_map for {name}")
     for port in sorted(set(port_supplies) - related):
         failures.append(f"the model has no pin {port}")
+    for port in sorted(set(load_limits) - limited):
+        failures.append(f"output {port} has no max_capacitance to set")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
@@ -274,8 +306,10 @@ if args.action == "finish":
     open(args.output, "w").write("\n".join(result))
     arcs = ", ".join(f"{port} against {clock}" for port, clock in sorted(renamed))
     voltages = ", ".join(f"{name} {supplies[name]['voltages'].copy().pop()} V" for name in sorted(supplies))
+    limits = sorted({f"{limit:.2f}" for limit in load_limits.values()})
     print(f"{args.output}: recovery and removal for {arcs}; {voltages} from {kit_name}; "
-          f"{len(related)} pins related to their pad supplies")
+          f"{len(related)} pins related to their pad supplies; {len(limited)} outputs limited to their tables "
+          f"({', '.join(limits)} pF)")
     sys.exit(0)
 
 # the finished model against the netlist, the constraints, the layout and the kit
@@ -347,6 +381,25 @@ for port in sorted(ports & set(pins)):
     elif not set(found) <= set(pg_pins):
         failures.append(f"port {port} is related to {found}, which are not all pg_pins of the model")
 
+# every output takes the load that the constraints give it within its limit
+loads = {}
+for line in open(args.sdc):
+    match = re.match(r"\s*set_load\s+(\S+)\s+\[(all_outputs|get_ports\s+\{?([^\]}]+)\}?)\]", line)
+    if match:
+        names = [pin for pin in pins if attribute(pins[pin], "direction") == "output"] \
+            if match.group(2) == "all_outputs" else match.group(3).split()
+        for name in names:
+            loads[name] = float(match.group(1))
+outputs = [pin for pin in pins if attribute(pins[pin], "direction") == "output"]
+for port in sorted(outputs):
+    limit = attribute(pins[port], "max_capacitance")
+    if port not in loads:
+        failures.append(f"output {port} has no load in the constraints")
+    elif limit is None or float(limit) < loads[port]:
+        failures.append(f"output {port} is limited to {limit} pF in the model and loaded with {loads[port]:g} pF")
+    if attribute(pins[port], "max_transition") is not None:
+        failures.append(f"output {port} keeps a transition limit")
+
 for failure in failures:
     print(f"FAIL {failure}")
 if failures:
@@ -354,6 +407,8 @@ if failures:
 voltages = ", ".join(f"{name} {float(supplies[name]['voltages'].copy().pop()):g} V on {len(supplies[name]['pads'])} pads"
                      for name in sorted(supplies))
 print(f"supplies {args.corner}: {voltages} in the model, as in {kit_name}")
+print(f"loads {args.corner}: {len(outputs)} outputs limited to at least their loads in the constraints "
+      f"({', '.join(sorted({f'{loads[port]:g} pF' for port in outputs}))})")
 print(f"ports {args.corner}: the netlist's {len(ports)} ports in the model and related to their pad supplies, "
       f"{len(ports) - len(without)} with timing arcs, {' and '.join(without) or 'none'} without arcs and held constant "
       "in the constraints")
