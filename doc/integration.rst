@@ -97,8 +97,8 @@ The external budgets are those of the functional constraints. The slacks below a
    * - Ports
      - Clock
      - Budget outside the chip
-     - Setup slack, slow
-     - Hold slack, fast
+     - Setup or recovery slack, slow
+     - Hold or removal slack, fast
    * - adc_i, adc_q
      - adc_clk
      - changes between 2 ns and 50 ns after the rising edge
@@ -130,7 +130,7 @@ The external budgets are those of the functional constraints. The slacks below a
      - 3.81 ns
      - not timed
 
-The demod outputs launch on adc_clk and are timed against demod_clk at its own pad, so the demodulator sees data and clock from one edge of the chip. The smallest margins at the ports are the hold slacks of spi_cs_n (0.18 ns) and the demod outputs (0.33 ns) at the fast corner. In shift mode every scan input and output has a quarter of the 40 ns period outside the chip.
+The demod outputs launch on adc_clk and are timed against demod_clk at its own pad, so the demodulator sees data and clock from one edge of the chip. The smallest margins at the ports are the removal slack of spi_cs_n (0.18 ns), whose falling edge ends the reset of the SPI frame logic, and the hold slack of the demod outputs (0.33 ns), both at the fast corner. In shift mode every scan input and output has a quarter of the 40 ns period outside the chip.
 
 Pass-through
 ------------
