@@ -278,6 +278,14 @@ The sign-off bench holds twelve runs, which together must stay within 40 seconds
 
 The 8K acquisition run ``+test=lock8k`` (case lock8k, 1,325,336 samples, about 145 ms of chip time) starts acquisition at line 0 and waits for tracking. EVENTS is read once at lock, where bit 3 must be set by the entry into acquisition, so that the later reads see only events in tracking. The run then waits for the first decoded TPS block, which is frame 2 because its sync word confirms that of frame 1. It checks DET_MODE, DET_INT, DET_FREQ, DET_TIMING and DET_FREQ + FINE_FREQ as the acquisition run does, TPS_FIELDS0 to TPS_FIELDS2 against the block that the model encodes, no failed block, sync loss or restart in tracking, no corrected or uncorrectable bit, and TPS sync and block valid in STATUS. EVENTS is polled every 95,000 cycles until the case ends. The block is first seen at line 1,328,834, at the first poll after the last line (1,325,336), so a decode that came one poll later would fail the run.
 
+The run ``+test=bist_fault`` gives the BIST a faulty RAM. It first runs ``+test=bist`` and then 24 more BIST runs over the SPI, each with one read-data bit of one RAM stuck, at 0 in the first run of a RAM and at 1 in the second, for every RAM in turn. The first RAM and the bit of each run are drawn from ``+seed``, and ``+fault_ram=N`` runs only RAM N (numbered as in BIST_FAIL: fft 0 to 7, correlator delay 0 and 1, correlator window, pilot). The log names the RAM instance, the bit and the value of every run. Each run must end with BIST_STATUS reading 0x0002 (done, no pass) and BIST_FAIL showing exactly that RAM, which also shows that every start clears the flag that the run before set, and a last run without the fault must pass again. The run lasts 3.3 ms of chip time (335,825 clk_sys cycles).
+
+The fault is forced inside the PDK's behavioural RAM model. The bench binds a module of its own (``ram_fault``) into every instance of ``SRAM_1P_behavioral_bm_bist``, and each copy finds its RAM from its own instance path, which names the RAM in the same way in the RTL and in the netlists, whose RAM instances are flat, escaped names (``u_core.u_fft.bank[5].u_bank.u_ram.u_ram`` in the routed netlist, ``u_u_core.u_fft.bank[5].u_bank.u_ram.u_ram`` in sign-off's flattened one). The stuck bit is a force of one bit of A_DOUT to a constant. A force of A_DOUT to an expression of the model's read register was first tried, and the simulator evaluated it one read late, so that every read returned the word before and the run passed on a fault that was not one stuck bit. Every copy therefore compares A_DOUT with the read register after each clock edge, and the run fails when they differ in anything but the stuck bit. Both stuck values are needed. The fail flag of a collar that toggles after each mismatch (mutant 7 of run 115, on fft RAM 5) ends set after one of the two runs, because their last mismatches fall one read apart.
+
+Sign-off's design check does not let the bench reach inside the design, and with RAM_FAULT set for its build it fails (``bench/inside: 1 places where the bench reaches inside the design: tb/tpsmon_tb.sv:338 bind SRAM_1P_behavioral_bm_bist``). The fault is therefore compiled only where the macro RAM_FAULT is set, which ``tb/run_test.sh`` does for this run alone, and the run is not one of sign-off's twelve, which are all in use. Without RAM_FAULT the run fails at once.
+
+The resets test is the one run that starts without a reset. rst_n stays high with traffic on every port for about 1.5 us before the first pulse, from a start state that ``+verilator+rand+reset+2`` makes random. The reset synchronizers can start released over registers that no reset has set, and from random starts 6 and 7 and all ones the RTL stopped at the first clk_sys edge (5 ns) on the assertions of mode_control.v (lines 382 and 383) and rotator.v (line 69), although the RTL holds its assertions off while their domain's reset is asserted since commit 839bb8b. The assertions state invariants of states reached from a reset, so the resets test turns the chip's assertions off (``$assertoff`` on dut) at time 0 and on again when its first rst_n pulse ends. Every other run gives a reset at time 0 and keeps the assertions on throughout.
+
 .. list-table::
    :header-rows: 1
 
@@ -290,12 +298,18 @@ The 8K acquisition run ``+test=lock8k`` (case lock8k, 1,325,336 samples, about 1
    * - ``+test=lock8k``
      - ``tb/run_test.sh lock8k`` on the RTL (step bench_lock8k)
      - none: it is not among the twelve runs, so no mutant, coverage or gate-level run includes it
+   * - ``+test=bist_fault``
+     - ``tb/run_test.sh bist_fault`` on the RTL (step bench_bist_fault)
+     - none: sign-off's bench may not reach inside the design, so no mutant, coverage or gate-level run includes it
+   * - ``+test=resets`` from random starts
+     - ``tb/run_test.sh -s SEED resets`` on the RTL from starts 1 to 8 and all ones (step bench_resets_starts)
+     - start 3 among sign-off's twelve runs, and every resets run in the gate-level runs from three random starts and all ones
 
-``tb/run_test.sh TEST`` builds the bench on the RTL in ``build/bench/rtl`` and runs one test. With ``-n NETLIST`` it builds the bench around a netlist, with the cell, RAM and pad models of the gate-level checks, in ``build/bench/netlist``. With ``-s ones`` or ``-s SEED`` the run starts from all ones or from a random state, as sign-off's gate-level runs do, and ``BENCH_OUT`` names another folder. A build is skipped when the command and the content of every input are those of the last one. The script exits 0 only on BENCH PASS.
+``tb/run_test.sh TEST`` builds the bench on the RTL in ``build/bench/rtl`` and runs one test. With ``-n NETLIST`` it builds the bench around a netlist, with the cell, RAM and pad models of the gate-level checks, in ``build/bench/netlist``. With ``-s ones`` or ``-s SEED`` the run starts from all ones or from a random state, as sign-off's gate-level runs do. Arguments after TEST are passed on as plusargs (``tb/run_test.sh bist_fault +seed=5``). The run bist_fault is built with RAM_FAULT in a folder of its own (``build/bench/rtl_fault``, ``build/bench/netlist_fault``), and ``BENCH_OUT`` names another folder. A build is skipped when the command and the content of every input are those of the last one. The script exits 0 only on BENCH PASS.
 
 Verilator inlines a task at every call and cannot split the coroutine that runs the tests, so the bench keeps large code out of tasks that are called often. The loops of the noise source have variable bounds, so that they are not unrolled at every cue, and the SPI frames are sent by one process in ``spi_master``. With the loops unrolled the generated C++ came to 34 MB, with one function of 400,000 lines whose compile at -O1 had not ended after four minutes. It is now 10 MB, and the bench builds in 35 to 50 s on the RTL and in about 100 s around the routed netlist, with four jobs.
 
-The simulator takes an asynchronous reset only on its edge. From a random start, a reset synchronizer whose output starts at 0 passes no edge on, and the flip-flops of the gated branches behind it keep their start values. ``power_up`` therefore gives the reset twice from time 0, with both synchronizers released in between. Before that change the lockloss run failed from random start 3 on the RTL and from random start 2 on the routed netlist: the first three windows after the drift2k warm start were not transformed, FFT_COUNT read 12 for 15, and the held window lay one sample off the model's. With the reset given twice the same starts pass, so the failure came from the simulation of the reset and not from the design. On the RTL from random starts 4 and 6 the run still stops at the first clk_sys edge, inside the first reset, on the RTL assertions of guard_correlator.v (line 86) and mode_control.v (line 381), which are not held off during reset. Sign-off starts the RTL from a random state only in one resets run, which passes.
+The simulator takes an asynchronous reset only on its edge. From a random start, a reset synchronizer whose output starts at 0 passes no edge on, and the flip-flops of the gated branches behind it keep their start values. ``power_up`` therefore gives the reset twice from time 0, with both synchronizers released in between. Before that change the lockloss run failed from random start 3 on the RTL and from random start 2 on the routed netlist: the first three windows after the drift2k warm start were not transformed, FFT_COUNT read 12 for 15, and the held window lay one sample off the model's. With the reset given twice the same starts pass, so the failure came from the simulation of the reset and not from the design. Sign-off starts the RTL from a random state only in one resets run.
 
 The runs below were made on the RTL and on the routed netlist of commit 4ca1e75 (``final.v``), with the bench of commit 59b18f9 unless another is named.
 
@@ -330,6 +344,57 @@ The runs below were made on the RTL and on the routed netlist of commit 4ca1e75 
      - RTL
      - pass, 98.6% of lines and 97.9% of branches, in 54 s
 
-One of the three survivors is in the timing loop: bit 10 of timing_clamped stuck at 1 in the late compare of loop_filter.v (line 30), which decides a move up to 1,024 units of 2^-16 sample early. That is within the 2,000 units that the drift cases keep from every step, so they cannot see it. The other survivors are the fail flag of one BIST collar (mbist_collar.v, line 108) and a case match of the BCH decoder (bch_decoder.v, line 109).
+One of the three survivors is in the timing loop: bit 10 of timing_clamped stuck at 1 in the late compare of loop_filter.v (line 30), which decides a move up to 1,024 units of 2^-16 sample early. That is within the 2,000 units that the drift cases keep from every step, so they cannot see it. The other survivors are the fail flag of one BIST collar (mbist_collar.v, line 108) and a case match of the BCH decoder (bch_decoder.v, line 109). The run bist_fault catches the collar's survivor, but it stands outside sign-off's bench, so the mutant set still counts it (see below).
 
 Not run: sign-off's own gate-level group, because the routed chip is being rebuilt. Each mutant repeats the twelve runs, and lockloss now takes about 8 s of their 22 s instead of 3 s. Sign-off's gate-level model ran at about 18 us of chip time a second on the earlier bench, where the lockloss run took 224 s for 4 ms, so its 18 ms now take an estimated 1,000 s a start, eight times over the two netlists.
+
+The runs below were made with the bench of commit 5f74364 on the RTL of commit 839bb8b and on the routed netlist of release 1.0 (commit 9eb648a), whose RTL is the same but for the assertions. A bench changed by hand to be wrong is named as such and was not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Result
+   * - bist_fault
+     - RTL
+     - pass in 1.8 s, 24 runs with a fault and three without, 252 checks in 335,825 clk_sys cycles
+   * - bist_fault, each run expecting the next RAM in BIST_FAIL (bench changed by hand)
+     - RTL
+     - fail, 24 failed checks (BIST_FAIL one bit off in every run with a fault)
+   * - bist_fault, fault forced as an expression of the read register (bench changed by hand)
+     - RTL
+     - fail, read data off the array's in 9,223 and 10,254 cycles of the two runs on fft RAM 5
+   * - bist_fault from the default start, and with ``+seed=5`` from random start 1 and all ones
+     - routed netlist
+     - pass from every start in 13 s, after a build of 96 s
+   * - bist_fault on sign-off's flattened routed netlist of run 115, built as its gate-level group builds it, from all ones and random start 2
+     - routed netlist
+     - pass in 217 and 214 s, RAM instances found as ``u_u_core...``
+   * - bist_fault on run 115's mutant netlist, rebuilt as its mutant set builds it, with no mutant and with mutants 7 and 30
+     - RTL
+     - pass with no mutant. Mutant 7 fails in the stuck-at-1 run on fft RAM 5 (BIST_STATUS 0x0006, BIST_FAIL 0x000) and passes the stuck-at-0 run, and mutant 30 fails in the first run without a fault
+   * - resets from random starts 1 to 8 and all ones
+     - RTL
+     - pass from every start, 11,695 checks each. With the bench of commit 839bb8b starts 6, 7 and all ones stopped at 5 ns
+   * - lockloss from random starts 4, 6 and 7 and all ones
+     - RTL
+     - pass from start 4. Starts 6, 7 and all ones stop at 5 ns on mode_control.v (lines 382, 383) and rotator.v (line 69), see below
+   * - sign-off, ``--only lock,design,bench,mutants``
+     - RTL
+     - pass. The twelve runs took 39.1 s of simulation together (lockloss 12.0 s, acquisition 8.7 s), against the limit of 40 s. 28 of 30 and 19 of 20 mutants caught, the same verdicts as run 115, with mutant 7 a survivor, in 346 s
+   * - sign-off, ``--only lock,design,bench,mutants,coverage`` (step signoff_sources), on four cores
+     - RTL
+     - pass. The twelve runs took 20.9 s together, 98.6% of lines and 97.9% of branches covered, mutants as above, in 532 s
+   * - the steps bench_bist_fault, bench_resets_starts and bench_lock8k of ``make test``, by hand
+     - RTL
+     - pass in 3, 10 and 56 s with the bench built
+   * - sign-off, ``--only design,bench,mutants``, on a copy with ``+test=bist_fault`` in place of ``+test=bist`` and RAM_FAULT set (not committed)
+     - RTL
+     - design fails on bench/inside as above. The bench passes (the twelve runs 34.7 s together, bist_fault 2.2 s), and 29 of 30 and 19 of 20 mutants are caught, mutant 7 by bist_fault, in 638 s on four cores
+
+Every run that starts with ``power_up`` gives its first reset at time 0, which the simulator does not take, so from random starts 6, 7 and all ones the RTL stops at the first clk_sys edge on the same assertions as the resets test did. Their assertions stay on, because only the resets test starts without a reset. Sign-off runs none of these runs from a random start on the RTL, and the netlists have no assertions.
+
+The twelve sign-off runs took 39.1 s and 20.9 s together in the two sign-off runs above and 36.3 s in run 115, against the limit of 40 s, because the sum moves with the load of the machine. In place of bist, bist_fault would add about 1.7 s.
+
+Not run: sign-off's gate-level group with this bench. The netlists have no assertions, so the change to the resets test does not reach them, and bist_fault is not among its runs.
