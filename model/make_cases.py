@@ -397,7 +397,7 @@ def case_drift8k(out_dir):
 # 8k acquisition carried to lock and the first decoded TPS block. Frame 1 starts
 # 20 symbols in, after lock, and its sync word is confirmed by frame 2, which is
 # the first block decoded.
-LOCK8K_SYMBOLS = 157
+LOCK8K_SYMBOLS = 159
 LOCK8K_FIRST = 48
 LOCK8K_START = 1000
 LOCK8K_SEARCH = 14
