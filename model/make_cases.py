@@ -53,6 +53,11 @@ TPS_SECOND = dict(TPS_FIRST, constellation=1, code_rate_hp=2)
 TPS_ONE_ERROR = (31,)
 TPS_TWO_ERRORS = (40, 60)
 TPS_THREE_ERRORS = (26, 39, 61)
+# three errors that look like two, one of them beyond s67, so the search finds
+# one root of a degree-two locator; four errors that look like one beyond s67,
+# so it finds no root of a degree-one locator
+TPS_ONE_ROOT = (25, 42, 62)
+TPS_NO_ROOT = (26, 37, 49, 63)
 TPS_BROKEN_SYNC = (3, 8, 14)
 TPS_PREFIX = 21
 
@@ -80,6 +85,10 @@ def tps_plan():
     plan.append((1, TPS_FIRST, TPS_TWO_ERRORS, False))
     plan.append((2, TPS_FIRST, TPS_THREE_ERRORS, False))
     plan.append((3, TPS_FIRST, (), False))
+    plan.append((0, TPS_FIRST, TPS_ONE_ROOT, False))
+    plan.append((1, TPS_FIRST, (), False))
+    plan.append((2, TPS_FIRST, TPS_NO_ROOT, False))
+    plan.append((3, TPS_FIRST, (), False))
     plan.append((0, TPS_FIRST, TPS_BROKEN_SYNC, True))
     for frame in (1, 2, 3):
         plan.append((frame, TPS_FIRST, (), False))
@@ -88,9 +97,28 @@ def tps_plan():
     return plan
 
 
+def full_length_errors(errors):
+    """Errors of weight one or two over the unshortened code of 127 that give the
+    syndrome of the given s-indices, as positions from x^126 down, so that s1 is 60."""
+    shortened = tables.BCH_N
+    full = 127
+    table = tables.bch_error_table(full)
+    value = 0
+    for position in errors:
+        value |= 1 << (shortened - position)
+    return table.get(tables.remainder_of_int(value, shortened))
+
+
 def case_tps(out_dir):
     rng = np.random.default_rng(68)
     plan = tps_plan()
+
+    # the locator patterns point outside the block
+    unshortened = 127 - tables.BCH_N
+    looks_like = full_length_errors(TPS_ONE_ROOT)
+    assert len(looks_like) == 2 and sum(position < unshortened for position in looks_like) == 1
+    looks_like = full_length_errors(TPS_NO_ROOT)
+    assert len(looks_like) == 1 and looks_like[0] < unshortened
 
     # random prefix without a sync word in it
     while True:
@@ -125,7 +153,7 @@ def case_tps(out_dir):
         if result.valid:
             assert result.registers() == field_words(sent), index
             assert result.corrected == len(errors), index
-        assert result.wake == int(index == 14), index
+        assert result.wake == int(index == 18), index
         assert not result.lost
 
         uncorrectable += result.failed
