@@ -276,7 +276,9 @@ Bench runs beyond sign-off
 
 The sign-off bench holds twelve runs, which together must stay within 40 seconds. The lockloss run also carries the timing loop under sample-clock drift (the cases drift2k at -150 ppm and drift8k at -43 ppm). Each warms up into tracking with the window a few samples early and the fine loop free, and holds a late transform with FFT_HOLD. DET_TIMING must still read TIMING_SET, because window moves are not included there, and FFT_COUNT must show that no window was skipped. The bins of the held window are compared with the model's bins of the window that its own closed timing loop gives, over a window offset of -4 to 4 samples. The chip's fine loop turns every bin by one common angle, so the comparison is the coherence of chip times model, which must peak at offset 0 and reach 0.9 there. The model places every move at least 2,000 units of 2^-16 sample away from the step that decides it, so that the rounding of the rotated bins cannot move a step to another window. A gain error that shifts the accumulator by less than that is therefore not seen.
 
-The 8K acquisition run ``+test=lock8k`` (case lock8k, 1,325,336 samples, about 145 ms of chip time) starts acquisition at line 0 and waits for tracking. EVENTS is read once at lock, where bit 3 must be set by the entry into acquisition, so that the later reads see only events in tracking. The run then waits for the first decoded TPS block, which is frame 2 because its sync word confirms that of frame 1. It checks DET_MODE, DET_INT, DET_FREQ, DET_TIMING and DET_FREQ + FINE_FREQ as the acquisition run does, TPS_FIELDS0 to TPS_FIELDS2 against the block that the model encodes, no failed block, sync loss or restart in tracking, no corrected or uncorrectable bit, and TPS sync and block valid in STATUS. EVENTS is polled every 95,000 cycles until the case ends. The block is first seen at line 1,328,834, at the first poll after the last line (1,325,336), so a decode that came one poll later would fail the run.
+The tps run feeds the TPS case of the model through TEST_TPS. Besides blocks with one and two errors, which the decoder corrects, it holds three uncorrectable patterns of the BCH decoder. For each the decoder must report a failed block and keep the fields. Three errors at s26, s39 and s61 leave a locator of degree two without a root. Three errors at s25, s42 and s62 give a locator of degree two with one root inside the block, because the other lies among the positions that the shortening removes. Four errors at s26, s37, s49 and s63 give a locator of degree one whose root lies there too, so the search finds none. The last two test the comparison of the root count with the degree of the locator. A scratch copy of the decoder that fails a block only when no root is found fails the tps run at block 8 with 29 failed checks, where the bench of commit 52e63a5 saw it only at the sync-loss blocks that the run builds after the case (2 failed checks).
+
+The 8K acquisition run ``+test=lock8k`` (case lock8k, 1,342,232 samples, about 145 ms of chip time) starts acquisition at line 0 and waits for tracking. EVENTS is read once at lock, where bit 3 must be set by the entry into acquisition, so that the later reads see only events in tracking. The run then waits for the first decoded TPS block, which is frame 2 because its sync word confirms that of frame 1. It checks DET_MODE, DET_INT, DET_FREQ, DET_TIMING and DET_FREQ + FINE_FREQ as the acquisition run does, TPS_FIELDS0 to TPS_FIELDS2 against the block that the model encodes, no failed block, sync loss or restart in tracking, no corrected or uncorrectable bit, and TPS sync and block valid in STATUS. STATUS is polled every 95,000 cycles (about one 8K symbol) until lock, and EVENTS every 9,500 cycles after it. The block must be seen at least one symbol (8,448 lines) before the last line (1,342,231), so that a late decode fails the run instead of passing on the zero samples that follow the case. The block is seen at line 1,322,435, which leaves 19,796 lines (2.3 symbols, 2,165 us). The decode itself comes at most one poll (about 843 lines) earlier. The case of 157 symbols, which ended at line 1,325,335, left 2,900 lines and fails this check, as a run of the bench of commit 52e63a5 on that case showed.
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +289,9 @@ The 8K acquisition run ``+test=lock8k`` (case lock8k, 1,325,336 samples, about 1
    * - drift2k and drift8k, in ``+test=lockloss``
      - sign-off's bench, mutants and coverage (step signoff_sources)
      - the same, and the gate-level runs on the synthesized and the routed netlist from three random starts and all ones
+   * - the locator blocks of the tps case, in ``+test=tps``
+     - sign-off's bench, mutants and coverage (step signoff_sources)
+     - the same, and the gate-level runs
    * - ``+test=lock8k``
      - ``tb/run_test.sh lock8k`` on the RTL (step bench_lock8k)
      - none: it is not among the twelve runs, so no mutant, coverage or gate-level run includes it
@@ -329,7 +334,24 @@ The runs below were made on the RTL and on the routed netlist of commit 4ca1e75 
    * - sign-off coverage, ``--only lock,design,bench,coverage``, bench of commit db3e6b4
      - RTL
      - pass, 98.6% of lines and 97.9% of branches, in 54 s
+   * - lock8k, bench of commit 52e63a5
+     - RTL
+     - pass in 63 s, tracking after 76,170 samples, first decoded block seen at line 1,322,435, 19,796 lines before the last line
+   * - lock8k, bench of commit 52e63a5 with the earlier case of 157 symbols
+     - RTL
+     - fail, the block seen at line 1,322,435, only 2,900 lines before the last line
+   * - lock8k, bench of commit 52e63a5
+     - routed netlist of release 1.0 (commit 9eb648a)
+     - pass in 482 s after a build of 99 s, the same lock line, block line and figures as on the RTL
+   * - tps, bench of commit 93be172
+     - RTL
+     - pass, 303 checks, 655,386 clk_sys cycles (6.4 ms of chip time against the watchdog's 8 ms)
+   * - sign-off bench and mutants, ``--only lock,design,bench,mutants``, bench of commit 93be172
+     - RTL
+     - pass, twelve runs in 30 s (tps 2.9 s and lockloss 8.9 s of them), 28 of 30 caught over all modules and 19 of 20 in control logic, in 366 s with four cores, survivors 7, 31 and 108
 
-One of the three survivors is in the timing loop: bit 10 of timing_clamped stuck at 1 in the late compare of loop_filter.v (line 30), which decides a move up to 1,024 units of 2^-16 sample early. That is within the 2,000 units that the drift cases keep from every step, so they cannot see it. The other survivors are the fail flag of one BIST collar (mbist_collar.v, line 108) and a case match of the BCH decoder (bch_decoder.v, line 109).
+The three survivors are the fail flag of one BIST collar (mbist_collar.v, line 108), bit 10 of timing_clamped stuck at 1 in the late compare of loop_filter.v (line 30), and the LOCATOR case match stuck at 1 in the logic of degree_two in bch_decoder.v (line 109). The last two change no output, so no case can catch them. Whether a 21-bit value reaches 65,536 depends on bits 16 to 20 alone, so setting bit 10 never changes the late decision, and no move is shifted. degree_two is read only in FINISH, which follows LOCATOR through SEARCH, and s3 and cube do not change between LOCATOR and FINISH, so a degree_two loaded in every state holds the same value when it is read. Sign-off's own proof of each did not end within its limit on the whole chip, so they stay survivors.
 
-Not run: sign-off's own gate-level group, because the routed chip is being rebuilt. Each mutant repeats the twelve runs, and lockloss now takes about 8 s of their 22 s instead of 3 s. Sign-off's gate-level model ran at about 18 us of chip time a second on the earlier bench, where the lockloss run took 224 s for 4 ms, so its 18 ms now take an estimated 1,000 s a start, eight times over the two netlists.
+Each was proved on its module alone, on a scratch copy with exactly the mutation, at commit 93be172. Mutant 31 was proved by a miter of loop_filter under ABC's pdr (0.2 s), which gives a counterexample in the first frame for the same change on bit 16. Mutant 108 was proved by a miter of bch_decoder from reset under k-induction (SBY with smtbmc and z3, depth 4), with every other register and, in SEARCH and FINISH, degree_two asserted equal as well. The induction fails for a copy that never loads degree_two. On scratch copies of the RTL, lockloss passes with mutant 31 and tps passes with mutant 108, as in the sign-off run. Neither the proofs nor the mutated copies are part of the repository.
+
+Not run: sign-off's own gate-level group, because the routed chip is being rebuilt. Each mutant repeats the twelve runs, and lockloss now takes about 8 s of their 22 s instead of 3 s. Sign-off's gate-level model ran at about 18 us of chip time a second on the earlier bench, where the lockloss run took 224 s for 4 ms, so its 18 ms now take an estimated 1,000 s a start, eight times over the two netlists. With the benches of commits 52e63a5 and 93be172, lock8k ran on the routed netlist from the default start only, and the tps run with its new blocks ran on no netlist.
