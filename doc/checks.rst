@@ -346,6 +346,12 @@ The runs below were made on the RTL and on the routed netlist of commit 4ca1e75 
    * - tps, bench of commit 93be172
      - RTL
      - pass, 303 checks, 655,386 clk_sys cycles (6.4 ms of chip time against the watchdog's 8 ms)
+   * - tps, bench of commit 93be172
+     - routed netlist of release 1.0
+     - pass in 14 s after a build of 102 s, 303 checks
+   * - lock8k from random start 2, bench of commit 93be172
+     - routed netlist of release 1.0
+     - pass in 442 s, the same lock line, block line and figures as on the RTL
    * - sign-off bench and mutants, ``--only lock,design,bench,mutants``, bench of commit 93be172
      - RTL
      - pass, twelve runs in 30 s (tps 2.9 s and lockloss 8.9 s of them), 28 of 30 caught over all modules and 19 of 20 in control logic, in 366 s with four cores, survivors 7, 31 and 108
@@ -354,4 +360,4 @@ The three survivors are the fail flag of one BIST collar (mbist_collar.v, line 1
 
 Each was proved on its module alone, on a scratch copy with exactly the mutation, at commit 93be172. Mutant 31 was proved by a miter of loop_filter under ABC's pdr (0.2 s), which gives a counterexample in the first frame for the same change on bit 16. Mutant 108 was proved by a miter of bch_decoder from reset under k-induction (SBY with smtbmc and z3, depth 4), with every other register and, in SEARCH and FINISH, degree_two asserted equal as well. The induction fails for a copy that never loads degree_two. On scratch copies of the RTL, lockloss passes with mutant 31 and tps passes with mutant 108, as in the sign-off run. Neither the proofs nor the mutated copies are part of the repository.
 
-Not run: sign-off's own gate-level group, because the routed chip is being rebuilt. Each mutant repeats the twelve runs, and lockloss now takes about 8 s of their 22 s instead of 3 s. Sign-off's gate-level model ran at about 18 us of chip time a second on the earlier bench, where the lockloss run took 224 s for 4 ms, so its 18 ms now take an estimated 1,000 s a start, eight times over the two netlists. With the benches of commits 52e63a5 and 93be172, lock8k ran on the routed netlist from the default start only, and the tps run with its new blocks ran on no netlist.
+Not run: sign-off's own gate-level group, because the routed chip is being rebuilt. Each mutant repeats the twelve runs, and lockloss now takes about 8 s of their 22 s instead of 3 s. Sign-off's gate-level model ran at about 18 us of chip time a second on the earlier bench, where the lockloss run took 224 s for 4 ms, so its 18 ms now take an estimated 1,000 s a start, eight times over the two netlists. With the benches of commits 52e63a5 and 93be172, lock8k and tps ran on the routed netlist from the default start and lock8k also from random start 2, while the other starts and the synthesized netlist were not run.
