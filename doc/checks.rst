@@ -381,7 +381,35 @@ The runs below were made on the RTL and on the routed netlist of commit 4ca1e75 
 
 The three survivors are the fail flag of one BIST collar (mbist_collar.v, line 108), bit 10 of timing_clamped stuck at 1 in the late compare of loop_filter.v (line 30), and the LOCATOR case match stuck at 1 in the logic of degree_two in bch_decoder.v (line 109). The last two change no output, so no case can catch them. Whether a 21-bit value reaches 65,536 depends on bits 16 to 20 alone, so setting bit 10 never changes the late decision, and no move is shifted. degree_two is read only in FINISH, which follows LOCATOR through SEARCH, and s3 and cube do not change between LOCATOR and FINISH, so a degree_two loaded in every state holds the same value when it is read. Sign-off's own proof of each did not end within its limit on the whole chip, so they stay survivors. The run bist_fault catches the collar's survivor, but it stands outside sign-off's bench, so the mutant set still counts it (see below).
 
-Each was proved on its module alone, on a scratch copy with exactly the mutation, at commit 93be172. Mutant 31 was proved by a miter of loop_filter under ABC's pdr (0.2 s), which gives a counterexample in the first frame for the same change on bit 16. Mutant 108 was proved by a miter of bch_decoder from reset under k-induction (SBY with smtbmc and z3, depth 4), with every other register and, in SEARCH and FINISH, degree_two asserted equal as well. The induction fails for a copy that never loads degree_two. On scratch copies of the RTL, lockloss passes with mutant 31 and tps passes with mutant 108, as in the sign-off run. Neither the proofs nor the mutated copies are part of the repository.
+Each was proved on its module alone, and both proofs are in the repository as the unit test ``tests/unit/mutant_proofs``, which ``make test`` and CI run (step unit_mutant_proofs). Its ``run.sh`` copies loop_filter.v and bch_decoder.v from ``rtl/`` into ``build/mutant_proofs`` and applies each change with ``mutate.py``, which stops when the text to change is not found exactly once, so that an edit of the RTL fails the test instead of voiding the proof. Each mutated copy is compared with the unchanged module in a miter that holds reset in its first cycle, leaves every input free after it and asserts that the outputs are equal, so the proofs hold from reset, for the module alone and at its outputs only. The copies follow the changes of sign-off's mutated netlist (bit 10 of the compare's input set to 1, the load of degree_two enabled in every state), and that correspondence is not itself proved. Mutant 31 is written as ``$signed({timing_clamped[20:11], 1'b1, timing_clamped[9:0]}) >= ONE_SAMPLE``, which keeps the signed compare of the netlist, and ABC's pdr, run by SBY, proves the three outputs of loop_filter equal. The same change on bit 16 gives a counterexample in frame 2, where one timing update sets timing_move and timing_delta in the copy alone. Mutant 108 loads degree_two with s3 != cube ahead of the case statement in every state, and SBY proves its miter with bch_decoder by k-induction (smtbmc and z3, depth 4). Yosys's expose makes the registers of both unchanged modules ports in the proof script. The induction also asserts, and so proves, that every other register is equal and that in SEARCH and FINISH degree_two is equal in both and equal to s3 != cube, without which it fails. The decoder's own assertion that shift comes only in IDLE is removed, so shift is free in every state. A copy that never loads degree_two fails the induction, and with a fixed stimulus of one block with errors at bits 0 and 2, abc bmc3 finds failed set in that copy alone at step 142, where the unchanged decoder corrects both bits. The test passes only when both proofs pass and both bad copies fail, and a proof left undecided, a time-out (60 s a task) or a missing tool fails it. On scratch copies of the RTL at commit 93be172, lockloss passes with mutant 31 and tps passes with mutant 108, as in the sign-off run.
+
+The test was run by itself at commit 3518f1a, as ``tests/run_all.sh`` calls it, and passed in 11.0 s. The last five rows check the test itself. Four were run on scratch copies of the test or of the RTL, which were not committed, and one with yosys off the PATH.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task or copy
+     - Result
+   * - loop_filter, mutant 31
+     - proved by pdr in 0.24 s (0.7 s with SBY)
+   * - loop_filter, bit 16 in place of bit 10
+     - counterexample in frame 2 (0.7 s), as required
+   * - bch_decoder, mutant 108
+     - proved by k-induction at depth 4 in 1.6 s
+   * - bch_decoder, degree_two never loaded
+     - induction fails on the two degree_two assertions (0.8 s), as required
+   * - bch_decoder, degree_two never loaded, fixed block
+     - failed differs at step 142 (6.3 s), as required
+   * - mutant 31 as an unsigned compare (``{...} >= ONE_SAMPLE``)
+     - counterexample in frame 2, test fails
+   * - miter without the two degree_two assertions
+     - induction fails at depth 4 on the failed output, test fails
+   * - bch_decoder.v with the load of degree_two reworded
+     - text found 0 times, test fails
+   * - PATH without /usr/local/bin
+     - yosys not found, test fails
+   * - fixed-block task with a time-out of 2 s
+     - TIMEOUT, test fails
 
 Not run: sign-off's own gate-level group, because the routed chip is being rebuilt. Each mutant repeats the twelve runs, and lockloss now takes about 8 s of their 22 s instead of 3 s. Sign-off's gate-level model ran at about 18 us of chip time a second on the earlier bench, where the lockloss run took 224 s for 4 ms, so its 18 ms now take an estimated 1,000 s a start, eight times over the two netlists. With the benches of commits 52e63a5 and 93be172, lock8k and tps ran on the routed netlist from the default start and lock8k also from random start 2, while the other starts and the synthesized netlist were not run.
 
