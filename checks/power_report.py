@@ -270,18 +270,26 @@ def main(report, args):
 
     # SRAM power two ways
     report.say()
-    report.say("SRAM power in mW, two estimates")
+    report.say("SRAM power in mW, two estimates from the kit's typical-only abstract Liberty views")
     rows = []
     for workload in WORKLOADS:
-        rows.append([workload, f"{1000 * groups[workload]['Macro']['total']:.3f}", f"{1000 * estimate[workload]:.3f}"])
-    report.table(["workload", "timer", "enabled cycles x access energy"], rows)
+        timer = groups[workload]["Macro"]["total"]
+        total = groups[workload]["Total"]["total"]
+        rows.append([workload, f"{1000 * timer:.3f}", f"{1000 * estimate[workload]:.3f}",
+                     f"{1000 * (total - timer + estimate[workload]):.3f}"])
+    report.table(["workload", "timer", "enabled cycles x access energy", "total with the second"], rows)
     report.say(f"access energy at typical: {', '.join(f'{m} write {w:.1f} pJ, read {r:.1f} pJ' for m, (w, r) in sorted(energies.items()))}")
 
     report.say()
-    report.say("Estimates: the SRAM and pad figures rest on the PDK's abstract Liberty views at typical only. The timer")
-    report.say("weights the RAMs' state-dependent clock energy by independent pin probabilities, and the second")
-    report.say("SRAM column takes every enabled cycle that is not a write as a read. Glitches are not counted,")
-    report.say("because the simulation has no delays. The standard-cell figures use the extracted parasitics.")
+    report.say("The workload table takes the timer's SRAM figure, so that every column comes from one timer run and")
+    report.say("splits into internal, switching and leakage power, as sign-off's own power figure does. The timer")
+    report.say("weights each RAM's clock energy by the probabilities of A_MEN, A_WEN and A_REN as if they were")
+    report.say("independent. In these RAMs all three follow one access strobe, so the timer counts too few")
+    report.say("accesses, and the second estimate, which counts each enabled cycle as one write or one read at the")
+    report.say("view's energy, is the better figure for the RAMs. Both rest on the kit's abstract")
+    report.say("views at typical only, and are estimates. The pad figures rest on the same kind of views.")
+    report.say("Glitches are not counted, because the simulation has no delays. The standard-cell figures use the")
+    report.say("extracted parasitics.")
 
 
 def saif_tick(path):
