@@ -36,8 +36,7 @@ step signoff_sources signoff run signoff/tpsmon.toml --only lock,design,bench,mu
 # the 8K acquisition to a decoded TPS block, too long for sign-off's bench
 step bench_lock8k bash tb/run_test.sh lock8k
 
-# BIST on faulty RAMs, and the resets test from random starts
-step bench_bist_fault bash tb/run_test.sh bist_fault +seed=5 +ram_fault3=fff:37:1 +ram_fault4=fff:12:0 +ram_fault5=seed:20:1
+# the resets test from random starts
 step bench_resets_starts bash -c 'status=0; for start in 1 2 3 4 5 6 7 8 ones; do bash tb/run_test.sh -s $start resets || status=1; done; exit $status'
 
 # flow through global placement
