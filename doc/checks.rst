@@ -278,7 +278,110 @@ bist_report
 
 The bench is built around the routed netlist as for the power check and runs ``+test=bist``, which starts BIST twice over the SPI, checks the run time of 10,246 cycles and reads BIST_FAIL. The activity of the whole run is recorded, and from it the report counts, for every RAM, the cycles with A_BIST_MEN high. Two complete marches give 20 accesses for each word (10 operations, two runs), 20,480 for a 1024x64 RAM and 5,120 for the 256x32 RAM. The excerpt gives the last lines of the bench log, the count per RAM and the March C- elements, which it takes from the reference model.
 
-The RAMs are the PDK's behavioural models and have no fault, so the run shows only the passing path. The fail path (a stuck bit in each RAM of one size) is shown by the unit test ``tests/unit/bist``.
+The RAMs are the PDK's behavioural models and have no fault, so the run shows only the passing path. The fail path is shown by the unit test ``tests/unit/bist`` (a stuck bit in each RAM of one size) and by the sign-off run bist_fault below, on the RTL and both netlists.
+
+BIST fault run
+--------------
+
+The run ``+test=bist_fault`` is one of sign-off's twelve and takes the place of ``+test=bist``. It first does all that bist does: the refused starts, two clean BIST runs with the run time of 10,246 cycles, and the result that stays until the next start. It then runs one more BIST for each fault session that its plusargs name, and each must end with BIST_STATUS reading 0x0002 (done, no pass) and BIST_FAIL showing exactly the RAMs that hold the fault. A last run without a fault must pass again, so every start is also seen to clear the flags of the run before. The RAMs are numbered as in BIST_FAIL: fft 0 to 7, correlator delay 0 and 1, correlator window, pilot. The run of design.json has these sessions, with ``+seed=10``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Plusarg
+     - RAMs with the fault
+     - Bit
+     - Stuck at
+   * - 1, 2
+     - none
+     - none (the runs of bist)
+     -
+     -
+   * - 3
+     - ``+ram_fault3=fff:37:1``
+     - all twelve
+     - 37 (5 in the pilot RAM)
+     - 1
+   * - 4
+     - ``+ram_fault4=fff:12:0``
+     - all twelve
+     - 12
+     - 0
+   * - 5
+     - ``+ram_fault5=aaa:58:1``
+     - 1, 3, 5, 7, 9, 11
+     - 58 (26)
+     - 1
+   * - 6
+     - ``+ram_fault6=ccc:3:0``
+     - 2, 3, 6, 7, 10, 11
+     - 3
+     - 0
+   * - 7
+     - ``+ram_fault7=0f0:45:1``
+     - 4 to 7
+     - 45
+     - 1
+   * - 8
+     - ``+ram_fault8=f00:20:0``
+     - 8 to 11
+     - 20
+     - 0
+   * - 9
+     - ``+ram_fault9=seed:29:1``
+     - the RAM of +seed alone (10, the correlator window)
+     - 29
+     - 1
+   * - 10
+     - none
+     - none
+     -
+     -
+
+Sessions 3 and 4 show the fail flag and the BIST_FAIL bit of every RAM, once with a bit stuck at 1 and once at 0. Both values are needed, because the fail flag of a collar that toggles at each mismatch (mutant 7 of run 115, on fft RAM 5) ends set after only one of them. Sessions 5 to 8 fail the RAMs whose number has bit 0, 1, 2 or 3 set, so that every RAM fails in a pattern of its own and a BIST_FAIL bit given to the wrong RAM is seen. The bench fails when the plusargs leave a RAM without a bit stuck at 0 or without one stuck at 1, when an item cannot be read, or when the sessions with faults do not follow on from session 3. The run lasts 1.26 ms of chip time (130,004 clk_sys cycles).
+
+The fault lies in the project's RAM model ``tb/sram_models.v``, which defines both RAM macros with the PDK's ports around the PDK's core model ``SRAM_1P_behavioral_bm_bist``, read from the PDK's own file. Without a fault plusarg the read data is the core's, unchanged. The model counts BIST sessions at each rise of A_BIST_EN, and ``+ram_faultN=RAMS:BIT:VALUE`` sticks bit BIT of A_DOUT at VALUE from the start of session N to the start of the next, in the RAMs of the hex mask RAMS, or in RAM (+seed mod 12) alone where RAMS is ``seed``. A bit beyond the 32 bits of the pilot RAM is taken modulo 32 there. The bench reads the same plusargs for the RAMs that must fail. Each copy of the model finds its BIST_FAIL bit from its own instance path, which names the RAM in the same way in the RTL and in the netlists (``u_core.u_fft.bank[5].u_bank.u_ram.u_ram`` in the routed netlist, ``u_u_core.u_fft.bank[5].u_bank.u_ram.u_ram`` in sign-off's flattened one), and stops the run with an error where a fault is asked for and the path names no RAM. A session that ends within 1,000 clock cycles is not counted, because from a start state that no reset made the sequencer can begin a march that the first reset cuts short. No run so far has started such a march, so that rule has not been exercised. The stuck bit is the core's read data with one bit replaced, so it needs no force.
+
+signoff/tpsmon.toml names the model under both ``[[macro]]`` entries, so sign-off's bench, gate-level runs, mutants, coverage and power activity all take it, and ``tb/run_test.sh`` takes the model from there too. The project's checks under ``checks/`` still read the PDK's RAM models, which behave alike without a fault plusarg. Before commit 38a0c14 the fault was a module of the bench bound into the PDK's core model, which sign-off's design check refused (bench/inside), so the run was built only by ``tb/run_test.sh``. Until commit d978635 put the run among the twelve, mutant 7 survived in sign-off's mutant set.
+
+The runs below were made with the bench of commit d978635 on the RTL and on the routed netlist of release 1.0 (commit 9eb648a). A bench changed by hand to be wrong is named as such and was not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Result
+   * - sign-off, ``--only lock,design,bench,mutants,coverage``, on four cores
+     - RTL
+     - pass. design passes bench/inside and counts 12 runs. The twelve runs took 26.2 s of simulation together against the limit of 40 s (lockloss 9.7 s, acquisition 4.5 s, modes 4.5 s, tps 3.2 s, fft8k 1.8 s, bist_fault 0.56 s, the rest under 1 s each, from each log's wall time). 29 of 30 and 19 of 20 mutants caught, mutant 7 by bist_fault, with survivors 31 (loop_filter.v, line 30) and 108 (bch_decoder.v, line 109). 98.6% of lines and 97.9% of branches covered. 95 s for the bench, 562 s for the mutants
+   * - sign-off, ``--only macros``, on the layout of release 1.0
+     - routed layout
+     - pass, the model's pins agree with the LEF for both RAMs
+   * - bist_fault
+     - RTL
+     - pass in 0.5 s, 91 checks in 130,004 clk_sys cycles, 45 RAM faults applied, after a build of 55 s
+   * - bist_fault, each session expecting BIST_FAIL turned by one RAM (bench changed by hand)
+     - RTL
+     - fail, 5 failed checks, in sessions 5 to 9. Sessions 3 and 4 fail every RAM and cannot see it
+   * - bist_fault on the PDK's RAM models (configuration changed by hand)
+     - RTL
+     - fail, 14 failed checks, BIST_STATUS 0x0006 and BIST_FAIL 0x000 in every session with a fault
+   * - bist_fault with RAMs 555 stuck at 1 only, with a bit of 72, and with session 4 left out
+     - RTL
+     - fail at time 0 on each, naming the RAMs without a bit stuck at 0, the item that cannot be read and session 5
+   * - bist_fault with ``+seed=3 +ram_fault3=fff:37:1 +ram_fault4=fff:7:0 +ram_fault5=seed:63:0``
+     - RTL
+     - pass, bit 63 of fft RAM 3 alone in session 5
+   * - bist_fault from the default start, random start 1 and all ones (``tb/run_test.sh -n``)
+     - routed netlist
+     - pass in 4, 5 and 6 s, after a build of 122 s
+   * - bist_fault on sign-off's flattened routed netlist of run 115, built as its gate-level group builds it with this model, from random start 2 and all ones
+     - routed netlist
+     - pass in 52 and 51 s, RAMs found as ``u_u_core...``, after a build of 101 s. The run bist took 14 s there in run 115, so each netlist's four starts take about 150 s more
+
+Not run: sign-off's gate-level group as a whole, and the project's check bist_netlist, which still runs ``+test=bist`` on the PDK's RAM models.
 
 Bench runs beyond sign-off
 --------------------------
@@ -286,12 +389,6 @@ Bench runs beyond sign-off
 The sign-off bench holds twelve runs, which together must stay within 40 seconds. The lockloss run also carries the timing loop under sample-clock drift (the cases drift2k at -150 ppm and drift8k at -43 ppm). Each warms up into tracking with the window a few samples early and the fine loop free, and holds a late transform with FFT_HOLD. DET_TIMING must still read TIMING_SET, because window moves are not included there, and FFT_COUNT must show that no window was skipped. The bins of the held window are compared with the model's bins of the window that its own closed timing loop gives, over a window offset of -4 to 4 samples. The chip's fine loop turns every bin by one common angle, so the comparison is the coherence of chip times model, which must peak at offset 0 and reach 0.9 there. The model places every move at least 2,000 units of 2^-16 sample away from the step that decides it, so that the rounding of the rotated bins cannot move a step to another window. A gain error that shifts the accumulator by less than that is therefore not seen.
 
 The 8K acquisition run ``+test=lock8k`` (case lock8k, 1,325,336 samples, about 145 ms of chip time) starts acquisition at line 0 and waits for tracking. EVENTS is read once at lock, where bit 3 must be set by the entry into acquisition, so that the later reads see only events in tracking. The run then waits for the first decoded TPS block, which is frame 2 because its sync word confirms that of frame 1. It checks DET_MODE, DET_INT, DET_FREQ, DET_TIMING and DET_FREQ + FINE_FREQ as the acquisition run does, TPS_FIELDS0 to TPS_FIELDS2 against the block that the model encodes, no failed block, sync loss or restart in tracking, no corrected or uncorrectable bit, and TPS sync and block valid in STATUS. EVENTS is polled every 95,000 cycles until the case ends. The block is first seen at line 1,328,834, at the first poll after the last line (1,325,336), so a decode that came one poll later would fail the run.
-
-The run ``+test=bist_fault`` gives the BIST a faulty RAM. It first runs ``+test=bist`` and then 24 more BIST runs over the SPI, each with one read-data bit of one RAM stuck, at 0 in the first run of a RAM and at 1 in the second, for every RAM in turn. The first RAM and the bit of each run are drawn from ``+seed``, and ``+fault_ram=N`` runs only RAM N (numbered as in BIST_FAIL: fft 0 to 7, correlator delay 0 and 1, correlator window, pilot). The log names the RAM instance, the bit and the value of every run. Each run must end with BIST_STATUS reading 0x0002 (done, no pass) and BIST_FAIL showing exactly that RAM, which also shows that every start clears the flag that the run before set, and a last run without the fault must pass again. The run lasts 3.3 ms of chip time (335,825 clk_sys cycles).
-
-The fault is forced inside the PDK's behavioural RAM model. The bench binds a module of its own (``ram_fault``) into every instance of ``SRAM_1P_behavioral_bm_bist``, and each copy finds its RAM from its own instance path, which names the RAM in the same way in the RTL and in the netlists, whose RAM instances are flat, escaped names (``u_core.u_fft.bank[5].u_bank.u_ram.u_ram`` in the routed netlist, ``u_u_core.u_fft.bank[5].u_bank.u_ram.u_ram`` in sign-off's flattened one). The stuck bit is a force of one bit of A_DOUT to a constant. A force of A_DOUT to an expression of the model's read register was first tried, and the simulator evaluated it one read late, so that every read returned the word before and the run passed on a fault that was not one stuck bit. Every copy therefore compares A_DOUT with the read register after each clock edge, and the run fails when they differ in anything but the stuck bit. Both stuck values are needed. The fail flag of a collar that toggles after each mismatch (mutant 7 of run 115, on fft RAM 5) ends set after one of the two runs, because their last mismatches fall one read apart.
-
-Sign-off's design check does not let the bench reach inside the design, and with RAM_FAULT set for its build it fails (``bench/inside: 1 places where the bench reaches inside the design: tb/tpsmon_tb.sv:338 bind SRAM_1P_behavioral_bm_bist``). The fault is therefore compiled only where the macro RAM_FAULT is set, which ``tb/run_test.sh`` does for this run alone, and the run is not one of sign-off's twelve, which are all in use. Without RAM_FAULT the run fails at once.
 
 The resets test is the one run that starts without a reset. rst_n stays high with traffic on every port for about 1.5 us before the first pulse, from a start state that ``+verilator+rand+reset+2`` makes random. The reset synchronizers can start released over registers that no reset has set, and from random starts 6 and 7 and all ones the RTL stopped at the first clk_sys edge (5 ns) on the assertions of mode_control.v (lines 382 and 383) and rotator.v (line 69), although the RTL holds its assertions off while their domain's reset is asserted since commit 839bb8b. The assertions state invariants of states reached from a reset, so the resets test turns the chip's assertions off (``$assertoff`` on dut) at time 0 and on again when its first rst_n pulse ends. Every other run gives a reset at time 0 and keeps the assertions on throughout.
 
@@ -308,13 +405,13 @@ The resets test is the one run that starts without a reset. rst_n stays high wit
      - ``tb/run_test.sh lock8k`` on the RTL (step bench_lock8k)
      - none: it is not among the twelve runs, so no mutant, coverage or gate-level run includes it
    * - ``+test=bist_fault``
-     - ``tb/run_test.sh bist_fault`` on the RTL (step bench_bist_fault)
-     - none: sign-off's bench may not reach inside the design, so no mutant, coverage or gate-level run includes it
+     - sign-off's bench, mutants and coverage (step signoff_sources)
+     - the same, and the gate-level runs on the synthesized and the routed netlist from three random starts and all ones
    * - ``+test=resets`` from random starts
      - ``tb/run_test.sh -s SEED resets`` on the RTL from starts 1 to 8 and all ones (step bench_resets_starts)
      - start 3 among sign-off's twelve runs, and every resets run in the gate-level runs from three random starts and all ones
 
-``tb/run_test.sh TEST`` builds the bench on the RTL in ``build/bench/rtl`` and runs one test. With ``-n NETLIST`` it builds the bench around a netlist, with the cell, RAM and pad models of the gate-level checks, in ``build/bench/netlist``. With ``-s ones`` or ``-s SEED`` the run starts from all ones or from a random state, as sign-off's gate-level runs do. Arguments after TEST are passed on as plusargs (``tb/run_test.sh bist_fault +seed=5``). The run bist_fault is built with RAM_FAULT in a folder of its own (``build/bench/rtl_fault``, ``build/bench/netlist_fault``), and ``BENCH_OUT`` names another folder. A build is skipped when the command and the content of every input are those of the last one. The script exits 0 only on BENCH PASS.
+``tb/run_test.sh TEST`` builds the bench on the RTL in ``build/bench/rtl`` and runs one test. With ``-n NETLIST`` it builds the bench around a netlist, with the cell and pad models of the gate-level checks, in ``build/bench/netlist``. Both take the RAM model that signoff/tpsmon.toml names. With ``-s ones`` or ``-s SEED`` the run starts from all ones or from a random state, as sign-off's gate-level runs do. Arguments after TEST are passed on as plusargs (``tb/run_test.sh bist_fault +seed=5 +ram_fault3=fff:0:1 +ram_fault4=fff:0:0``), and without them the run takes those of the test's first run in design.json. ``BENCH_OUT`` names another folder. A build is skipped when the command and the content of every input are those of the last one. The script exits 0 only on BENCH PASS.
 
 Verilator inlines a task at every call and cannot split the coroutine that runs the tests, so the bench keeps large code out of tasks that are called often. The loops of the noise source have variable bounds, so that they are not unrolled at every cue, and the SPI frames are sent by one process in ``spi_master``. With the loops unrolled the generated C++ came to 34 MB, with one function of 400,000 lines whose compile at -O1 had not ended after four minutes. It is now 10 MB, and the bench builds in 35 to 50 s on the RTL and in about 100 s around the routed netlist, with four jobs.
 
@@ -353,7 +450,7 @@ The runs below were made on the RTL and on the routed netlist of commit 4ca1e75 
      - RTL
      - pass, 98.6% of lines and 97.9% of branches, in 54 s
 
-One of the three survivors is in the timing loop: bit 10 of timing_clamped stuck at 1 in the late compare of loop_filter.v (line 30), which decides a move up to 1,024 units of 2^-16 sample early. That is within the 2,000 units that the drift cases keep from every step, so they cannot see it. The other survivors are the fail flag of one BIST collar (mbist_collar.v, line 108) and a case match of the BCH decoder (bch_decoder.v, line 109). The run bist_fault catches the collar's survivor, but it stands outside sign-off's bench, so the mutant set still counts it (see below).
+One of the three survivors is in the timing loop: bit 10 of timing_clamped stuck at 1 in the late compare of loop_filter.v (line 30), which decides a move up to 1,024 units of 2^-16 sample early. That is within the 2,000 units that the drift cases keep from every step, so they cannot see it. The other survivors are the fail flag of one BIST collar (mbist_collar.v, line 108) and a case match of the BCH decoder (bch_decoder.v, line 109). The run bist_fault catches the collar's survivor, but until commit d978635 it stood outside sign-off's bench, so the mutant set still counted it (BIST fault run).
 
 Not run: sign-off's own gate-level group, because the routed chip is being rebuilt. Each mutant repeats the twelve runs, and lockloss now takes about 8 s of their 22 s instead of 3 s. Sign-off's gate-level model ran at about 18 us of chip time a second on the earlier bench, where the lockloss run took 224 s for 4 ms, so its 18 ms now take an estimated 1,000 s a start, eight times over the two netlists.
 
