@@ -36,8 +36,8 @@ step signoff_sources signoff run signoff/tpsmon.toml --only lock,design,bench,mu
 # the 8K acquisition to a decoded TPS block, too long for sign-off's bench
 step bench_lock8k bash tb/run_test.sh lock8k
 
-# the resets test from random starts
-step bench_resets_starts bash -c 'status=0; for start in 1 2 3 4 5 6 7 8 ones; do bash tb/run_test.sh -s $start resets || status=1; done; exit $status'
+# runs from random starts, which sign-off takes on the RTL only in one resets run
+step bench_random_starts bash -c 'status=0; for test in resets spi bist_fault lockloss; do for start in 1 2 3 4 5 6 7 8 ones; do bash tb/run_test.sh -s $start $test || status=1; done; done; exit $status'
 
 # flow through global placement
 step flow make detail_place
