@@ -392,7 +392,7 @@ The tps run feeds the TPS case of the model through TEST_TPS. Besides blocks wit
 
 The 8K acquisition run ``+test=lock8k`` (case lock8k, 1,342,232 samples, about 145 ms of chip time) starts acquisition at line 0 and waits for tracking. EVENTS is read once at lock, where bit 3 must be set by the entry into acquisition, so that the later reads see only events in tracking. The run then waits for the first decoded TPS block, which is frame 2 because its sync word confirms that of frame 1. It checks DET_MODE, DET_INT, DET_FREQ, DET_TIMING and DET_FREQ + FINE_FREQ as the acquisition run does, TPS_FIELDS0 to TPS_FIELDS2 against the block that the model encodes, no failed block, sync loss or restart in tracking, no corrected or uncorrectable bit, and TPS sync and block valid in STATUS. STATUS is polled every 95,000 cycles (about one 8K symbol) until lock, and EVENTS every 9,500 cycles after it. The block must be seen at least one symbol (8,448 lines) before the last line (1,342,231), so that a late decode fails the run instead of passing on the zero samples that follow the case. The block is seen at line 1,322,435, which leaves 19,796 lines (2.3 symbols, 2,165 us). The decode itself comes at most one poll (about 843 lines) earlier. The case of 157 symbols, which ended at line 1,325,335, left 2,900 lines and fails this check, as a run of the bench of commit 52e63a5 on that case showed.
 
-The resets test is the one run that starts without a reset. rst_n stays high with traffic on every port for about 1.5 us before the first pulse, from a start state that ``+verilator+rand+reset+2`` makes random. The reset synchronizers can start released over registers that no reset has set, and from random starts 6 and 7 and all ones the RTL stopped at the first clk_sys edge (5 ns) on the assertions of mode_control.v (lines 382 and 383) and rotator.v (line 69), although the RTL holds its assertions off while their domain's reset is asserted since commit 839bb8b. The assertions state invariants of states reached from a reset, so the resets test turns the chip's assertions off (``$assertoff`` on dut) at time 0 and on again when its first rst_n pulse ends. Every other run gives a reset at time 0 and keeps the assertions on throughout.
+The resets test is the one run that starts without a reset. rst_n stays high with traffic on every port for about 1.5 us before the first pulse, from a start state that ``+verilator+rand+reset+2`` makes random. The reset synchronizers can start released over registers that no reset has set, and from random starts 6 and 7 and all ones the RTL stopped at the first clk_sys edge (5 ns) on the assertions of mode_control.v (lines 382 and 383) and rotator.v (line 69), although the RTL holds its assertions off while their domain's reset is asserted since commit 839bb8b. The assertions state invariants of states reached from a reset, so the resets test turns the chip's assertions off (``$assertoff`` on dut) at time 0 and on again when its first rst_n pulse ends. Every other run gives its reset twice from time 0 (below) and holds the assertions off in the same way until the second reset has ended.
 
 .. list-table::
    :header-rows: 1
@@ -413,14 +413,19 @@ The resets test is the one run that starts without a reset. rst_n stays high wit
      - sign-off's bench, mutants and coverage (step signoff_sources)
      - the same, and the gate-level runs on the synthesized and the routed netlist from three random starts and all ones
    * - ``+test=resets`` from random starts
-     - ``tb/run_test.sh -s SEED resets`` on the RTL from starts 1 to 8 and all ones (step bench_resets_starts)
+     - ``tb/run_test.sh -s SEED resets`` on the RTL from starts 1 to 8 and all ones (step bench_random_starts)
      - start 3 among sign-off's twelve runs, and every resets run in the gate-level runs from three random starts and all ones
+   * - spi, bist_fault and lockloss from random starts
+     - ``tb/run_test.sh -s SEED`` on the RTL from starts 1 to 8 and all ones (step bench_random_starts)
+     - the gate-level runs from three random starts and all ones
 
 ``tb/run_test.sh TEST`` builds the bench on the RTL in ``build/bench/rtl`` and runs one test. With ``-n NETLIST`` it builds the bench around a netlist, with the cell and pad models of the gate-level checks, in ``build/bench/netlist``. Both take the RAM model that signoff/tpsmon.toml names. With ``-s ones`` or ``-s SEED`` the run starts from all ones or from a random state, as sign-off's gate-level runs do. Arguments after TEST are passed on as plusargs (``tb/run_test.sh bist_fault +seed=5 +ram_fault3=fff:0:1 +ram_fault4=fff:0:0``), and without them the run takes those of the test's first run in design.json. ``BENCH_OUT`` names another folder. A build is skipped when the command and the content of every input are those of the last one. The script exits 0 only on BENCH PASS.
 
 Verilator inlines a task at every call and cannot split the coroutine that runs the tests, so the bench keeps large code out of tasks that are called often. The loops of the noise source have variable bounds, so that they are not unrolled at every cue, and the SPI frames are sent by one process in ``spi_master``. With the loops unrolled the generated C++ came to 34 MB, with one function of 400,000 lines whose compile at -O1 had not ended after four minutes. It is now 10 MB, and the bench builds in 35 to 50 s on the RTL and in about 100 s around the routed netlist, with four jobs.
 
 The simulator takes an asynchronous reset only on its edge. From a random start, a reset synchronizer whose output starts at 0 passes no edge on, and the flip-flops of the gated branches behind it keep their start values. ``power_up`` therefore gives the reset twice from time 0, with both synchronizers released in between. Before that change the lockloss run failed from random start 3 on the RTL and from random start 2 on the routed netlist: the first three windows after the drift2k warm start were not transformed, FFT_COUNT read 12 for 15, and the held window lay one sample off the model's. With the reset given twice the same starts pass, so the failure came from the simulation of the reset and not from the design. Sign-off starts the RTL from a random state only in one resets run.
+
+The assertions stayed on through that first reset until commit 9344542, so from random starts 6, 7 and all ones every run that starts through ``power_up`` stopped at the first clk_sys edge (5 ns) on mode_control.v (lines 382 and 383) or rotator.v (line 69). ``power_up`` now turns them off at time 0 and on again when its second reset has ended. The spi test, which keeps adc_clk off and does not start through ``power_up``, gave one reset at time 0 until commit 8734d15. It now gives two with the assertions held off, and runs adc_clk for four periods between them, because an adc_clk reset synchronizer that starts at 0 and is never clocked passes no reset on (SAMPLE_COUNT read 1 from start 4). After the second reset adc_clk stays off as before.
 
 The runs below were made on the RTL and on the routed netlist of commit 4ca1e75 (``final.v``), with the bench of commit 59b18f9 unless another is named.
 
@@ -527,8 +532,46 @@ The runs below were made with the bench of commit 5f74364 on the RTL of commit 8
      - RTL
      - design fails on bench/inside as above. The bench passes (the twelve runs 34.7 s together, bist_fault 2.2 s), and 29 of 30 and 19 of 20 mutants are caught, mutant 7 by bist_fault, in 638 s on four cores
 
-Every run that starts with ``power_up`` gives its first reset at time 0, which the simulator does not take, so from random starts 6, 7 and all ones the RTL stops at the first clk_sys edge on the same assertions as the resets test did. Their assertions stay on, because only the resets test starts without a reset. Sign-off runs none of these runs from a random start on the RTL, and the netlists have no assertions.
+With that bench every run that starts with ``power_up`` gave its first reset at time 0, which the simulator does not take, so from random starts 6, 7 and all ones the RTL stopped at the first clk_sys edge on the same assertions as the resets test did. Their assertions were held off from commit 9344542 on (runs below). Sign-off runs none of these runs from a random start on the RTL, and the netlists have no assertions.
 
 The twelve sign-off runs took 39.1 s and 20.9 s together in the two sign-off runs above and 36.3 s in run 115, against the limit of 40 s, because the sum moves with the load of the machine. In place of bist, bist_fault would add about 1.7 s.
 
 Not run: sign-off's gate-level group with this bench. The netlists have no assertions, so the change to the resets test does not reach them, and bist_fault is not among its runs.
+
+The runs below were made with the bench of commit 8734d15 on the RTL of main at commit f877f8f, which is the RTL of release 1.0 but for the assertions, and on the routed netlist of release 1.0, after the merge of the TPS and lock8k changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Result
+   * - lockloss from random starts 6, 7 and all ones, bench of commit 243eb60
+     - RTL
+     - fail at 5 ns on mode_control.v (lines 382 and 383) and rotator.v (line 69). bist_fault from start 6 fails the same way
+   * - lockloss, bist and bist_fault from random starts 1 to 8 and all ones
+     - RTL
+     - pass from every start, lockloss in 8 to 9 s with coherence 1.000 at offset 0 in drift2k and drift8k from each
+   * - acquisition, tracking, idle, fft8k, tps, passthrough and modes from random starts 1 to 8 and all ones
+     - RTL
+     - pass from every start
+   * - spi from random starts 1 to 8 and all ones, bench of commit 9344542
+     - RTL
+     - pass from starts 1, 2 and 8. Starts 6, 7 and all ones stop at 5 ns as above. Starts 3 and 4 fail on BIST_STATUS and BIST_FAIL after reset (0x0006 and a start value), start 4 also on SAMPLE_COUNT 1, and start 5 with 2 failed checks whose log was not kept
+   * - spi from the default start, random starts 1 to 8 and all ones
+     - RTL
+     - pass from every start
+   * - resets from random starts 1 to 8 and all ones
+     - RTL
+     - pass from every start
+   * - the step bench_random_starts of ``make test`` (resets, spi, bist_fault and lockloss from nine starts), by hand
+     - RTL
+     - pass in 126 s with the bench built
+   * - bist_fault from random start 2, spi from random starts 3 and 4 and all ones (``tb/run_test.sh -n``)
+     - routed netlist
+     - pass in 3 s and 1 to 2 s each, after a build of 113 s
+   * - sign-off, ``--only lock,design,bench,mutants,coverage``, on four cores
+     - RTL
+     - pass. The twelve runs took 28.6 s of simulation together against the limit of 40 s (lockloss 9.7 s, modes 6.9 s, acquisition 4.6 s, tps 3.0 s, fft8k 1.0 s, bist_fault 0.73 s, the rest under 1 s each). 29 of 30 and 19 of 20 mutants caught, mutant 7 by bist_fault, survivors 31 and 108. 98.6% of lines and 97.9% of branches covered. 101 s for the bench, 576 s for the mutants
+
+Not run: the spi test from random starts on the routed netlist with the bench before commit 8734d15, so whether the netlist showed the same faults there is not known, and sign-off's gate-level group as a whole.
