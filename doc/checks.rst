@@ -278,7 +278,110 @@ bist_report
 
 The bench is built around the routed netlist as for the power check and runs ``+test=bist``, which starts BIST twice over the SPI, checks the run time of 10,246 cycles and reads BIST_FAIL. The activity of the whole run is recorded, and from it the report counts, for every RAM, the cycles with A_BIST_MEN high. Two complete marches give 20 accesses for each word (10 operations, two runs), 20,480 for a 1024x64 RAM and 5,120 for the 256x32 RAM. The excerpt gives the last lines of the bench log, the count per RAM and the March C- elements, which it takes from the reference model.
 
-The RAMs are the PDK's behavioural models and have no fault, so the run shows only the passing path. The fail path (a stuck bit in each RAM of one size) is shown by the unit test ``tests/unit/bist``.
+The RAMs are the PDK's behavioural models and have no fault, so the run shows only the passing path. The fail path is shown by the unit test ``tests/unit/bist`` (a stuck bit in each RAM of one size) and by the sign-off run bist_fault below, on the RTL and both netlists.
+
+BIST fault run
+--------------
+
+The run ``+test=bist_fault`` is one of sign-off's twelve and takes the place of ``+test=bist``. It first does all that bist does: the refused starts, two clean BIST runs with the run time of 10,246 cycles, and the result that stays until the next start. It then runs one more BIST for each fault session that its plusargs name, and each must end with BIST_STATUS reading 0x0002 (done, no pass) and BIST_FAIL showing exactly the RAMs that hold the fault. A last run without a fault must pass again, so every start is also seen to clear the flags of the run before. The RAMs are numbered as in BIST_FAIL: fft 0 to 7, correlator delay 0 and 1, correlator window, pilot. The run of design.json has these sessions, with ``+seed=10``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Plusarg
+     - RAMs with the fault
+     - Bit
+     - Stuck at
+   * - 1, 2
+     - none
+     - none (the runs of bist)
+     -
+     -
+   * - 3
+     - ``+ram_fault3=fff:37:1``
+     - all twelve
+     - 37 (5 in the pilot RAM)
+     - 1
+   * - 4
+     - ``+ram_fault4=fff:12:0``
+     - all twelve
+     - 12
+     - 0
+   * - 5
+     - ``+ram_fault5=aaa:58:1``
+     - 1, 3, 5, 7, 9, 11
+     - 58 (26)
+     - 1
+   * - 6
+     - ``+ram_fault6=ccc:3:0``
+     - 2, 3, 6, 7, 10, 11
+     - 3
+     - 0
+   * - 7
+     - ``+ram_fault7=0f0:45:1``
+     - 4 to 7
+     - 45
+     - 1
+   * - 8
+     - ``+ram_fault8=f00:20:0``
+     - 8 to 11
+     - 20
+     - 0
+   * - 9
+     - ``+ram_fault9=seed:29:1``
+     - the RAM of +seed alone (10, the correlator window)
+     - 29
+     - 1
+   * - 10
+     - none
+     - none
+     -
+     -
+
+Sessions 3 and 4 show the fail flag and the BIST_FAIL bit of every RAM, once with a bit stuck at 1 and once at 0. Both values are needed, because the fail flag of a collar that toggles at each mismatch (mutant 7 of run 115, on fft RAM 5) ends set after only one of them. Sessions 5 to 8 fail the RAMs whose number has bit 0, 1, 2 or 3 set, so that every RAM fails in a pattern of its own and a BIST_FAIL bit given to the wrong RAM is seen. The bench fails when the plusargs leave a RAM without a bit stuck at 0 or without one stuck at 1, when an item cannot be read, or when the sessions with faults do not follow on from session 3. The run lasts 1.26 ms of chip time (130,004 clk_sys cycles).
+
+The fault lies in the project's RAM model ``tb/sram_models.v``, which defines both RAM macros with the PDK's ports around the PDK's core model ``SRAM_1P_behavioral_bm_bist``, read from the PDK's own file. Without a fault plusarg the read data is the core's, unchanged. The model counts BIST sessions at each rise of A_BIST_EN, and ``+ram_faultN=RAMS:BIT:VALUE`` sticks bit BIT of A_DOUT at VALUE from the start of session N to the start of the next, in the RAMs of the hex mask RAMS, or in RAM (+seed mod 12) alone where RAMS is ``seed``. A bit beyond the 32 bits of the pilot RAM is taken modulo 32 there. The bench reads the same plusargs for the RAMs that must fail. Each copy of the model finds its BIST_FAIL bit from its own instance path, which names the RAM in the same way in the RTL and in the netlists (``u_core.u_fft.bank[5].u_bank.u_ram.u_ram`` in the routed netlist, ``u_u_core.u_fft.bank[5].u_bank.u_ram.u_ram`` in sign-off's flattened one), and stops the run with an error where a fault is asked for and the path names no RAM. A session that ends within 1,000 clock cycles is not counted, because from a start state that no reset made the sequencer can begin a march that the first reset cuts short. No run so far has started such a march, so that rule has not been exercised. The stuck bit is the core's read data with one bit replaced, so it needs no force.
+
+signoff/tpsmon.toml names the model under both ``[[macro]]`` entries, so sign-off's bench, gate-level runs, mutants, coverage and power activity all take it, and ``tb/run_test.sh`` takes the model from there too. The project's checks under ``checks/`` still read the PDK's RAM models, which behave alike without a fault plusarg. Before commit 38a0c14 the fault was a module of the bench bound into the PDK's core model, which sign-off's design check refused (bench/inside), so the run was built only by ``tb/run_test.sh``. Until commit d978635 put the run among the twelve, mutant 7 survived in sign-off's mutant set.
+
+The runs below were made with the bench of commit d978635 on the RTL and on the routed netlist of release 1.0 (commit 9eb648a). A bench changed by hand to be wrong is named as such and was not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Result
+   * - sign-off, ``--only lock,design,bench,mutants,coverage``, on four cores
+     - RTL
+     - pass. design passes bench/inside and counts 12 runs. The twelve runs took 26.2 s of simulation together against the limit of 40 s (lockloss 9.7 s, acquisition 4.5 s, modes 4.5 s, tps 3.2 s, fft8k 1.8 s, bist_fault 0.56 s, the rest under 1 s each, from each log's wall time). 29 of 30 and 19 of 20 mutants caught, mutant 7 by bist_fault, with survivors 31 (loop_filter.v, line 30) and 108 (bch_decoder.v, line 109). 98.6% of lines and 97.9% of branches covered. 95 s for the bench, 562 s for the mutants
+   * - sign-off, ``--only macros``, on the layout of release 1.0
+     - routed layout
+     - pass, the model's pins agree with the LEF for both RAMs
+   * - bist_fault
+     - RTL
+     - pass in 0.5 s, 91 checks in 130,004 clk_sys cycles, 45 RAM faults applied, after a build of 55 s
+   * - bist_fault, each session expecting BIST_FAIL turned by one RAM (bench changed by hand)
+     - RTL
+     - fail, 5 failed checks, in sessions 5 to 9. Sessions 3 and 4 fail every RAM and cannot see it
+   * - bist_fault on the PDK's RAM models (configuration changed by hand)
+     - RTL
+     - fail, 14 failed checks, BIST_STATUS 0x0006 and BIST_FAIL 0x000 in every session with a fault
+   * - bist_fault with RAMs 555 stuck at 1 only, with a bit of 72, and with session 4 left out
+     - RTL
+     - fail at time 0 on each, naming the RAMs without a bit stuck at 0, the item that cannot be read and session 5
+   * - bist_fault with ``+seed=3 +ram_fault3=fff:37:1 +ram_fault4=fff:7:0 +ram_fault5=seed:63:0``
+     - RTL
+     - pass, bit 63 of fft RAM 3 alone in session 5
+   * - bist_fault from the default start, random start 1 and all ones (``tb/run_test.sh -n``)
+     - routed netlist
+     - pass in 4, 5 and 6 s, after a build of 122 s
+   * - bist_fault on sign-off's flattened routed netlist of run 115, built as its gate-level group builds it with this model, from random start 2 and all ones
+     - routed netlist
+     - pass in 52 and 51 s, RAMs found as ``u_u_core...``, after a build of 101 s. The run bist took 14 s there in run 115, so each netlist's four starts take about 150 s more
+
+Not run: sign-off's gate-level group as a whole, and the project's check bist_netlist, which still runs ``+test=bist`` on the PDK's RAM models.
 
 Bench runs beyond sign-off
 --------------------------
@@ -289,13 +392,7 @@ The tps run feeds the TPS case of the model through TEST_TPS. Besides blocks wit
 
 The 8K acquisition run ``+test=lock8k`` (case lock8k, 1,342,232 samples, about 145 ms of chip time) starts acquisition at line 0 and waits for tracking. EVENTS is read once at lock, where bit 3 must be set by the entry into acquisition, so that the later reads see only events in tracking. The run then waits for the first decoded TPS block, which is frame 2 because its sync word confirms that of frame 1. It checks DET_MODE, DET_INT, DET_FREQ, DET_TIMING and DET_FREQ + FINE_FREQ as the acquisition run does, TPS_FIELDS0 to TPS_FIELDS2 against the block that the model encodes, no failed block, sync loss or restart in tracking, no corrected or uncorrectable bit, and TPS sync and block valid in STATUS. STATUS is polled every 95,000 cycles (about one 8K symbol) until lock, and EVENTS every 9,500 cycles after it. The block must be seen at least one symbol (8,448 lines) before the last line (1,342,231), so that a late decode fails the run instead of passing on the zero samples that follow the case. The block is seen at line 1,322,435, which leaves 19,796 lines (2.3 symbols, 2,165 us). The decode itself comes at most one poll (about 843 lines) earlier. The case of 157 symbols, which ended at line 1,325,335, left 2,900 lines and fails this check, as a run of the bench of commit 52e63a5 on that case showed.
 
-The run ``+test=bist_fault`` gives the BIST a faulty RAM. It first runs ``+test=bist`` and then 24 more BIST runs over the SPI, each with one read-data bit of one RAM stuck, at 0 in the first run of a RAM and at 1 in the second, for every RAM in turn. The first RAM and the bit of each run are drawn from ``+seed``, and ``+fault_ram=N`` runs only RAM N (numbered as in BIST_FAIL: fft 0 to 7, correlator delay 0 and 1, correlator window, pilot). The log names the RAM instance, the bit and the value of every run. Each run must end with BIST_STATUS reading 0x0002 (done, no pass) and BIST_FAIL showing exactly that RAM, which also shows that every start clears the flag that the run before set, and a last run without the fault must pass again. The run lasts 3.3 ms of chip time (335,825 clk_sys cycles).
-
-The fault is forced inside the PDK's behavioural RAM model. The bench binds a module of its own (``ram_fault``) into every instance of ``SRAM_1P_behavioral_bm_bist``, and each copy finds its RAM from its own instance path, which names the RAM in the same way in the RTL and in the netlists, whose RAM instances are flat, escaped names (``u_core.u_fft.bank[5].u_bank.u_ram.u_ram`` in the routed netlist, ``u_u_core.u_fft.bank[5].u_bank.u_ram.u_ram`` in sign-off's flattened one). The stuck bit is a force of one bit of A_DOUT to a constant. A force of A_DOUT to an expression of the model's read register was first tried, and the simulator evaluated it one read late, so that every read returned the word before and the run passed on a fault that was not one stuck bit. Every copy therefore compares A_DOUT with the read register after each clock edge, and the run fails when they differ in anything but the stuck bit. Both stuck values are needed. The fail flag of a collar that toggles after each mismatch (mutant 7 of run 115, on fft RAM 5) ends set after one of the two runs, because their last mismatches fall one read apart.
-
-Sign-off's design check does not let the bench reach inside the design, and with RAM_FAULT set for its build it fails (``bench/inside: 1 places where the bench reaches inside the design: tb/tpsmon_tb.sv:338 bind SRAM_1P_behavioral_bm_bist``). The fault is therefore compiled only where the macro RAM_FAULT is set, which ``tb/run_test.sh`` does for this run alone, and the run is not one of sign-off's twelve, which are all in use. Without RAM_FAULT the run fails at once.
-
-The resets test is the one run that starts without a reset. rst_n stays high with traffic on every port for about 1.5 us before the first pulse, from a start state that ``+verilator+rand+reset+2`` makes random. The reset synchronizers can start released over registers that no reset has set, and from random starts 6 and 7 and all ones the RTL stopped at the first clk_sys edge (5 ns) on the assertions of mode_control.v (lines 382 and 383) and rotator.v (line 69), although the RTL holds its assertions off while their domain's reset is asserted since commit 839bb8b. The assertions state invariants of states reached from a reset, so the resets test turns the chip's assertions off (``$assertoff`` on dut) at time 0 and on again when its first rst_n pulse ends. Every other run gives a reset at time 0 and keeps the assertions on throughout.
+The resets test is the one run that starts without a reset. rst_n stays high with traffic on every port for about 1.5 us before the first pulse, from a start state that ``+verilator+rand+reset+2`` makes random. The reset synchronizers can start released over registers that no reset has set, and from random starts 6 and 7 and all ones the RTL stopped at the first clk_sys edge (5 ns) on the assertions of mode_control.v (lines 382 and 383) and rotator.v (line 69), although the RTL holds its assertions off while their domain's reset is asserted since commit 839bb8b. The assertions state invariants of states reached from a reset, so the resets test turns the chip's assertions off (``$assertoff`` on dut) at time 0 and on again when its first rst_n pulse ends. Every other run gives its reset twice from time 0 (below) and holds the assertions off in the same way until the second reset has ended.
 
 .. list-table::
    :header-rows: 1
@@ -313,17 +410,22 @@ The resets test is the one run that starts without a reset. rst_n stays high wit
      - ``tb/run_test.sh lock8k`` on the RTL (step bench_lock8k)
      - none: it is not among the twelve runs, so no mutant, coverage or gate-level run includes it
    * - ``+test=bist_fault``
-     - ``tb/run_test.sh bist_fault`` on the RTL (step bench_bist_fault)
-     - none: sign-off's bench may not reach inside the design, so no mutant, coverage or gate-level run includes it
+     - sign-off's bench, mutants and coverage (step signoff_sources)
+     - the same, and the gate-level runs on the synthesized and the routed netlist from three random starts and all ones
    * - ``+test=resets`` from random starts
-     - ``tb/run_test.sh -s SEED resets`` on the RTL from starts 1 to 8 and all ones (step bench_resets_starts)
+     - ``tb/run_test.sh -s SEED resets`` on the RTL from starts 1 to 8 and all ones (step bench_random_starts)
      - start 3 among sign-off's twelve runs, and every resets run in the gate-level runs from three random starts and all ones
+   * - spi, bist_fault and lockloss from random starts
+     - ``tb/run_test.sh -s SEED`` on the RTL from starts 1 to 8 and all ones (step bench_random_starts)
+     - the gate-level runs from three random starts and all ones
 
-``tb/run_test.sh TEST`` builds the bench on the RTL in ``build/bench/rtl`` and runs one test. With ``-n NETLIST`` it builds the bench around a netlist, with the cell, RAM and pad models of the gate-level checks, in ``build/bench/netlist``. With ``-s ones`` or ``-s SEED`` the run starts from all ones or from a random state, as sign-off's gate-level runs do. Arguments after TEST are passed on as plusargs (``tb/run_test.sh bist_fault +seed=5``). The run bist_fault is built with RAM_FAULT in a folder of its own (``build/bench/rtl_fault``, ``build/bench/netlist_fault``), and ``BENCH_OUT`` names another folder. A build is skipped when the command and the content of every input are those of the last one. The script exits 0 only on BENCH PASS.
+``tb/run_test.sh TEST`` builds the bench on the RTL in ``build/bench/rtl`` and runs one test. With ``-n NETLIST`` it builds the bench around a netlist, with the cell and pad models of the gate-level checks, in ``build/bench/netlist``. Both take the RAM model that signoff/tpsmon.toml names. With ``-s ones`` or ``-s SEED`` the run starts from all ones or from a random state, as sign-off's gate-level runs do. Arguments after TEST are passed on as plusargs (``tb/run_test.sh bist_fault +seed=5 +ram_fault3=fff:0:1 +ram_fault4=fff:0:0``), and without them the run takes those of the test's first run in design.json. ``BENCH_OUT`` names another folder. A build is skipped when the command and the content of every input are those of the last one. The script exits 0 only on BENCH PASS.
 
 Verilator inlines a task at every call and cannot split the coroutine that runs the tests, so the bench keeps large code out of tasks that are called often. The loops of the noise source have variable bounds, so that they are not unrolled at every cue, and the SPI frames are sent by one process in ``spi_master``. With the loops unrolled the generated C++ came to 34 MB, with one function of 400,000 lines whose compile at -O1 had not ended after four minutes. It is now 10 MB, and the bench builds in 35 to 50 s on the RTL and in about 100 s around the routed netlist, with four jobs.
 
 The simulator takes an asynchronous reset only on its edge. From a random start, a reset synchronizer whose output starts at 0 passes no edge on, and the flip-flops of the gated branches behind it keep their start values. ``power_up`` therefore gives the reset twice from time 0, with both synchronizers released in between. Before that change the lockloss run failed from random start 3 on the RTL and from random start 2 on the routed netlist: the first three windows after the drift2k warm start were not transformed, FFT_COUNT read 12 for 15, and the held window lay one sample off the model's. With the reset given twice the same starts pass, so the failure came from the simulation of the reset and not from the design. Sign-off starts the RTL from a random state only in one resets run.
+
+The assertions stayed on through that first reset until commit 9344542, so from random starts 6, 7 and all ones every run that starts through ``power_up`` stopped at the first clk_sys edge (5 ns) on mode_control.v (lines 382 and 383) or rotator.v (line 69). ``power_up`` now turns them off at time 0 and on again when its second reset has ended. The spi test, which keeps adc_clk off and does not start through ``power_up``, gave one reset at time 0 until commit 8734d15. It now gives two with the assertions held off, and runs adc_clk for four periods between them, because an adc_clk reset synchronizer that starts at 0 and is never clocked passes no reset on (SAMPLE_COUNT read 1 from start 4). After the second reset adc_clk stays off as before.
 
 The runs below were made on the RTL and on the routed netlist of commit 4ca1e75 (``final.v``), with the bench of commit 59b18f9 unless another is named.
 
@@ -379,7 +481,7 @@ The runs below were made on the RTL and on the routed netlist of commit 4ca1e75 
      - RTL
      - pass, twelve runs in 30 s (tps 2.9 s and lockloss 8.9 s of them), 28 of 30 caught over all modules and 19 of 20 in control logic, in 366 s with four cores, survivors 7, 31 and 108
 
-The three survivors are the fail flag of one BIST collar (mbist_collar.v, line 108), bit 10 of timing_clamped stuck at 1 in the late compare of loop_filter.v (line 30), and the LOCATOR case match stuck at 1 in the logic of degree_two in bch_decoder.v (line 109). The last two change no output, so no case can catch them. Whether a 21-bit value reaches 65,536 depends on bits 16 to 20 alone, so setting bit 10 never changes the late decision, and no move is shifted. degree_two is read only in FINISH, which follows LOCATOR through SEARCH, and s3 and cube do not change between LOCATOR and FINISH, so a degree_two loaded in every state holds the same value when it is read. Sign-off's own proof of each did not end within its limit on the whole chip, so they stay survivors. The run bist_fault catches the collar's survivor, but it stands outside sign-off's bench, so the mutant set still counts it (see below).
+The three survivors are the fail flag of one BIST collar (mbist_collar.v, line 108), bit 10 of timing_clamped stuck at 1 in the late compare of loop_filter.v (line 30), and the LOCATOR case match stuck at 1 in the logic of degree_two in bch_decoder.v (line 109). The last two change no output, so no case can catch them. Whether a 21-bit value reaches 65,536 depends on bits 16 to 20 alone, so setting bit 10 never changes the late decision, and no move is shifted. degree_two is read only in FINISH, which follows LOCATOR through SEARCH, and s3 and cube do not change between LOCATOR and FINISH, so a degree_two loaded in every state holds the same value when it is read. Sign-off's own proof of each did not end within its limit on the whole chip, so they stay survivors. The run bist_fault catches the collar's survivor, but until commit d978635 it stood outside sign-off's bench, so the mutant set still counted it (BIST fault run).
 
 Each was proved on its module alone, and both proofs are in the repository as the unit test ``tests/unit/mutant_proofs``, which ``make test`` and CI run (step unit_mutant_proofs). Its ``run.sh`` copies loop_filter.v and bch_decoder.v from ``rtl/`` into ``build/mutant_proofs`` and applies each change with ``mutate.py``, which stops when the text to change is not found exactly once, so that an edit of the RTL fails the test instead of voiding the proof. Each mutated copy is compared with the unchanged module in a miter that holds reset in its first cycle, leaves every input free after it and asserts that the outputs are equal, so the proofs hold from reset, for the module alone and at its outputs only. The copies follow the changes of sign-off's mutated netlist (bit 10 of the compare's input set to 1, the load of degree_two enabled in every state), and that correspondence is not itself proved. Mutant 31 is written as ``$signed({timing_clamped[20:11], 1'b1, timing_clamped[9:0]}) >= ONE_SAMPLE``, which keeps the signed compare of the netlist, and ABC's pdr, run by SBY, proves the three outputs of loop_filter equal. The same change on bit 16 gives a counterexample in frame 2, where one timing update sets timing_move and timing_delta in the copy alone. Mutant 108 loads degree_two with s3 != cube ahead of the case statement in every state, and SBY proves its miter with bch_decoder by k-induction (smtbmc and z3, depth 4). Yosys's expose makes the registers of both unchanged modules ports in the proof script. The induction also asserts, and so proves, that every other register is equal and that in SEARCH and FINISH degree_two is equal in both and equal to s3 != cube, without which it fails. The decoder's own assertion that shift comes only in IDLE is removed, so shift is free in every state. A copy that never loads degree_two fails the induction, and with a fixed stimulus of one block with errors at bits 0 and 2, abc bmc3 finds failed set in that copy alone at step 142, where the unchanged decoder corrects both bits. The test passes only when both proofs pass and both bad copies fail, and a proof left undecided, a time-out (60 s a task) or a missing tool fails it. On scratch copies of the RTL at commit 93be172, lockloss passes with mutant 31 and tps passes with mutant 108, as in the sign-off run.
 
@@ -458,8 +560,46 @@ The runs below were made with the bench of commit 5f74364 on the RTL of commit 8
      - RTL
      - design fails on bench/inside as above. The bench passes (the twelve runs 34.7 s together, bist_fault 2.2 s), and 29 of 30 and 19 of 20 mutants are caught, mutant 7 by bist_fault, in 638 s on four cores
 
-Every run that starts with ``power_up`` gives its first reset at time 0, which the simulator does not take, so from random starts 6, 7 and all ones the RTL stops at the first clk_sys edge on the same assertions as the resets test did. Their assertions stay on, because only the resets test starts without a reset. Sign-off runs none of these runs from a random start on the RTL, and the netlists have no assertions.
+With that bench every run that starts with ``power_up`` gave its first reset at time 0, which the simulator does not take, so from random starts 6, 7 and all ones the RTL stopped at the first clk_sys edge on the same assertions as the resets test did. Their assertions were held off from commit 9344542 on (runs below). Sign-off runs none of these runs from a random start on the RTL, and the netlists have no assertions.
 
 The twelve sign-off runs took 39.1 s and 20.9 s together in the two sign-off runs above and 36.3 s in run 115, against the limit of 40 s, because the sum moves with the load of the machine. In place of bist, bist_fault would add about 1.7 s.
 
 Not run: sign-off's gate-level group with this bench. The netlists have no assertions, so the change to the resets test does not reach them, and bist_fault is not among its runs.
+
+The runs below were made with the bench of commit 8734d15 on the RTL of main at commit f877f8f, which is the RTL of release 1.0 but for the assertions, and on the routed netlist of release 1.0, after the merge of the TPS and lock8k changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Result
+   * - lockloss from random starts 6, 7 and all ones, bench of commit 243eb60
+     - RTL
+     - fail at 5 ns on mode_control.v (lines 382 and 383) and rotator.v (line 69). bist_fault from start 6 fails the same way
+   * - lockloss, bist and bist_fault from random starts 1 to 8 and all ones
+     - RTL
+     - pass from every start, lockloss in 8 to 9 s with coherence 1.000 at offset 0 in drift2k and drift8k from each
+   * - acquisition, tracking, idle, fft8k, tps, passthrough and modes from random starts 1 to 8 and all ones
+     - RTL
+     - pass from every start
+   * - spi from random starts 1 to 8 and all ones, bench of commit 9344542
+     - RTL
+     - pass from starts 1, 2 and 8. Starts 6, 7 and all ones stop at 5 ns as above. Starts 3 and 4 fail on BIST_STATUS and BIST_FAIL after reset (0x0006 and a start value), start 4 also on SAMPLE_COUNT 1, and start 5 with 2 failed checks whose log was not kept
+   * - spi from the default start, random starts 1 to 8 and all ones
+     - RTL
+     - pass from every start
+   * - resets from random starts 1 to 8 and all ones
+     - RTL
+     - pass from every start
+   * - the step bench_random_starts of ``make test`` (resets, spi, bist_fault and lockloss from nine starts), by hand
+     - RTL
+     - pass in 126 s with the bench built
+   * - bist_fault from random start 2, spi from random starts 3 and 4 and all ones (``tb/run_test.sh -n``)
+     - routed netlist
+     - pass in 3 s and 1 to 2 s each, after a build of 113 s
+   * - sign-off, ``--only lock,design,bench,mutants,coverage``, on four cores
+     - RTL
+     - pass. The twelve runs took 28.6 s of simulation together against the limit of 40 s (lockloss 9.7 s, modes 6.9 s, acquisition 4.6 s, tps 3.0 s, fft8k 1.0 s, bist_fault 0.73 s, the rest under 1 s each). 29 of 30 and 19 of 20 mutants caught, mutant 7 by bist_fault, survivors 31 and 108. 98.6% of lines and 97.9% of branches covered. 101 s for the bench, 576 s for the mutants
+
+Not run: the spi test from random starts on the routed netlist with the bench before commit 8734d15, so whether the netlist showed the same faults there is not known, and sign-off's gate-level group as a whole.
