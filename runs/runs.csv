@@ -24,4 +24,8 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 114,tpsmon fresh-window frequency,final,8,58485,976995,56.3,1.12,0.00,0.09,0,0,Metal5 straps on rails; TopMetal2 straps laid again; FFT pin edges on the gcell grid with 129.6 um channels; mouth blockages; north and south supply pads joined to the ring; no vertical reserve in global routing
 115,tpsmon fresh-window frequency,signoff,8,58516,974687,56.3,0.98,0.00,0.08,0,0,release 1.0 (9eb648a): make signoff from a clean checkout; open on spi_miso's shift-mode pad capacitance only; every project check passes
 116,tpsmon fresh-window frequency,signoff,6,58516,974687,56.3,0.98,0.00,0.08,,0,release run of 9eb648a: SIGNOFF FAIL on the same pending item alone (29 passed)
-117,tpsmon fresh-window frequency,final,8,58516,974687,56.3,,,,,,hand-off views, power report, IR maps and BIST on the routed netlist of 9eb648a
+117,tpsmon fresh-window frequency,final,8,58516,974687,56.3,,,,,,"hand-off views, power report, IR maps and BIST on the routed netlist of 9eb648a"
+118,tpsmon fresh-window frequency,synth,8,,,,,,,,,assertions of the guard correlator mode control and rotator held off in reset (839bb8b); synthesized netlist unchanged; resets run passes from nine start states
+119,tpsmon fresh-window frequency,signoff,8,58485,976995,56.3,1.09,0.00,0.08,0,0,release 1.0.1 (aea1a3f): make signoff from a clean checkout; SIGNOFF PASS (29 passed and the record written); every project check passes
+120,tpsmon fresh-window frequency,signoff,6,58485,976995,56.3,1.09,0.00,0.08,,0,release run of aea1a3f: SIGNOFF PASS (30 passed)
+121,tpsmon fresh-window frequency,final,8,58485,976995,56.3,,,,,,hand-off views with every port timed and the kit's pad supplies; path report; power report; IR maps; BIST report; pictures of aea1a3f
