@@ -229,7 +229,7 @@ CI runs ``make equivalence`` after detailed placement. It proves the placed netl
 
 ``make equivalence_routed`` runs the same job on the routed netlist of the sign-off (build/tpsmon/final.v), and ``make checks`` runs it after the sign-off command, so that every ``make signoff`` proves the netlist it signs off. It prints the equivalence tool's verdict line and passes only on a proof. The 16 antenna diodes, which only load a net, are left out of the comparison. Run on the layout of commit ccf130d, it proved the routed netlist equal in about a minute, and a copy of that netlist with one inverter turned into a buffer got no answer within the 1,500 s budget, which fails the target.
 
-Sign-off's rtl check compares the final netlist with the RTL register by register. In run 115 it noted that 504 of its 25,478 compare points, the next states of the butterfly's complex-multiplier registers from ``u_core.u_fft.u_transform.single.u_single.im_im_high[10]`` on, rest on 64 random runs of 20,000 cycles and are not proved. No job of the project proves those registers one by one either, because the project's job leaves registers free. What it proves on the routed netlist, in functional mode with scan_en and test_mode at 0, is every output port and every RAM pin, into which those registers feed through the butterfly's results. Its verdict line reads::
+Sign-off's rtl check compares the final netlist with the RTL register by register. In run 115 it noted that 504 of its 25,478 compare points (498 in run 119, on the routed netlist of release 1.0.1), the next states of the butterfly's complex-multiplier registers from ``u_core.u_fft.u_transform.single.u_single.im_im_high[10]`` on, rest on 64 random runs of 20,000 cycles and are not proved. No job of the project proves those registers one by one either, because the project's job leaves registers free. What it proves on the routed netlist, in functional mode with scan_en and test_mode at 0, is every output port and every RAM pin, into which those registers feed through the butterfly's results. Its verdict line reads::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled, with registers free
     (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0; ...

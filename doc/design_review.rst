@@ -101,4 +101,4 @@ The plan was reviewed twice before design work by reviewers who had only the req
      - spi_miso's three-state pad saw the 10 pF board load plus its own 0.25 pF, beyond the 10 pF end of the kit's delay tables for three-state pads, so its output timing was extrapolated and the electrical check failed.
      - medium
      - spi_miso is loaded with 8 pF in both modes, on the board in func and on the tester in scan shift, as the limits give it, in the specification, the interface manual, the integration manual and both modes' constraints. The other outputs keep 10 pF.
-     - sign-off electrical and timing, runs 114 and 115
+     - sign-off electrical and timing, runs 119 and 120

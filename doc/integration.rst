@@ -22,7 +22,7 @@ Supplies and power-up
      - 3.3 V
      - 3.0 V (slow) and 3.6 V (fast)
 
-Every supply pad must be connected, because the static IR drop was measured with all twelve core pads feeding the core ring. The sign-off figure of release 1.0 is 0.33% on VDD and 0.47% on VSS (run 115), against a limit of 1.6% at acquisition power, and the IR maps of run 117 show where it lies. The east edge has two I/O supply pairs because its 21 outputs switch 10 pF each.
+Every supply pad must be connected, because the static IR drop was measured with all twelve core pads feeding the core ring. The sign-off figure of release 1.0.1 is 0.33% on VDD and 0.47% on VSS (run 119), against a limit of 1.6% at acquisition power, and the IR maps of run 121 show where it lies. The east edge has two I/O supply pairs because its 21 outputs switch 10 pF each.
 
 The project specifies no order between VDD and IOVDD, and none was checked. rst_n must be held low until both supplies are stable and clk_sys runs. Every flip-flop is cleared asynchronously, so the assertion needs no clock, but the release passes through synchronizers that need two clock edges of each domain.
 
@@ -89,7 +89,7 @@ The constraints take 10 pF on demod_clk, demod_i, demod_q and wake_n, 8 pF on sp
 Port timing
 -----------
 
-The external budgets are those of the functional constraints. The slacks below are the flat chip's worst over every bit of the group, timed by ``make handoff`` on the layout of release 1.0 (commit 9eb648a) with the parasitics of run 115, from constraints without the board's driving cell (as the timing models are made). The sign-off's own port figures, with the driver, stand in runs/115.
+The external budgets are those of the functional constraints. The slacks below are the flat chip's worst over every bit of the group, timed by ``make handoff`` on the layout of release 1.0.1 (commit aea1a3f) with the parasitics of run 119, from constraints without the board's driving cell (as the timing models are made, run 121). The rst_n and wake_n rows come from ``make path_report`` under the functional constraints, with the driver (run 119). The sign-off's own port figures, with the driver, stand in runs/119.
 
 .. list-table::
    :header-rows: 1
@@ -102,40 +102,40 @@ The external budgets are those of the functional constraints. The slacks below a
    * - adc_i, adc_q
      - adc_clk
      - changes between 2 ns and 50 ns after the rising edge
-     - 52.60 ns
-     - 2.65 ns
+     - 52.64 ns
+     - 2.67 ns
    * - demod_i, demod_q
      - demod_clk at its pad
      - 45 ns of setup and 0 ns of hold at the demodulator
-     - 56.33 ns
-     - 0.33 ns
+     - 56.58 ns
+     - 0.32 ns
    * - spi_mosi, spi_cs_n
      - spi_sclk
      - changes between 0 ns and 40 ns after the rising edge
-     - 53.61 ns
+     - 53.62 ns
      - 0.18 ns
    * - spi_miso
      - spi_sclk
      - 40 ns of setup and 0 ns of hold at the master
-     - 50.02 ns
-     - 1.38 ns
+     - 50.03 ns
+     - 1.37 ns
    * - rst_n
      - none
      - reaches every reset pin within 9.7 ns, clock latency not counted
-     - 7.66 ns
+     - 7.63 ns
      - not timed
    * - wake_n
      - none
      - settles within 9.7 ns of its clk_sys edge, clock latency not counted
-     - 3.81 ns
+     - 3.82 ns
      - not timed
 
-The demod outputs launch on adc_clk and are timed against demod_clk at its own pad, so the demodulator sees data and clock from one edge of the chip. The smallest margins at the ports are the removal slack of spi_cs_n (0.18 ns), whose falling edge ends the reset of the SPI frame logic, and the hold slack of the demod outputs (0.33 ns), both at the fast corner. In shift mode every scan input and output has a quarter of the 40 ns period outside the chip.
+The demod outputs launch on adc_clk and are timed against demod_clk at its own pad, so the demodulator sees data and clock from one edge of the chip. The smallest margins at the ports are the removal slack of spi_cs_n (0.18 ns), whose falling edge ends the reset of the SPI frame logic, and the hold slack of the demod outputs (0.32 ns), both at the fast corner. In shift mode every scan input and output has a quarter of the 40 ns period outside the chip.
 
 Pass-through
 ------------
 
-A sample taken from adc_i and adc_q at a rising edge of adc_clk is launched on demod_i and demod_q at the next rising edge, so the demodulator samples it two adc_clk periods after the west pads did (the limit is four). demod_clk follows adc_clk through the clock tree. Its delay from the adc_clk pad to the demod_clk pad is 6.08 ns at slow, 3.55 ns at typical and 2.34 ns at fast in the timing models of the run above. An adc_clk that stops holds the last sample on the outputs.
+A sample taken from adc_i and adc_q at a rising edge of adc_clk is launched on demod_i and demod_q at the next rising edge, so the demodulator samples it two adc_clk periods after the west pads did (the limit is four). demod_clk follows adc_clk through the clock tree. Its delay from the adc_clk pad to the demod_clk pad at 10 pF is 6.10 ns at slow, 3.56 ns at typical and 2.34 ns at fast in the timing models of run 121. An adc_clk that stops holds the last sample on the outputs.
 
 wake_n
 ------
@@ -185,7 +185,7 @@ During the test every register can be read and written. RUN and SOFT_RESET take 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the routed chip as it stands (``BUILD``, by default ``build/tpsmon``) and the sign-off parasitics that ``make signoff`` links beside it. It does not rebuild the layout, so ``make gds`` and ``make signoff`` come first. A single view can be made by its path, for example ``make build/handoff/tpsmon_chip.lef``. Every rule hashes its inputs as the flow does and fails when an input or an output is missing or empty. ``HANDOFF_OUT`` sets the output folder, ``HANDOFF_SPEF`` the parasitics (with ``{corner}`` standing for slow, typ and fast) and ``LAYOUT_COMMIT`` the commit that the pinout names. The views described here were made from the clean checkout of release 1.0 (commit 9eb648a) after its make signoff, with ``make handoff`` (run 117). The timing models and their checks were then changed as described under Timing models below, and their figures come from a test run of ``make handoff`` on the same layout of release 1.0 (commit 9eb648a). The next release's hand-off run replaces them.
+``make handoff`` writes the views into ``build/handoff`` from the routed chip as it stands (``BUILD``, by default ``build/tpsmon``) and the sign-off parasitics that ``make signoff`` links beside it. It does not rebuild the layout, so ``make gds`` and ``make signoff`` come first. A single view can be made by its path, for example ``make build/handoff/tpsmon_chip.lef``. Every rule hashes its inputs as the flow does and fails when an input or an output is missing or empty. ``HANDOFF_OUT`` sets the output folder, ``HANDOFF_SPEF`` the parasitics (with ``{corner}`` standing for slow, typ and fast) and ``LAYOUT_COMMIT`` the commit that the pinout names. The views described here were made from the clean checkout of release 1.0.1 (commit aea1a3f) after its make signoff, with ``make handoff`` (run 121). The bad inputs of the checks below were made from a test run of ``make handoff`` on the layout of release 1.0 (commit 9eb648a).
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ The timer writes every check arc as setup or hold. The model session therefore a
 * wake_n has rising_edge arcs from clk_sys, which hold the clock tree, the register and the pad, as a function of the load.
 * scan_en and test_mode have no arcs, because the functional constraints hold them at 0.
 
-The slacks below come from the test run (layout of release 1.0, commit 9eb648a). The model and the flat chip give the same figures at every corner. The rst_n figures are for a release exactly at a rising edge at the clock's pad. The negative removal slack against clk_sys means that a release less than about 1 ns after a clk_sys edge at the pad can be taken at that edge or the next, which the synchronizer resolves. The wake_n figures take an output delay of 0 against clk_sys, so the delay from clk_sys at its pad to wake_n at 10 pF is 8.36 ns at slow and 3.46 ns at fast at the latest (the period less the setup uncertainty and the slack).
+The slacks below come from ``make handoff`` on the layout of release 1.0.1 (commit aea1a3f, run 121). The model and the flat chip give the same figures at every corner. The rst_n figures are for a release exactly at a rising edge at the clock's pad. The negative removal slacks against clk_sys and adc_clk mean that a release less than about 1.2 ns after a clk_sys edge, or 0.1 ns after an adc_clk edge, at the pad can be taken at that edge or the next, which the synchronizer resolves. The wake_n figures take an output delay of 0 against clk_sys, so the delay from clk_sys at its pad to wake_n at 10 pF is 8.35 ns at slow and 3.45 ns at fast at the latest (the period less the setup uncertainty and the slack).
 
 .. list-table::
    :header-rows: 1
@@ -246,33 +246,33 @@ The slacks below come from the test run (layout of release 1.0, commit 9eb648a).
    * - rst_n
      - clk_sys
      - recovery, removal
-     - 9.88 ns, -0.96 ns
-     - 9.72 ns, -0.63 ns
-     - 9.63 ns, -0.44 ns
+     - 10.12 ns, -1.18 ns
+     - 9.85 ns, -0.74 ns
+     - 9.68 ns, -0.49 ns
    * - rst_n
      - adc_clk
      - recovery, removal
-     - 105.51 ns, 0.18 ns
-     - 105.75 ns, 0.06 ns
-     - 105.88 ns, 0.01 ns
+     - 105.81 ns, -0.10 ns
+     - 105.92 ns, -0.09 ns
+     - 105.97 ns, -0.07 ns
    * - rst_n
      - spi_sclk
      - recovery, removal
-     - 95.71 ns, 0.66 ns
-     - 96.21 ns, 0.38 ns
-     - 96.50 ns, 0.23 ns
+     - 96.00 ns, 0.60 ns
+     - 96.37 ns, 0.36 ns
+     - 96.57 ns, 0.24 ns
    * - spi_cs_n
      - spi_sclk
      - recovery, removal, within the SPI input budget
-     - 55.09 ns, 0.63 ns
+     - 55.10 ns, 0.63 ns
      - 55.82 ns, 0.35 ns
      - 56.23 ns, 0.18 ns
    * - wake_n
      - clk_sys
      - output setup, output hold
-     - 1.06 ns, 7.19 ns
-     - 4.33 ns, 4.19 ns
-     - 5.96 ns, 2.73 ns
+     - 1.07 ns, 7.18 ns
+     - 4.33 ns, 4.18 ns
+     - 5.97 ns, 2.73 ns
 
 The timer also gives each output the pad pin's own Liberty limits, a max_capacitance of 2.1 pF at slow (4.2 pF at typical, 6.5 pF at fast) and the library's default max_transition of 1.2 ns, below the board loads that the pads' delay tables cover (Board loads), so a board flow would have reported every output. ``flow/handoff_models.py`` sets each output's max_capacitance to the last load of its own tables less the pad pin's capacitance, 15 pF on the sg13g2_IOPadOut16mA outputs and 9.75 pF on spi_miso, and drops the transition limit, which the kit's pad pins do not carry. The check compares every output's limit with the load that the functional constraints give it and fails on a model whose spi_miso limit is left at 2.2 pF.
 
@@ -310,7 +310,7 @@ The timer gives every supply the core voltage of the corner. ``flow/handoff_mode
 Read-back checks
 ~~~~~~~~~~~~~~~~
 
-Each view is read back by ``make handoff`` itself. The Liberty rows below come from the test run on the layout of release 1.0 (commit 9eb648a), and the other rows are those of run 117, which the test run repeated.
+Each view is read back by ``make handoff`` itself. The rows below come from its run on the layout of release 1.0.1 (commit aea1a3f, run 121).
 
 .. list-table::
    :header-rows: 1
@@ -323,10 +323,10 @@ Each view is read back by ``make handoff`` itself. The Liberty rows below come f
      - 3,352 by 3,352 um, 51 signal pins of one 70 um square each on TopMetal2, 20 supply pad shapes, obstructions on all seven metals
    * - logical netlist and SDC
      - linked in the layout tool, both modes' constraints read on it
-     - 58,599 cells, 28 inputs, 23 outputs, no warning
+     - 58,568 cells, 28 inputs, 23 outputs, no warning
    * - both netlists
      - ports counted and compared with the abstract's signal pins, cells counted by type
-     - 51 ports each, equal to the pins. The physical netlist has 286,912 cells, of which 228,313 are physical-only and the other 58,599 are those of the logical netlist.
+     - 51 ports each, equal to the pins. The physical netlist has 286,651 cells, of which 228,083 are physical-only and the other 58,568 are those of the logical netlist.
    * - Liberty timing
      - in sta, one corner at a time, on a board netlist of one chip instance with every port of the logical netlist, under the model constraints. For each port and each clock that captures its paths, the worst setup and hold slack and the check that gave it (setup, recovery, output setup and so on) are compared with the flat chip's.
      - 94 of 94 port slacks agree at each corner, rst_n and wake_n among them
@@ -378,7 +378,7 @@ The checks and stops of this section were seen to fail on bad inputs made from t
 Estimated, unchecked and not signed off
 ---------------------------------------
 
-* The chip is not signed off. Release 1.0 (commit 9eb648a) ended SIGNOFF OPEN in its make signoff run (run 115) and SIGNOFF FAIL in its release run (run 116), both on one item alone: spi_miso's pad capacitance in scan shift, where the locked rule loads every port with 10 pF and the three-state pad's tables end at 10 pF. Every other check and every project check passed. The views of this manual are of that layout, and a later layout needs ``make handoff`` again.
+* Release 1.0.1 (commit aea1a3f) is signed off: its make signoff run (run 119) and its release run (run 120) both ended SIGNOFF PASS, and every project check passed. The views and figures of this manual are of that layout (run 121), and a later layout needs ``make handoff`` again.
 * The models cannot hold the functional bounds of rst_n and wake_n, which ignore clock latency. They time both ports against their clocks at the pads instead (Timing models), and the flat figures of Port timing govern them.
 * Only func mode has timing models. scan_en and test_mode have no arcs, and shift mode is covered by the SDC and the flat timing of the sign-off.
 * The models hold no derate, no power or current data, no input or output voltage levels of the pads and no noise data. A board flow applies its own derates, and the models agree with the flat chip only with the 5% derates of the functional constraints applied.
