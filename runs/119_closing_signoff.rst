@@ -1,7 +1,7 @@
 119 Closing sign-off run of release 1.0.1
 =========================================
 
-A clean checkout of commit aea1a3f ran ``make signoff SIGNOFF_ARGS=--record``: the chip from synthesis to GDS, ``signoff run signoff/tpsmon.toml -j 8 --record``, and the project's checks on the same layout with the parasitics that the run extracted. The layout is that of run 114, since the shift-mode load of spi_miso at 8 pF made repair give the same netlist as before release 1.0 took it at 10 pF (46,183 synthesized cells by sign-off's count, 58,485 routed standard cells). The sign-off run took 81 minutes, beside run 120 and CI on the same machine, and ended::
+A clean checkout of commit aea1a3f ran ``make signoff SIGNOFF_ARGS=--record``: the chip from synthesis to GDS, ``signoff run signoff/tpsmon.toml -j 8 --record``, and the project's checks on the same layout with the parasitics that the run extracted. The layout is that of run 114, since the shift-mode load of spi_miso at 8 pF made repair give the same netlist as before release 1.0 took it at 10 pF (46,215 synthesized cells in the synthesis log, 58,485 routed standard cells in the final report). The sign-off run took 81 minutes, beside run 120 and CI on the same machine, and ended::
 
     PASS  lock         2 of 2 items passed
     PASS  design       14 of 14 items passed

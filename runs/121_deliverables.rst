@@ -86,3 +86,8 @@ BIST
 ----
 
 The bench run ``+test=bist`` through the SPI on the routed netlist, with the kit's RAM models, passed: every one of the twelve RAMs saw two complete March C- runs on its BIST port (20,480 accesses on each 1024x64 RAM and 5,120 on the pilot RAM), BIST_FAIL read 0, and each run took 10,246 cycles. The fail path is shown by the bench run bist_fault, which sticks a read-data bit per BIST run in the RAMs' own simulation model and which sign-off ran on the RTL, the synthesized netlist and this routed netlist (run 119). Coupling between the bits of one word is not covered, and the simulation has no delays.
+
+8K acquisition
+--------------
+
+``tb/run_test.sh -n build/tpsmon/final.v lock8k`` on the routed netlist of this checkout passed in 479 s after a build of 116 s: tracking after 76,170 samples of the case, the first decoded block seen by line 1,322,435, which is 19,796 lines (2,165 us) before the case's last line, and DET_FREQ -305, FINE_FREQ -4 and DET_TIMING 1312, as on the RTL.
