@@ -381,7 +381,7 @@ The runs below were made with the bench of commit d978635 on the RTL and on the 
      - routed netlist
      - pass in 52 and 51 s, RAMs found as ``u_u_core...``, after a build of 101 s. The run bist took 14 s there in run 115, so each netlist's four starts take about 150 s more
 
-Not run: sign-off's gate-level group as a whole, and the project's check bist_netlist, which still runs ``+test=bist`` on the PDK's RAM models.
+Not run at the commits above: sign-off's gate-level group as a whole. The project's check bist_netlist still runs ``+test=bist`` on the PDK's RAM models. Release 1.0.1 (commit aea1a3f, run 119) then ran bist_fault in sign-off's bench, in its gate-level group on the synthesized and routed netlists from three random starts and all ones, and in its mutant set, and every one passed, with mutant 7 caught.
 
 Bench runs beyond sign-off
 --------------------------
