@@ -3,6 +3,8 @@ Interface
 
 The TPS monitor is seen from outside through its pads alone: the sample pass-through on the west and east edges, the SPI slave and wake_n on the north edge, and the test pins. This manual gives what each port does and every register that the SPI reaches, fully enough to verify the chip from its pins.
 
+Two revisions share the pads, the pinout and the port timing. Release 1.0.1 is the first part. Release 1.1 adds a lock-lost event, which can also wake the host, and a new identification. Where the revisions differ, this manual names both, and Revisions lists every difference.
+
 Ports
 -----
 
@@ -160,6 +162,8 @@ A write of RUN takes effect at once, in the middle of a symbol too. The units st
 
 In tracking with AUTO_REACQUIRE set, the chip returns to acquisition (and sets EVENTS[3]) when the TPS decoder loses sync (LOCK_CFG sync words in a row missed) or when the pilots have been incoherent at 8 transform starts in a row. In acquisition, a new peak with another mode or guard takes effect at once and restarts the window at that peak.
 
+Release 1.1 reports either loss in EVENTS[6], with or without AUTO_REACQUIRE (Loss of lock).
+
 While FFT_HOLD is 1 the FFT engine keeps the next transformed buffer, and FFT_BIN_RE and FFT_BIN_IM read bin FFT_BIN_ADDR of it. Both read 0 while no buffer is held, and in idle and BIST.
 
 A write of 1 to BIST_CTRL runs the memory BIST if the chip is idle, RUN is 0 or 3 and SOFT_RESET is 0, and is ignored otherwise. STATUS shows state 3 and BIST_STATUS busy until the test ends, after which the chip is idle and follows RUN again. The test takes about 10,250 clk_sys cycles (100 us).
@@ -180,13 +184,13 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
    * - 0x00
      - CHIP_ID
      - R
-     - 0x5450
-     - identification
+     - 0x5450, 0x5451
+     - identification: 0x5450 in release 1.0.1 and 0x5451 in release 1.1
    * - 0x01
      - CONTROL
      - RW
      - 0x0010
-     - [1:0] RUN: 0 idle, 1 acquire, 2 warm start into tracking, 3 idle. [2] SOFT_RESET: while 1, the datapath is held in reset and the chip is idle (a write during BIST takes effect when the test ends). [3] TPS_TEST: the decoder takes its bits from TEST_TPS. [4] AUTO_REACQUIRE: loss of lock in tracking restarts acquisition. [5] FFT_HOLD: the engine stops after the next completed transform and keeps that buffer for FFT_BIN reads.
+     - [1:0] RUN: 0 idle, 1 acquire, 2 warm start into tracking, 3 idle. [2] SOFT_RESET: while 1, the datapath is held in reset and the chip is idle (a write during BIST takes effect when the test ends). [3] TPS_TEST: the decoder takes its bits from TEST_TPS. [4] AUTO_REACQUIRE: loss of lock in tracking restarts acquisition. [5] FFT_HOLD: the engine stops after the next completed transform and keeps that buffer for FFT_BIN reads. [6] WAKE_ON_LOSS, release 1.1 only: a loss of lock in tracking is also a wake event (Loss of lock). In release 1.0.1 bit 6 is reserved.
    * - 0x02
      - MODE_SET
      - RW
@@ -266,7 +270,7 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
      - EVENTS
      - RC
      - 0x0000
-     - sticky, cleared when read: [0] block decoded, [1] block uncorrectable, [2] sync lost, [3] acquisition restarted, [4] wake asserted, [5] transform started. [3] is set at every entry into acquisition, the others only by events in acquisition or tracking.
+     - sticky, cleared when read: [0] block decoded, [1] block uncorrectable, [2] sync lost, [3] acquisition restarted, [4] wake asserted, [5] transform started, [6] lock lost (release 1.1 only, reserved in release 1.0.1). [3] is set at every entry into acquisition, [6] only in tracking (Loss of lock), the others only by events in acquisition or tracking.
    * - 0x12
      - DET_MODE
      - R
@@ -333,7 +337,19 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addre
      - 0x0000
      - no function
 
-wake_n is a register output. It goes low at the first wake event (EVENTS[4]) and stays low until WAKE_CTRL is written with bit 0 set.
+wake_n is a register output. It goes low at the first wake event (EVENTS[4]) and stays low until WAKE_CTRL is written with bit 0 set. A wake event is a confirmed change of a TPS field that WAKE_MASK selects, and in release 1.1 also a loss of lock while WAKE_ON_LOSS is 1.
+
+Loss of lock
+------------
+
+Release 1.1 sets EVENTS[6] in every clk_sys cycle in which tracking loses lock by either route that Operation names, whether AUTO_REACQUIRE is set or not:
+
+- The TPS decoder loses sync (the cycle that also sets EVENTS[2]). Without AUTO_REACQUIRE the chip stays in tracking and the decoder hunts again, so every later sync loss in tracking sets EVENTS[6] again.
+- The pilots are incoherent at the 8th transform start in a row. The count stops there and is cleared by a transform start with coherent pilots and by every exit from tracking. Without AUTO_REACQUIRE, pilots that stay incoherent therefore set EVENTS[6] once, and again only after a coherent transform start and 8 more incoherent ones.
+
+Both routes in one cycle set the bit once. EVENTS[6] is set only while the chip is in tracking and its units run, so never in idle, acquisition or BIST, nor in the four cycles in which tracking starts. A write of RUN or SOFT_RESET ends tracking in the clk_sys cycle after it lands, and a loss in that cycle is still recorded. With AUTO_REACQUIRE set the chip then enters acquisition and sets EVENTS[3] as in release 1.0.1, a few cycles after EVENTS[6]. A warm start to a wrong window gives no TPS sync, so it is reported by the pilot route.
+
+While WAKE_ON_LOSS is 1, a cycle that sets EVENTS[6] is also a wake event: wake_n goes low, or stays low, and EVENTS[4] is set, under the same rules as a field-change wake. The bit is taken as it stands in the cycle of the loss, so a write of CONTROL that lands in that cycle applies from the next one. With WAKE_ON_LOSS at 0, release 1.1 behaves at its ports exactly as release 1.0.1, apart from CHIP_ID and EVENTS[6].
 
 Concurrent requests
 -------------------
@@ -348,7 +364,13 @@ Only the SPI writes registers, so a write never meets a hardware update of the s
    * - a hardware event and the read of EVENTS that clears it, in one clk_sys cycle
      - the read returns the bits as they were before that cycle. An event of that cycle is not in the read data and stays set, so the next read returns it.
    * - a wake event and a WAKE_CTRL release, in one clk_sys cycle
-     - the event wins and wake_n stays low
+     - the event wins and wake_n stays low. In release 1.1 this holds for a loss of lock with WAKE_ON_LOSS at 1 as well.
+   * - a loss of lock and a field-change wake, in one clk_sys cycle (release 1.1)
+     - one wake: wake_n goes low once, and EVENTS[4] and EVENTS[6] are both set
+   * - a loss of lock and a write of CONTROL, in one clk_sys cycle (release 1.1)
+     - EVENTS[6] is set. The loss wakes the host only if WAKE_ON_LOSS was already 1 before the write
+   * - a loss of lock while wake_n is already low (release 1.1)
+     - wake_n stays low, and EVENTS[4] and EVENTS[6] are set again if they were read in between
    * - a write of RUN and a state change of the chip (lock, loss of lock, end of BIST), in one cycle
      - the written RUN decides the next state, except during BIST, which always runs to its end
    * - a BIST start and a functional access
@@ -382,3 +404,28 @@ Resets
      - none
      - none written. The chip is idle while it is 1 and starts again after it is written 0, as RUN says.
      - set and cleared by SPI writes, so at least 2.4 us
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0.1
+     - Release 1.1
+   * - CHIP_ID
+     - 0x5450
+     - 0x5451
+   * - CONTROL[6]
+     - reserved, reads 0
+     - WAKE_ON_LOSS, read and write, reset 0
+   * - EVENTS[6]
+     - reserved, reads 0
+     - lock lost, sticky and cleared when read
+   * - wake events
+     - confirmed TPS field changes that WAKE_MASK selects
+     - the same, and each loss of lock while WAKE_ON_LOSS is 1
+   * - ports, pinout, port timing, every other register
+     - as this manual gives them
+     - the same

@@ -112,6 +112,8 @@ EVENTS takes new events in every cycle and is cleared in the cycle whose value g
 
 wake_n is a register, high after reset. wake_event sets it low, and a write of WAKE_CTRL with bit 0 set sets it high unless wake_event comes in the same cycle.
 
+In release 1.1 the register file takes lock_loss from mode control. CONTROL gains bit 6, WAKE_ON_LOSS, and EVENTS gains bit 6, set by lock_loss. The wake set term becomes wake_event (while STATUS shows acquisition or tracking) or lock_loss with WAKE_ON_LOSS, and it sets EVENTS[4] and wake_n as before. lock_loss needs no qualification by state, because mode control raises it only in tracking. CHIP_ID reads 0x5451.
+
 The TPS registers take block_fields and block_frame at block_valid. block_fields holds s17 in bit 36 and s53 in bit 0, so TPS_FIELDS0 is block_fields[36:21], TPS_FIELDS1 is block_fields[20:5] and TPS_FIELDS2[15:11] is block_fields[4:0]. block_failed leaves the fields as they are, clears STATUS[5] and the corrected count, and increments the failure count up to 255.
 
 A read of FFT_BIN_RE or FFT_BIN_IM in acquisition or tracking raises dbg_rd for one cycle with dbg_bin from FFT_BIN_ADDR and answers with dbg_re or dbg_im when dbg_valid comes, or with 0 after 32 cycles. The FFT engine answers in four cycles. In idle and BIST no dbg_rd is raised and the read returns 0.
@@ -292,7 +294,7 @@ RUN 2 is taken as a request when it is written, so a warm-started chip that lose
 
 A warm start loads sym_mode_8k, sym_guard, coarse_freq and timing_start from the registers when start tracking is entered, and raises timing_load and int_load (with int_set, which is cfg_int) in the first cycle of tracking. The window therefore opens at TIMING_SET, which must lie ahead of the sample count that is reached five cycles after the write of RUN lands.
 
-Loss of lock in tracking is a sync_lost strobe, or pilot_ok low at 8 fft_start strobes in a row (PILOT_LOST_SYMBOLS). pilot_ok high at an fft_start clears the count. Both act only with AUTO_REACQUIRE set. Eight symbols take 1.9 ms in 2K at guard 1/32, far less than the 272 symbols after which the TPS decoder declares sync lost at the default LOCK_CFG, and a warm start to a wrong window, which gives no TPS sync and so never a sync_lost, is caught by the pilot count.
+Loss of lock in tracking is a sync_lost strobe, or pilot_ok low at 8 fft_start strobes in a row (PILOT_LOST_SYMBOLS). pilot_ok high at an fft_start clears the count. Both act only with AUTO_REACQUIRE set. In release 1.1 mode control also raises lock_loss for one cycle in the tracking state (not start tracking) at a sync_lost strobe, or at the fft_start that takes the count from 7 to 8, with or without AUTO_REACQUIRE. The count stays at 8 until a coherent fft_start or the exit from tracking clears it, so the pilot route raises lock_loss once for each run of incoherent symbols. Eight symbols take 1.9 ms in 2K at guard 1/32, far less than the 272 symbols after which the TPS decoder declares sync lost at the default LOCK_CFG, and a warm start to a wrong window, which gives no TPS sync and so never a sync_lost, is caught by the pilot count.
 
 bist_start is taken only in idle, with RUN 0 or 3 and SOFT_RESET 0. bist_launch goes to the sequencer's start in the first cycle of BIST, when the bist branch has run for three cycles. The sequencer's done can still be high from the last test in that cycle, so it is ignored there. BIST always runs to its end, and the register file holds off a soft reset until then.
 
