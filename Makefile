@@ -4,6 +4,7 @@ include checks/checks.mk
 include checks/reports.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 BUILD := build/tpsmon
 PICTURES := build/flow
