@@ -34,6 +34,12 @@ def bench(design_path="design.json"):
     return design, entry
 
 
+def data_root(design_path="design.json"):
+    """The bench reads its cases relative to the folder of its design description, as the patched copy of an ECO
+    level holds its own."""
+    return os.path.dirname(os.path.abspath(design_path))
+
+
 def newer(target, sources):
     if not os.path.exists(target):
         return True
@@ -74,9 +80,9 @@ def build(verilator, entry, dut_files, directory, saif=False, timeout=1800, log=
     return binary
 
 
-def start(binary, plusargs, log):
+def start(binary, plusargs, log, root="."):
     handle = open(log, "w")
-    return subprocess.Popen([os.path.abspath(binary)] + plusargs, stdout=handle, stderr=subprocess.STDOUT)
+    return subprocess.Popen([os.path.abspath(binary)] + plusargs, stdout=handle, stderr=subprocess.STDOUT, cwd=root)
 
 
 def wait(process, timeout):

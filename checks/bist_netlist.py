@@ -26,11 +26,13 @@ def main(report, args):
     if not any("test=bist" in plusargs for plusargs in entry.get("plusargs", [])):
         raise CheckFailed("the bench has no run +test=bist")
     report.say(f"netlist {args.netlist}")
+    report.say(f"bench of {args.design}")
     binary = bench_sim.build(args.verilator, entry, [args.netlist] + bench_sim.gate_models(args.cell_models),
                              os.path.join(args.work, "bench"))
     log = os.path.join(args.work, "bist.log")
     period = design["clocks"][0]["period_ns"]
-    process = bench_sim.start(binary, ["+test=bist", f"+period_ns={period}"], log)
+    process = bench_sim.start(binary, ["+test=bist", f"+period_ns={period}"], log,
+                              bench_sim.data_root(args.design))
     if bench_sim.wait(process, RUN_SECONDS) is None:
         raise CheckFailed(f"BIST run timed out after {RUN_SECONDS} s (log {log})")
     passed, figures, tail = bench_sim.verdict(log)

@@ -13,9 +13,10 @@ class MissingInput(CheckFailed):
 
 
 class Report:
-    def __init__(self, name, directory="build/checks"):
+    def __init__(self, name, directory="build/checks", key_prefix=""):
         self.name = name
         self.directory = directory
+        self.key_prefix = key_prefix
         self.lines = []
         self.failures = []
         self.pending = []
@@ -34,7 +35,7 @@ class Report:
         if not passed:
             self.failures.append(text)
             if key:
-                self.pending.append((key, figure or text))
+                self.pending.append((self.key_prefix + key, figure or text))
         return passed
 
     def require(self, path, what):
@@ -75,7 +76,8 @@ class Report:
             handle.write("".join(row + "\n" for row in sorted(kept)))
 
     def owns(self, key):
-        return key == self.name or key.startswith(self.name + "_")
+        name = self.key_prefix + self.name
+        return key == name or key.startswith(name + "_")
 
 
 def run(name, body, argv=None):
@@ -84,9 +86,10 @@ def run(name, body, argv=None):
 
     parser = argparse.ArgumentParser(prog=name)
     parser.add_argument("--report-dir", default="build/checks")
+    parser.add_argument("--key-prefix", default="", help="put before every pending key, to tell levels apart")
     body.arguments(parser)
     args = parser.parse_args(argv)
-    report = Report(name, args.report_dir)
+    report = Report(name, args.report_dir, args.key_prefix)
     try:
         body.main(report, args)
     except MissingInput as error:

@@ -1,7 +1,12 @@
 CHECKS_OUT := build/checks
 CHECKS_PYTHON ?= python3
+# excerpts and pending rows of each check, with a prefix on the pending keys of a level other than the release
+CHECK_REPORT = --report-dir $(CHECKS_OUT) $(if $(PENDING_PREFIX),--key-prefix $(PENDING_PREFIX))
+# design description of the RTL and bench that the simulations and the equivalence job take
+CHECK_DESIGN ?= design.json
 
 PLACED_DEF ?=
+FLOORPLAN_ARGS ?=
 SYNTH_NETLIST ?= build/tpsmon/synth.v
 FINAL_NETLIST ?= build/tpsmon/final.v
 FINAL_DEF ?= build/tpsmon/final.def
@@ -39,38 +44,41 @@ $(CELL_MODELS): $(TYPICAL_STDCELL_LIB)
 	$(YOSYS) -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
 check_floorplan:
-	$(CHECKS_PYTHON) checks/floorplan.py $(if $(PLACED_DEF),--def $(PLACED_DEF))
+	$(CHECKS_PYTHON) checks/floorplan.py $(CHECK_REPORT) $(if $(PLACED_DEF),--def $(PLACED_DEF)) $(FLOORPLAN_ARGS)
 
 check_power: $(CELL_MODELS)
-	$(CHECKS_PYTHON) checks/power.py --netlist $(POWER_NETLIST) --cell-models $(CELL_MODELS) \
-	    $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --verilator "$(VERILATOR)" --sta "$(STA)"
+	$(CHECKS_PYTHON) checks/power.py $(CHECK_REPORT) --work $(CHECKS_OUT)/power --design $(CHECK_DESIGN) \
+	    --netlist $(POWER_NETLIST) --cell-models $(CELL_MODELS) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	    --verilator "$(VERILATOR)" --sta "$(STA)"
 
 check_scan_shift: $(CELL_MODELS)
-	$(CHECKS_PYTHON) checks/scan_shift.py --netlist $(FINAL_NETLIST) --cell-models $(CELL_MODELS) \
-	    --iverilog "$(IVERILOG)" --vvp "$(VVP)"
+	$(CHECKS_PYTHON) checks/scan_shift.py $(CHECK_REPORT) --work $(CHECKS_OUT)/scan_shift --netlist $(FINAL_NETLIST) \
+	    --cell-models $(CELL_MODELS) --iverilog "$(IVERILOG)" --vvp "$(VVP)"
 
 check_reset_x: $(CELL_MODELS)
-	$(CHECKS_PYTHON) checks/reset_x.py --netlist $(FINAL_NETLIST) --cell-models $(CELL_MODELS) \
-	    --simulator "$(FOUR_STATE_SIM)"
+	$(CHECKS_PYTHON) checks/reset_x.py $(CHECK_REPORT) --work $(CHECKS_OUT)/reset_x --design $(CHECK_DESIGN) \
+	    --netlist $(FINAL_NETLIST) --cell-models $(CELL_MODELS) --simulator "$(FOUR_STATE_SIM)"
 
 check_adc_skew:
-	$(CHECKS_PYTHON) checks/adc_skew.py --netlist $(FINAL_NETLIST) --spef "$(FINAL_SPEF)" --sta "$(STA)"
+	$(CHECKS_PYTHON) checks/adc_skew.py $(CHECK_REPORT) --work $(CHECKS_OUT)/adc_skew --netlist $(FINAL_NETLIST) \
+	    --spef "$(FINAL_SPEF)" --sta "$(STA)"
 
 check_utilization:
-	$(CHECKS_PYTHON) checks/utilization.py --def $(FLOORPLAN_DEF)
+	$(CHECKS_PYTHON) checks/utilization.py $(CHECK_REPORT) --def $(FLOORPLAN_DEF)
 
 check_tm2:
-	$(KLAYOUT_PYTHON) checks/tm2.py --gds $(FINAL_GDS)
+	$(KLAYOUT_PYTHON) checks/tm2.py $(CHECK_REPORT) --gds $(FINAL_GDS)
 
 check_bist_netlist: $(CELL_MODELS)
-	$(CHECKS_PYTHON) checks/bist_netlist.py --netlist $(FINAL_NETLIST) --cell-models $(CELL_MODELS) \
-	    --verilator "$(VERILATOR)"
+	$(CHECKS_PYTHON) checks/bist_netlist.py $(CHECK_REPORT) --work $(CHECKS_OUT)/bist_netlist --design $(CHECK_DESIGN) \
+	    --netlist $(FINAL_NETLIST) --cell-models $(CELL_MODELS) --verilator "$(VERILATOR)"
 
 check_clock_slew:
-	$(CHECKS_PYTHON) checks/clock_slew.py --netlist $(FINAL_NETLIST) --spef "$(FINAL_SPEF)" --sta "$(STA)"
+	$(CHECKS_PYTHON) checks/clock_slew.py $(CHECK_REPORT) --work $(CHECKS_OUT)/clock_slew --netlist $(FINAL_NETLIST) \
+	    --spef "$(FINAL_SPEF)" --sta "$(STA)"
 
 # twice the planned strap pitch of each layer
 LAYERS_GAP_LIMITS := --gap-limit Metal5=75.6 --gap-limit TopMetal1=151.2 --gap-limit TopMetal2=151.2
 
 check_layers:
-	$(CHECKS_PYTHON) checks/layers.py --def $(FINAL_DEF) $(LAYERS_GAP_LIMITS) --report-dir $(CHECKS_OUT)
+	$(CHECKS_PYTHON) checks/layers.py $(CHECK_REPORT) --def $(FINAL_DEF) $(LAYERS_GAP_LIMITS)

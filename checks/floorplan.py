@@ -30,6 +30,8 @@ def arguments(parser):
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--flow-dir", default="flow")
     parser.add_argument("--pads", default="doc/units/io.rst", help="document with the pad order table")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed: utilization is reported and not held to the placement plan")
 
 
 def newest_placed_def():
@@ -160,7 +162,7 @@ def check_pads(report, design, masters, netlist, tracer, table):
                      figure=f"{clock} {offset / dbu:.0f} um from the middle of its edge, limit {pitch / dbu:.0f} um")
 
 
-def check_utilization(report, design, masters, key="floorplan_utilization"):
+def check_utilization(report, design, masters, key="floorplan_utilization", routed=False):
     report.say()
     report.say("utilization")
     dbu = design.dbu
@@ -197,6 +199,11 @@ def check_utilization(report, design, masters, key="floorplan_utilization"):
         [f"macros ({len(macros)})", f"{macro_area:,.0f}"],
     ])
     low, high = PLANNED_UTILIZATION - UTILIZATION_TOLERANCE, PLANNED_UTILIZATION + UTILIZATION_TOLERANCE
+    # a routed layout also holds the clock trees, repair buffers and antenna diodes, which the plan leaves out
+    if routed:
+        report.say(f"not judged: utilization {utilization:.1f}% of a routed layout, against a plan of "
+                   f"{PLANNED_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f} for placement")
+        return core, rows, macros
     report.check(low <= utilization <= high,
                  f"utilization {utilization:.1f}%, planned {PLANNED_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f}",
                  key=key, figure=f"{utilization:.1f}% of the core, planned {PLANNED_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
@@ -452,7 +459,7 @@ def main(report, args):
     netlist = layout_data.Netlist(design, masters)
     tracer = scan_chains.Tracer(netlist)
 
-    core, rows, macros = check_utilization(report, design, masters)
+    core, rows, macros = check_utilization(report, design, masters, routed=args.routed)
     check_macros(report, design, masters, settings, core, rows, macros)
     check_pads(report, design, masters, netlist, tracer, pad_table(args.pads))
     check_scan(report, design, tracer)

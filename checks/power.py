@@ -125,13 +125,13 @@ def parse_power(text):
     return results
 
 
-def run_workloads(report, binary, work, saif):
+def run_workloads(report, binary, work, saif, root="."):
     """Two passes per workload: find the window, then record activity inside it."""
     windows = {}
     processes = {}
     for workload in WORKLOADS:
         log = os.path.join(work, f"{workload}.window.log")
-        processes[workload] = (bench_sim.start(binary, [f"+test={workload}"], log), log)
+        processes[workload] = (bench_sim.start(binary, [f"+test={workload}"], log, root), log)
     for workload, (process, log) in processes.items():
         if bench_sim.wait(process, RUN_SECONDS) is None:
             raise CheckFailed(f"{workload} run timed out (log {log})")
@@ -145,12 +145,12 @@ def run_workloads(report, binary, work, saif):
     processes = {}
     for workload in WORKLOADS:
         start, end, _ = windows[workload]
-        path = os.path.join(work, f"{workload}.saif")
+        path = os.path.abspath(os.path.join(work, f"{workload}.saif"))
         if os.path.exists(path):
             os.remove(path)
         log = os.path.join(work, f"{workload}.activity.log")
         plusargs = [f"+test={workload}", f"+saif_start_ns={start}", f"+saif_end_ns={end}", f"+saif_file={path}"]
-        processes[workload] = (bench_sim.start(binary, plusargs, log), log, path)
+        processes[workload] = (bench_sim.start(binary, plusargs, log, root), log, path)
     activity = {}
     for workload, (process, log, path) in processes.items():
         if bench_sim.wait(process, RUN_SECONDS) is None:
@@ -189,6 +189,7 @@ def main(report, args):
     design, entry = bench_sim.bench(args.design)
     os.makedirs(args.work, exist_ok=True)
     report.say(f"netlist {args.netlist}")
+    report.say(f"bench of {args.design}")
     report.say("parasitics " + (args.spef or "none, pin loads only"))
 
     # flip-flops behind clock gates
@@ -212,7 +213,8 @@ def main(report, args):
     else:
         binary = bench_sim.build(args.verilator, entry, [args.netlist] + bench_sim.gate_models(args.cell_models),
                                  os.path.join(args.work, "bench"), saif=True)
-        windows, activity = run_workloads(report, binary, args.work, saif=True)
+        windows, activity = run_workloads(report, binary, args.work, saif=True,
+                                          root=bench_sim.data_root(args.design))
     report.say()
     rows = []
     for workload in WORKLOADS:

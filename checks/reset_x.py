@@ -76,6 +76,7 @@ def main(report, args):
 
     if args.only != "netlist":
         design = json.load(open(report.require(args.design, "design description")))
+        report.say(f"RTL of {args.design}")
         rtl = [report.require(path, "RTL file") for path in design["files"]]
         # kit cells that the RTL instantiates, beside the clock gate
         rtl_cells = [os.path.join(os.path.dirname(bench_sim.CHECKS), "tests", "models", "sg13g2_mux2_1.v")]
