@@ -1,8 +1,18 @@
 #!/bin/bash
-# proves a netlist of the flow equal to the RTL: eqcheck.sh NETLIST HINTS_DIR WORK_DIR [FAULT]
+# proves a netlist of the flow equal to the RTL: eqcheck.sh [-d DESIGN] NETLIST HINTS_DIR WORK_DIR [FAULT]
+# DESIGN is the design description that names the RTL, design.json unless an ECO level gives its patched copy.
 # FAULT changes spi_miso's pad enable in the copy of the netlist, so that the job must fail: invert_miso_enable
 # inverts it, miso_enable_on_zero turns it on wherever the data is 0
 set -euo pipefail
+design=design.json
+while getopts "d:" option; do
+    case $option in
+        d) design=$OPTARG ;;
+        *) exit 4 ;;
+    esac
+done
+shift $((OPTIND - 1))
+[ -s "$design" ] || { echo "no design description $design"; exit 4; }
 netlist=$(readlink -f "$1")
 hints=$(readlink -f "$2")
 root=$(pwd)
@@ -21,7 +31,7 @@ libs=(
 )
 # the pads are read as their logic, so that the constants on scan_en and test_mode reach past them
 pads=$root/tools/eqcheck_pads.v
-rtl=$(python3 -c "import json; print(' '.join('$root/' + name for name in json.load(open('design.json'))['files']))")
+rtl=$(python3 -c "import json, sys; print(' '.join('$root/' + name for name in json.load(open(sys.argv[1]))['files']))" "$design")
 
 gatesyn ref --top tpsmon_chip $(printf -- '--lib %s ' "${libs[@]}") -o "$work/in/ref.v" \
     --findings "$work/in/findings.txt" $pads $rtl > "$work/ref.log" 2>&1 || { tail -n 5 "$work/ref.log"; exit 4; }
