@@ -29,7 +29,7 @@ TYPICAL_STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2
 CHECK_NAMES := check_floorplan check_power check_scan_shift check_reset_x check_adc_skew check_utilization check_tm2 check_bist_netlist check_clock_slew \
     check_layers equivalence_routed
 
-.PHONY: checks $(CHECK_NAMES)
+.PHONY: checks checks_eco1 $(CHECK_NAMES)
 
 # every check runs even when one before it fails
 checks:
@@ -37,6 +37,16 @@ checks:
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	cat $(CHECKS_OUT)/pending.txt 2>/dev/null; exit $$status
+
+# The same checks on the ECO level, from its routed layout, its patched sources and the parasitics of its own
+# sign-off, into a folder of their own. The ECO has no floorplan or placement stage, so utilization reads the
+# release's floorplan, which the ECO keeps, and the floorplan check reads the routed DEF and leaves its
+# utilization unjudged, because that counts the clock trees and repair buffers too.
+ECO1_CHECKS = CHECKS_OUT=build/checks_eco1 PENDING_PREFIX=tpsmon_eco1_ CHECK_DESIGN=$(ECO1_SRC)/design.json \
+    PLACED_DEF=$(ECO1)/final.def FLOORPLAN_ARGS=--routed FINAL_NETLIST=$(ECO1)/final.v FINAL_DEF=$(ECO1)/final.def \
+    FINAL_GDS=$(ECO1)/final.gds FINAL_SPEF=$(ECO1)/final_{corner}.spef POWER_SPEF=$(ECO1)/final_typ.spef
+checks_eco1:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks $(ECO1_CHECKS)
 
 # behavioural cells from the Liberty; the clock gates are written by hand in checks/cells
 $(CELL_MODELS): $(TYPICAL_STDCELL_LIB)
