@@ -1,6 +1,9 @@
 BUILD ?= build/tpsmon
+HANDOFF_BUILD ?= $(BUILD)
 HANDOFF_OUT ?= build/handoff
-HANDOFF_SPEF ?= $(BUILD)/final_{corner}.spef
+HANDOFF_SPEF ?= $(HANDOFF_BUILD)/final_{corner}.spef
+HANDOFF_CONFIG ?= signoff/tpsmon.toml
+HANDOFF_PINOUT ?= doc/pinout.rst
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 STA ?= sta
@@ -18,7 +21,7 @@ HANDOFF_VIEWS := $(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(HANDOFF_OUT)/$(HANDOFF_TOP)
 HANDOFF_FILES := $(HANDOFF_OUT)/$(HANDOFF_TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_OUT)/$(HANDOFF_TOP)_physical.v \
     $(HANDOFF_LIBERTY) $(HANDOFF_SPEFS)
 
-.PHONY: handoff pinout
+.PHONY: handoff handoff_part handoff_compare pinout
 
 # The routed chip is read as it stands. Its files are hashed but are no prerequisites, so that the hand-off never
 # starts the layout or writes into its folder.
@@ -28,26 +31,26 @@ endef
 
 # GDS with seal ring and fill, as sign-off read it
 $(HANDOFF_OUT)/gds.hash: FORCE
-	$(call nonempty,$(BUILD)/final.gds)
-	$(call stamp,$(BUILD)/final.gds,cp)
+	$(call nonempty,$(HANDOFF_BUILD)/final.gds)
+	$(call stamp,$(HANDOFF_BUILD)/final.gds,cp)
 $(HANDOFF_OUT)/$(HANDOFF_TOP).gds: $(HANDOFF_OUT)/gds.hash
-	cp $(BUILD)/final.gds $@
-	cmp $(BUILD)/final.gds $@
+	cp $(HANDOFF_BUILD)/final.gds $@
+	cmp $(HANDOFF_BUILD)/final.gds $@
 
 # physical netlist, every cell of the layout
 $(HANDOFF_OUT)/physical.hash: FORCE
-	$(call nonempty,$(BUILD)/final.v)
-	$(call stamp,$(BUILD)/final.v,cp)
+	$(call nonempty,$(HANDOFF_BUILD)/final.v)
+	$(call stamp,$(HANDOFF_BUILD)/final.v,cp)
 $(HANDOFF_OUT)/$(HANDOFF_TOP)_physical.v: $(HANDOFF_OUT)/physical.hash
-	cp $(BUILD)/final.v $@
+	cp $(HANDOFF_BUILD)/final.v $@
 
 # abstract, logical netlist and the constraints of both modes
 VIEWS_INPUTS := flow/handoff_views.tcl flow/handoff_lef.py constraints/func.sdc constraints/shift.sdc $(HANDOFF_COMMON)
 $(HANDOFF_OUT)/views.hash: $(VIEWS_INPUTS) FORCE
-	$(call nonempty,$(BUILD)/final.def)
-	$(call stamp,$(BUILD)/final.def $(VIEWS_INPUTS),$(PNR))
+	$(call nonempty,$(HANDOFF_BUILD)/final.def)
+	$(call stamp,$(HANDOFF_BUILD)/final.def $(VIEWS_INPUTS),$(PNR))
 $(HANDOFF_VIEWS) &: $(HANDOFF_OUT)/views.hash
-	HANDOFF_BUILD=$(BUILD) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_PHYSICAL_ONLY="$(PHYSICAL_ONLY)" \
+	HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_PHYSICAL_ONLY="$(PHYSICAL_ONLY)" \
 	    $(PNR) flow/handoff_views.tcl > $(HANDOFF_OUT)/views.log 2>&1 \
 	    || { tail -n 40 $(HANDOFF_OUT)/views.log; exit 1; }
 	$(HANDOFF_PYTHON) flow/handoff_lef.py $(HANDOFF_OUT)/abstract.lef $(HANDOFF_OUT)/$(HANDOFF_TOP).lef
@@ -59,19 +62,19 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_OUT)/views.hash
 # so the model is finished with the pad supplies of the kit's I/O Liberty that sign-off names for the corner, and
 # with recovery and removal where the timer ended every path of an input on an asynchronous pin.
 LIBERTY_INPUTS := flow/handoff_liberty.tcl flow/handoff_ports.tcl flow/handoff_models.py constraints/func.sdc \
-    signoff/tpsmon.toml $(HANDOFF_COMMON)
+    $(HANDOFF_CONFIG) $(HANDOFF_COMMON)
 $(patsubst %,$(HANDOFF_OUT)/liberty_%.hash,$(HANDOFF_CORNERS)): $(HANDOFF_OUT)/liberty_%.hash: $(LIBERTY_INPUTS) FORCE
-	$(call nonempty,$(BUILD)/final.def $(call spef_of,$*))
-	$(call stamp,$(BUILD)/final.def $(call spef_of,$*) $(LIBERTY_INPUTS),$(PNR) $*)
+	$(call nonempty,$(HANDOFF_BUILD)/final.def $(call spef_of,$*))
+	$(call stamp,$(HANDOFF_BUILD)/final.def $(call spef_of,$*) $(LIBERTY_INPUTS),$(PNR) $*)
 $(HANDOFF_LIBERTY): $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_OUT)/liberty_%.hash
-	HANDOFF_CORNER=$* HANDOFF_BUILD=$(BUILD) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_SPEF=$(call spef_of,$*) \
+	HANDOFF_CORNER=$* HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_SPEF=$(call spef_of,$*) \
 	    $(PNR) flow/handoff_liberty.tcl > $(HANDOFF_OUT)/liberty_$*.log 2>&1 \
 	    || { tail -n 40 $(HANDOFF_OUT)/liberty_$*.log; exit 1; }
 	@if grep -E '^\[WARNING STA-' $(HANDOFF_OUT)/liberty_$*.log | grep -vE 'STA-3366\] 51 nets '; then \
 	    echo "handoff: the parasitics of $* do not match the layout"; exit 1; fi
 	$(call nonempty,$(HANDOFF_OUT)/liberty_$*.lib $(HANDOFF_OUT)/roles_$*.txt $(HANDOFF_OUT)/flat_$*.txt)
 	$(HANDOFF_PYTHON) flow/handoff_models.py finish --model $(HANDOFF_OUT)/liberty_$*.lib --corner $* \
-	    --config signoff/tpsmon.toml --def $(BUILD)/final.def --roles $(HANDOFF_OUT)/roles_$*.txt --output $@
+	    --config $(HANDOFF_CONFIG) --def $(HANDOFF_BUILD)/final.def --roles $(HANDOFF_OUT)/roles_$*.txt --output $@
 
 # sign-off parasitics of each corner, named by corner
 $(patsubst %,$(HANDOFF_OUT)/spef_%.hash,$(HANDOFF_CORNERS)): $(HANDOFF_OUT)/spef_%.hash: FORCE
@@ -84,10 +87,10 @@ $(HANDOFF_SPEFS): $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_OUT)/spef_%.ha
 # and cells, each model in sta against the flat chip's port slacks, and each model's ports and supplies against the
 # netlist, the layout and the kit
 CHECK_INPUTS := flow/handoff_check.tcl flow/handoff_netlists.py flow/handoff_model_check.tcl flow/handoff_ports.tcl \
-    flow/handoff_models.py signoff/tpsmon.toml $(HANDOFF_FILES)
+    flow/handoff_models.py $(HANDOFF_CONFIG) $(HANDOFF_FILES)
 $(HANDOFF_OUT)/check.hash: $(CHECK_INPUTS) FORCE
-	$(call nonempty,$(BUILD)/final.def)
-	$(call stamp,$(BUILD)/final.def $(CHECK_INPUTS),$(PNR) $(STA))
+	$(call nonempty,$(HANDOFF_BUILD)/final.def)
+	$(call stamp,$(HANDOFF_BUILD)/final.def $(CHECK_INPUTS),$(PNR) $(STA))
 $(HANDOFF_OUT)/check.txt: $(HANDOFF_OUT)/check.hash
 	HANDOFF_OUT=$(HANDOFF_OUT) $(PNR) flow/handoff_check.tcl > $(HANDOFF_OUT)/check_views.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_OUT)/check_views.log; exit 1; }
@@ -101,7 +104,7 @@ $(HANDOFF_OUT)/check.txt: $(HANDOFF_OUT)/check.hash
 	    HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_OUT) $(STA) -no_init -no_splash -exit flow/handoff_model_check.tcl \
 	        > $(HANDOFF_OUT)/check_model_$$corner.log 2>&1 || { grep -v '^Warning' $(HANDOFF_OUT)/check_model_$$corner.log | tail -n 20; exit 1; }; \
 	    $(HANDOFF_PYTHON) flow/handoff_models.py check --model $(HANDOFF_OUT)/$(HANDOFF_TOP)_$$corner.lib --corner $$corner \
-	        --config signoff/tpsmon.toml --def $(BUILD)/final.def --netlist $(HANDOFF_OUT)/$(HANDOFF_TOP).v \
+	        --config $(HANDOFF_CONFIG) --def $(HANDOFF_BUILD)/final.def --netlist $(HANDOFF_OUT)/$(HANDOFF_TOP).v \
 	        --top $(HANDOFF_TOP) --sdc $(HANDOFF_OUT)/liberty_$$corner.sdc \
 	        > $(HANDOFF_OUT)/check_liberty_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_OUT)/check_liberty_$$corner.log; exit 1; }; \
 	done
@@ -115,14 +118,34 @@ $(HANDOFF_OUT)/check.txt: $(HANDOFF_OUT)/check.hash
 # pad table of the routed chip
 PINOUT_INPUTS := flow/pinout.py flow/settings.tcl doc/units/io.rst doc/interface.rst
 $(HANDOFF_OUT)/pinout.hash: $(PINOUT_INPUTS) FORCE
-	$(call nonempty,$(BUILD)/final.def)
-	$(call stamp,$(BUILD)/final.def $(PINOUT_INPUTS),$(HANDOFF_PYTHON) $(LAYOUT_COMMIT))
-doc/pinout.rst: $(HANDOFF_OUT)/pinout.hash
-	$(HANDOFF_PYTHON) flow/pinout.py --def $(BUILD)/final.def --layout $(LAYOUT_COMMIT) --output $@
+	$(call nonempty,$(HANDOFF_BUILD)/final.def)
+	$(call stamp,$(HANDOFF_BUILD)/final.def $(PINOUT_INPUTS),$(HANDOFF_PYTHON) $(LAYOUT_COMMIT))
+$(HANDOFF_PINOUT): $(HANDOFF_OUT)/pinout.hash
+	$(HANDOFF_PYTHON) flow/pinout.py --def $(HANDOFF_BUILD)/final.def --layout $(LAYOUT_COMMIT) --output $@
 pinout: doc/pinout.rst
 
-handoff: $(HANDOFF_FILES) $(HANDOFF_OUT)/check.txt doc/pinout.rst
+# the views of one part
+handoff_part: $(HANDOFF_FILES) $(HANDOFF_OUT)/check.txt $(HANDOFF_PINOUT)
 	$(call nonempty,$(HANDOFF_FILES))
-	@if grep -q '^They disagree' doc/pinout.rst; then \
-	    echo "handoff: the pinout disagrees with the specification, see doc/pinout.rst"; exit 1; fi
+	@if grep -q '^They disagree' $(HANDOFF_PINOUT); then \
+	    echo "handoff: the pinout disagrees with the specification, see $(HANDOFF_PINOUT)"; exit 1; fi
 	@ls -l $(HANDOFF_FILES)
+
+# The revised part's views come from the ECO's routed chip and the parasitics of its own sign-off, with its pinout
+# in the build folder. Both parts must keep one board, so their abstracts and pinouts are compared last.
+ECO1_HANDOFF_OUT := build/handoff_eco1
+ECO1_LAYOUT_COMMIT ?= $(LAYOUT_COMMIT)
+ECO1_HANDOFF = HANDOFF_BUILD=$(ECO1) HANDOFF_OUT=$(ECO1_HANDOFF_OUT) HANDOFF_CONFIG=signoff/tpsmon_eco1.toml \
+    HANDOFF_PINOUT=$(ECO1_HANDOFF_OUT)/pinout.rst LAYOUT_COMMIT=$(ECO1_LAYOUT_COMMIT)
+handoff:
+	@$(MAKE) --no-print-directory handoff_part
+	@$(MAKE) --no-print-directory handoff_part $(ECO1_HANDOFF)
+	@$(MAKE) --no-print-directory handoff_compare
+
+handoff_compare:
+	$(call nonempty,$(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(ECO1_HANDOFF_OUT)/$(HANDOFF_TOP).lef doc/pinout.rst \
+	    $(ECO1_HANDOFF_OUT)/pinout.rst)
+	$(HANDOFF_PYTHON) flow/handoff_compare.py --lef $(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(ECO1_HANDOFF_OUT)/$(HANDOFF_TOP).lef \
+	    --pinout doc/pinout.rst $(ECO1_HANDOFF_OUT)/pinout.rst --labels "release 1.0.1" "release 1.1" \
+	    > $(ECO1_HANDOFF_OUT)/compare.txt || { cat $(ECO1_HANDOFF_OUT)/compare.txt; exit 1; }
+	@cat $(ECO1_HANDOFF_OUT)/compare.txt
