@@ -33,6 +33,12 @@ step check_layers python3 tests/check_layers.py
 # sign-off on sources
 step signoff_sources signoff run signoff/tpsmon.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_sources
 
+# The ECO level's patch on a fresh copy of the released sources. A hunk that lands only with an offset or fuzz
+# fails the step, because the patch must fit the released files exactly.
+step eco1_src bash -c 'rm -f build/tpsmon_eco1/src.hash; make eco1_src > build/ci/eco1_patch.out 2>&1; status=$?;
+    cat build/ci/eco1_patch.out; [ $status -eq 0 ] && ! grep -E "^Hunk .*(offset|fuzz)" build/ci/eco1_patch.out'
+step signoff_eco1_sources signoff run signoff/tpsmon_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_sources
+
 # the 8K acquisition to a decoded TPS block, too long for sign-off's bench
 step bench_lock8k bash tb/run_test.sh lock8k
 
