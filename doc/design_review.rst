@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case. The table keeps the case, its severity, the fix that the plan took (or the reason for none) and the test or run that covers it. Findings R1 to R12 come from the first review and S1 to S4 from the second. L1 and L2 were found later, on the routed chip.
+The plan was reviewed twice before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case. The table keeps the case, its severity, the fix that the plan took (or the reason for none) and the test or run that covers it. Findings R1 to R12 come from the first review and S1 to S4 from the second. L1 and L2 were found later, on the routed chip. E1 to E10 come from the review of ECO 1 (release 1.1), which two reviewers made from the specification and the change before the patch was written. They worked the cases of the change cycle by cycle against the released RTL, and ran the project's unit models for E1, E5 and E8. Every fix of E1 to E10 is in the documents, and none changed the patch.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,53 @@ The plan was reviewed twice before design work by reviewers who had only the req
      - medium
      - spi_miso is loaded with 8 pF in both modes, on the board in func and on the tester in scan shift, as the limits give it, in the specification, the interface manual, the integration manual and both modes' constraints. The other outputs keep 10 pF.
      - sign-off electrical and timing, runs 119 and 120
+   * - E1
+     - A warm start with the right mode and a window 800 samples late kept the pilots coherent at all but at most five transform starts in a row, over 599 starts (138 ms in 2K), and the TPS decoder never reached sync, so neither loss route reported it and AUTO_REACQUIRE never acted. Other late offsets were reported after 8 to 513 starts, against the 1.9 ms that the specification claimed.
+     - high
+     - No RTL change. The interface manual and Mode control no longer claim that the pilot route catches a wrong window, and the host reads STATUS[4] 4 x 68 transform starts after a warm start and writes RUN again if the chip has no TPS sync.
+     - no bench case, since the case needs about 600 symbols (14 million clk_sys cycles). Documented as a limit of both releases in Interface, Loss of lock.
+   * - E2
+     - The row for a loss with wake_n already low set EVENTS[4] even with WAKE_ON_LOSS at 0, against the wake rule and the promise that release 1.1 behaves as release 1.0.1 with WAKE_ON_LOSS at 0.
+     - medium
+     - The row sets EVENTS[4] and keeps wake_n low only with WAKE_ON_LOSS at 1.
+     - unit test control of release 1.1: a loss with wake_n low at both settings of WAKE_ON_LOSS
+   * - E3
+     - A field change and a loss between two reads of EVENTS, or in one cycle, leave EVENTS[4] and EVENTS[6] set, the same as a loss alone, so a host that trusts EVENTS[6] as the integration manual advised misses the field change.
+     - medium
+     - No RTL change. The integration manual says that EVENTS[6] shows a loss, and that on EVENTS[4] the host compares the TPS fields with its own copy.
+     - unit test control of release 1.1: a wake event and a loss in one cycle
+   * - E4
+     - The two new scan flip-flops lengthen the chains they join, so a shift test of release 1.0.1 fails on release 1.1, although the manual promised equal behaviour at the ports.
+     - low
+     - The promise is limited to function mode, and the Revisions table lists the chains that changed.
+     - scan_shift check on the layout of release 1.1
+   * - E5
+     - Without AUTO_REACQUIRE one outage of the signal gives two lock-lost events and two wakes: the pilot route after 8 transform starts and the sync route 205 to 272 symbols later.
+     - low
+     - No RTL change. Loss of lock states it.
+     - bench run test=lockloss of release 1.1, signal lost in tracking without AUTO_REACQUIRE
+   * - E6
+     - AUTO_REACQUIRE written in the cycle of a loss acts with its old value on the sync route and its new value on the pilot route, and written later while the pilot count stays at 8 it starts acquisition with no new EVENTS[6]. Neither was stated.
+     - low
+     - Loss of lock and Concurrent requests state both rules.
+     - unit test control of release 1.1: AUTO_REACQUIRE written in the loss cycle on both routes, and later with the count at 8
+   * - E7
+     - After a write of RUN 2 in tracking, a sync loss in the first cycle of the start sets EVENTS[2] but not EVENTS[6], against the sentence that a sync loss sets both.
+     - low
+     - Loss of lock states that EVENTS[6] comes only in the tracking state itself and that such a loss sets EVENTS[2] alone.
+     - unit test control of release 1.1: sync_lost in the first cycle of start tracking
+   * - E8
+     - An FFT_HOLD in tracking, or TPS_TEST turned on or off, makes the decoder's framing slip, and a sync loss follows within LOCK_CFG x 68 symbols, which with WAKE_ON_LOSS set wakes the host on a good signal.
+     - low
+     - No RTL change. Loss of lock names both and advises clearing WAKE_ON_LOSS around them.
+     - bench run test=lockloss of release 1.1, whose sync-route loss is made by TEST_TPS bits in tracking. FFT_HOLD in tracking is not run.
+   * - E9
+     - Numbers that a testbench needs were missing or loose: EVENTS[3] follows EVENTS[6] by exactly 5 cycles on the sync route and 6 on the pilot route, the first three transform starts after a warm start always count as incoherent, the sync route takes 205 to 272 symbols at the reset value of LOCK_CFG rather than 272, lock_loss is combinational, and the cycle in which a write lands was not defined.
+     - low
+     - Loss of lock and Mode control give each of them.
+     - unit test control of release 1.1: the distance from EVENTS[6] to EVENTS[3] on both routes. Bench run test=lockloss: EVENTS[6] with the 8th incoherent transform start.
+   * - E10
+     - Reserved bits ignore writes, so software for release 1.0.1 that writes CONTROL with bit 6 set turns WAKE_ON_LOSS on in release 1.1.
+     - low
+     - The register manual requires reserved bits to be written as 0, and the integration manual repeats it for CONTROL.
+     - bench run test=spi of release 1.1: 0xFFFF written to CONTROL reads back 0x007F

@@ -142,12 +142,12 @@ wake_n
 
 wake_n is low-active and comes from a register in the always-on branch of clk_sys, through one inverter to its pad, so it changes once per event and cannot glitch. It is high during and after reset. It goes low at the first wake event, which is a confirmed change of a TPS field that WAKE_MASK leaves unmasked (EVENTS[4]), and stays low until the host writes WAKE_CTRL with bit 0 set. An event in the same clk_sys cycle as that write wins, and wake_n stays low. The level is asynchronous to the host, which must synchronize it.
 
-Release 1.1 can also wake the host when tracking loses lock, if the host sets CONTROL[6] WAKE_ON_LOSS (Interface, Loss of lock). EVENTS[6] then tells a loss from a field change, since both set EVENTS[4].
+Release 1.1 can also wake the host when tracking loses lock, if the host sets CONTROL[6] WAKE_ON_LOSS (Interface, Loss of lock). EVENTS[6] shows that a loss came since the last read of EVENTS. Both a loss and a field change set EVENTS[4], so EVENTS alone cannot show whether a field also changed in that time: on EVENTS[4] the host compares TPS_FIELDS0 to TPS_FIELDS2 with its own copy.
 
 Revisions
 ---------
 
-Release 1.0.1 and release 1.1 have the same die, pads, pinout, port timing and hand-off LEF, so one board serves both. Software tells them apart by CHIP_ID, which reads 0x5450 on release 1.0.1 and 0x5451 on release 1.1, and it should read CHIP_ID before it sets CONTROL[6]. On release 1.0.1 that bit and EVENTS[6] are reserved and read 0, so a driver written for release 1.1 runs on the older part without the lock-lost event. ``make handoff`` builds the views of both parts (Hand-off views).
+Release 1.0.1 and release 1.1 have the same die, pads, pinout, port timing and hand-off LEF, so one board serves both. Software tells them apart by CHIP_ID, which reads 0x5450 on release 1.0.1 and 0x5451 on release 1.1, and it should read CHIP_ID before it sets CONTROL[6]. Software written for release 1.0.1 must write the reserved bits of CONTROL as 0, or it turns WAKE_ON_LOSS on in release 1.1. On release 1.0.1 that bit and EVENTS[6] are reserved and read 0, so a driver written for release 1.1 runs on the older part without the lock-lost event. ``make handoff`` builds the views of both parts (Hand-off views).
 
 SPI
 ---

@@ -171,7 +171,7 @@ A write of 1 to BIST_CTRL runs the memory BIST if the chip is idle, RUN is 0 or 
 Registers
 ---------
 
-All registers are 16 bits wide. Reserved bits read as 0 and ignore writes. Addresses not listed read as 0 and ignore writes.
+All registers are 16 bits wide. Reserved bits read as 0 and ignore writes, and software must write them as 0, because a later revision can give them a function (CONTROL[6] in release 1.1). Addresses not listed read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -342,14 +342,22 @@ wake_n is a register output. It goes low at the first wake event (EVENTS[4]) and
 Loss of lock
 ------------
 
-Release 1.1 sets EVENTS[6] in every clk_sys cycle in which tracking loses lock by either route that Operation names, whether AUTO_REACQUIRE is set or not:
+Release 1.1 sets EVENTS[6] when tracking loses lock by either route that Operation names, whether AUTO_REACQUIRE is set or not. Cycle W below is the clk_sys cycle in which the register file carries out an SPI write, so the register holds the new value from cycle W+1 on.
 
-- The TPS decoder loses sync (the cycle that also sets EVENTS[2]). Without AUTO_REACQUIRE the chip stays in tracking and the decoder hunts again, so every later sync loss in tracking sets EVENTS[6] again.
-- The pilots are incoherent at the 8th transform start in a row. The count stops there and is cleared by a transform start with coherent pilots and by every exit from tracking. Without AUTO_REACQUIRE, pilots that stay incoherent therefore set EVENTS[6] once, and again only after a coherent transform start and 8 more incoherent ones.
+- Sync route: the TPS decoder loses sync. Without AUTO_REACQUIRE the chip stays in tracking and the decoder hunts again, so every later sync loss in tracking sets EVENTS[6] again.
+- Pilot route: the pilots are incoherent at the 8th transform start in a row. A transform start judges the buffer of the transform before it, and incoherent means the ratio of Pilot engine, Loops below 0.607 (pilot_ok low). The first three transform starts after tracking is entered by a warm start always count as incoherent, because the pilot engine has no compared buffer yet. The count stops at 8 and is cleared by a transform start with coherent pilots and by every exit from tracking. Without AUTO_REACQUIRE, pilots that stay incoherent therefore set EVENTS[6] once, and again only after a coherent transform start and 8 more incoherent ones.
 
-Both routes in one cycle set the bit once. EVENTS[6] is set only while the chip is in tracking and its units run, so never in idle, acquisition or BIST, nor in the four cycles in which tracking starts. A write of RUN or SOFT_RESET ends tracking in the clk_sys cycle after it lands, and a loss in that cycle is still recorded. With AUTO_REACQUIRE set the chip then enters acquisition and sets EVENTS[3] as in release 1.0.1, a few cycles after EVENTS[6]. A warm start to a wrong window gives no TPS sync, so it is reported by the pilot route.
+EVENTS[6] is set at the end of the cycle in which the loss is seen, and both routes in one cycle set it once. It is set only in the tracking state itself, so never in idle, acquisition or BIST, nor in the four cycles in which tracking or acquisition starts, even though STATUS shows 2 in the start of tracking. A sync loss that the decoder reports in the first cycle of a start (after a write of RUN 2 in tracking, for example) sets EVENTS[2] alone, as in release 1.0.1.
 
-While WAKE_ON_LOSS is 1, a cycle that sets EVENTS[6] is also a wake event: wake_n goes low, or stays low, and EVENTS[4] is set, under the same rules as a field-change wake. The bit is taken as it stands in the cycle of the loss, so a write of CONTROL that lands in that cycle applies from the next one. With WAKE_ON_LOSS at 0, release 1.1 behaves at its ports exactly as release 1.0.1, apart from CHIP_ID and EVENTS[6].
+A write of RUN or SOFT_RESET in cycle W ends tracking at the end of cycle W+1, so a loss in cycle W+1 is still recorded and one in W+2 is not. With AUTO_REACQUIRE set the chip enters acquisition after a loss, and EVENTS[3] is set 5 cycles after EVENTS[6] by the sync route and 6 cycles after it by the pilot route, so a read in between returns EVENTS[6] without EVENTS[3]. AUTO_REACQUIRE is taken in the cycle of a sync loss, and in the cycle after the 8th incoherent start for the pilot route. Because the pilot count stays at 8, a write of AUTO_REACQUIRE 1 while it is there starts acquisition at once (EVENTS[3] is set) and sets no new EVENTS[6].
+
+Without AUTO_REACQUIRE one outage of the signal can be reported twice: by the pilot route after 8 transform starts (1.9 ms in 2K at guard 1/32), and by the sync route when the decoder has missed LOCK_CFG sync words in a row, which takes from 3 x 68 + 1 to 4 x 68 symbols at the reset value of LOCK_CFG.
+
+While WAKE_ON_LOSS is 1, a cycle that sets EVENTS[6] is also a wake event: wake_n goes low, or stays low, and EVENTS[4] is set, under the same rules as a field-change wake. WAKE_ON_LOSS is taken as it stands in the cycle of the loss, so a write of CONTROL in cycle W applies to losses from W+1 on. With WAKE_ON_LOSS at 0, release 1.1 behaves in function mode at its ports exactly as release 1.0.1, apart from CHIP_ID and EVENTS[6]. In scan shift the two releases differ, because the two new flip-flops lengthen the scan chains they join (Integration, Scan and test mode).
+
+Neither route is certain to report a warm start into a wrong window. The continual pilots repeat in every symbol, so a window that is off by a fixed number of samples can keep them coherent, and the TPS decoder then may never reach sync. After a warm start the host must therefore read STATUS[4] (TPS sync) after 4 x 68 transform starts and write RUN again if it is still 0.
+
+Some operations in tracking make the decoder lose its framing, and a sync loss follows within LOCK_CFG x 68 symbols: an FFT_HOLD, during which TPS bits are not taken, and turning TPS_TEST on or off. With WAKE_ON_LOSS set such a loss wakes the host like a loss of the signal, so the host should clear WAKE_ON_LOSS around them.
 
 Concurrent requests
 -------------------
@@ -370,7 +378,9 @@ Only the SPI writes registers, so a write never meets a hardware update of the s
    * - a loss of lock and a write of CONTROL, in one clk_sys cycle (release 1.1)
      - EVENTS[6] is set. The loss wakes the host only if WAKE_ON_LOSS was already 1 before the write
    * - a loss of lock while wake_n is already low (release 1.1)
-     - wake_n stays low, and EVENTS[4] and EVENTS[6] are set again if they were read in between
+     - EVENTS[6] is set again if it was read in between. With WAKE_ON_LOSS at 1, wake_n stays low and EVENTS[4] is set again too. With it at 0, neither changes.
+   * - a loss of lock and a write of AUTO_REACQUIRE, in one clk_sys cycle (release 1.1)
+     - EVENTS[6] is set. The sync route acts on the value before the write, the pilot route on the value after it (Loss of lock).
    * - a write of RUN and a state change of the chip (lock, loss of lock, end of BIST), in one cycle
      - the written RUN decides the next state, except during BIST, which always runs to its end
    * - a BIST start and a functional access
@@ -426,6 +436,9 @@ Revisions
    * - wake events
      - confirmed TPS field changes that WAKE_MASK selects
      - the same, and each loss of lock while WAKE_ON_LOSS is 1
+   * - scan chains
+     - as Integration, Scan and test mode gives them
+     - two chains one flip-flop longer each
    * - ports, pinout, port timing, every other register
      - as this manual gives them
      - the same

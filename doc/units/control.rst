@@ -203,7 +203,7 @@ test_valid is raised for one cycle by a write of TEST_TPS while TPS_TEST is 1 an
 Mode control
 ^^^^^^^^^^^^
 
-Mode control is a state machine with three start states beside the four that STATUS reports. Its outputs are registers loaded from the next state, so they change in the cycle in which the state does.
+Mode control is a state machine with three start states beside the four that STATUS reports. Its outputs are registers loaded from the next state, so they change in the cycle in which the state does. The one exception is lock_loss of release 1.1, which is combinational.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +294,7 @@ RUN 2 is taken as a request when it is written, so a warm-started chip that lose
 
 A warm start loads sym_mode_8k, sym_guard, coarse_freq and timing_start from the registers when start tracking is entered, and raises timing_load and int_load (with int_set, which is cfg_int) in the first cycle of tracking. The window therefore opens at TIMING_SET, which must lie ahead of the sample count that is reached five cycles after the write of RUN lands.
 
-Loss of lock in tracking is a sync_lost strobe, or pilot_ok low at 8 fft_start strobes in a row (PILOT_LOST_SYMBOLS). pilot_ok high at an fft_start clears the count. Both act only with AUTO_REACQUIRE set. In release 1.1 mode control also raises lock_loss for one cycle in the tracking state (not start tracking) at a sync_lost strobe, or at the fft_start that takes the count from 7 to 8, with or without AUTO_REACQUIRE. The count stays at 8 until a coherent fft_start or the exit from tracking clears it, so the pilot route raises lock_loss once for each run of incoherent symbols. Eight symbols take 1.9 ms in 2K at guard 1/32, far less than the 272 symbols after which the TPS decoder declares sync lost at the default LOCK_CFG, and a warm start to a wrong window, which gives no TPS sync and so never a sync_lost, is caught by the pilot count.
+Loss of lock in tracking is a sync_lost strobe, or pilot_ok low at 8 fft_start strobes in a row (PILOT_LOST_SYMBOLS). pilot_ok high at an fft_start clears the count. Both act only with AUTO_REACQUIRE set. In release 1.1 mode control also raises lock_loss for one cycle in the tracking state (not start tracking) at a sync_lost strobe, or at the fft_start that takes the count from 7 to 8, with or without AUTO_REACQUIRE. The count stays at 8 until a coherent fft_start or the exit from tracking clears it, so the pilot route raises lock_loss once for each run of incoherent symbols. Eight symbols take 1.9 ms in 2K at guard 1/32, far less than the 205 to 272 symbols after which the TPS decoder declares sync lost at the default LOCK_CFG. A warm start to a wrong window is not certain to be caught by either count, because the continual pilots repeat in every symbol and can stay coherent in a window that is off by a fixed amount, so the host checks TPS sync after a warm start (Interface, Loss of lock). lock_loss is combinational, from state_q, sync_lost, fft_start, pilot_ok and the count, so the register file sees it in the cycle of the loss, one cycle before lock_lost takes the pilot route.
 
 bist_start is taken only in idle, with RUN 0 or 3 and SOFT_RESET 0. bist_launch goes to the sequencer's start in the first cycle of BIST, when the bist branch has run for three cycles. The sequencer's done can still be high from the last test in that cycle, so it is ignored there. BIST always runs to its end, and the register file holds off a soft reset until then.
 
