@@ -353,7 +353,7 @@ A write of RUN or SOFT_RESET in cycle W ends tracking at the end of cycle W+1, s
 
 Without AUTO_REACQUIRE one outage of the signal can be reported twice: by the pilot route after 8 transform starts (1.9 ms in 2K at guard 1/32), and by the sync route when the decoder has missed LOCK_CFG sync words in a row, which takes from 3 x 68 + 1 to 4 x 68 symbols at the reset value of LOCK_CFG.
 
-While WAKE_ON_LOSS is 1, a cycle that sets EVENTS[6] is also a wake event: wake_n goes low, or stays low, and EVENTS[4] is set, under the same rules as a field-change wake. WAKE_ON_LOSS is taken as it stands in the cycle of the loss, so a write of CONTROL in cycle W applies to losses from W+1 on. With WAKE_ON_LOSS at 0, release 1.1 behaves in function mode at its ports exactly as release 1.0.1, apart from CHIP_ID and EVENTS[6]. In scan shift the two releases differ, because the two new flip-flops lengthen the scan chains they join (Integration, Scan and test mode).
+While WAKE_ON_LOSS is 1, a cycle that sets EVENTS[6] is also a wake event: wake_n goes low, or stays low, and EVENTS[4] is set, under the same rules as a field-change wake. WAKE_ON_LOSS is taken as it stands in the cycle of the loss, so a write of CONTROL in cycle W applies to losses from W+1 on. With WAKE_ON_LOSS at 0, release 1.1 behaves in function mode at its ports exactly as release 1.0.1, apart from CHIP_ID and EVENTS[6]. In scan shift the two releases differ, because the two new flip-flops lengthen the scan chain they join (Integration, Scan and test mode).
 
 Neither route is certain to report a warm start into a wrong window. The continual pilots repeat in every symbol, so a window that is off by a fixed number of samples can keep them coherent, and the TPS decoder then may never reach sync. After a warm start the host must therefore read STATUS[4] (TPS sync) after 4 x 68 transform starts and write RUN again if it is still 0.
 
@@ -438,7 +438,7 @@ Revisions
      - the same, and each loss of lock while WAKE_ON_LOSS is 1
    * - scan chains
      - as Integration, Scan and test mode gives them
-     - two chains one flip-flop longer each
+     - the chain that passes the register file two flip-flops longer
    * - ports, pinout, port timing, every other register
      - as this manual gives them
      - the same
