@@ -110,3 +110,147 @@ diff -ruN a/design.json b/design.json
    "macros": [
      "RM_IHPSG13_1P_1024x64_c2_bm_bist",
      "RM_IHPSG13_1P_256x32_c2_bm_bist"
+diff -ruN a/rtl/mode_control.v b/rtl/mode_control.v
+--- a/rtl/mode_control.v
++++ b/rtl/mode_control.v
+@@ -23,6 +23,7 @@
+     input  wire        pilot_ok,
+     input  wire        sync_lost,
+     input  wire        fft_start,
++    output wire        lock_loss,
+     output wire        en_front,
+     output wire        en_corr,
+     output wire        en_fft,
+@@ -72,6 +73,11 @@
+     wire stop = cfg_soft_reset | run_idle;
+     wire pilot_lost = (pilot_misses == PILOT_LOST_SYMBOLS);
+     wire lock_lost = cfg_auto_reacquire & (sync_lost | pilot_lost);
++
++    // either route of a loss in tracking, with or without AUTO_REACQUIRE; the pilot count stops at its
++    // limit, so the pilot route reports once until a coherent transform start clears the count
++    wire pilot_step = fft_start & ~pilot_ok & (pilot_misses == PILOT_LOST_SYMBOLS - 4'd1);
++    wire loss_seen = (state_q == TRACKING) & (sync_lost | pilot_step);
+     wire locked = corr_lock & int_found & peak_seen;
+ 
+     // next state
+@@ -396,6 +402,7 @@
+     assign bist_launch = bist_launch_q;
+     assign acquire = acquire_q;
+     assign restart = restart_q;
++    assign lock_loss = loss_seen;
+     assign timing_load = timing_load_q;
+     assign timing_start = timing_start_q;
+     assign coarse_freq = coarse_freq_q;
+diff -ruN a/rtl/register_file.v b/rtl/register_file.v
+--- a/rtl/register_file.v
++++ b/rtl/register_file.v
+@@ -53,6 +53,7 @@
+     input  wire        wake_event,
+     input  wire        wake_pending,
+     input  wire        sync_lost,
++    input  wire        lock_loss,
+     input  wire        bist_done,
+     input  wire        bist_pass,
+     input  wire [11:0] bist_fail_mask,
+@@ -91,8 +92,8 @@
+     localparam ADDR_WAKE_CTRL = 7'h1D;
+     localparam ADDR_SCRATCH = 7'h1E;
+ 
+-    localparam CHIP_ID = 16'h5450;
+-    localparam CONTROL_RESET = 6'h10;
++    localparam CHIP_ID = 16'h5451;
++    localparam CONTROL_RESET = 7'h10;
+     localparam WAKE_MASK_RESET = 8'hFF;
+     localparam LOCK_CFG_RESET = 4'h4;
+     localparam STATE_ACQUISITION = 2'd1;
+@@ -214,7 +215,7 @@
+     wire read_events = plain_answer & (addr_q == ADDR_EVENTS);
+ 
+     // configuration registers
+-    reg [5:0]  control;
++    reg [6:0]  control;
+     reg [2:0]  mode_set;
+     reg [15:0] timing_set;
+     reg [15:0] freq_set;
+@@ -228,7 +229,7 @@
+         if (!rst_n) begin
+             control <= CONTROL_RESET;
+         end else if (write_control) begin
+-            control <= wdata_q[5:0];
++            control <= wdata_q[6:0];
+         end
+     end
+ 
+@@ -319,19 +320,22 @@
+     wire block_good = block_valid & active;
+     wire block_bad = block_failed & active;
+     wire block_done = block_good | block_bad;
+-    wire wake_set = wake_event & active;
+     wire sync_missed = sync_lost & active;
+ 
++    // lock_loss comes only in tracking, so it needs no such qualification
++    wire wake_on_loss = control[6];
++    wire wake_set = (wake_event & active) | (lock_loss & wake_on_loss);
++
+     // events, cleared on read; an event in the read cycle stays set
+-    reg [5:0] events;
++    reg [6:0] events;
+ 
+-    wire [5:0] events_new = {fft_started, wake_set, restart, sync_missed, block_bad, block_good};
++    wire [6:0] events_new = {lock_loss, fft_started, wake_set, restart, sync_missed, block_bad, block_good};
+ 
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+-            events <= 6'd0;
++            events <= 7'd0;
+         end else if (read_events | (|events_new)) begin
+-            events <= (events & {6{~read_events}}) | events_new;
++            events <= (events & {7{~read_events}}) | events_new;
+         end
+     end
+ 
+@@ -400,7 +404,7 @@
+     always @(*) begin
+         case (addr_q)
+             ADDR_CHIP_ID: read_value = CHIP_ID;
+-            ADDR_CONTROL: read_value = {10'd0, control};
++            ADDR_CONTROL: read_value = {9'd0, control};
+             ADDR_MODE_SET: read_value = {13'd0, mode_set};
+             ADDR_TIMING_SET: read_value = timing_set;
+             ADDR_FREQ_SET: read_value = freq_set;
+@@ -412,7 +416,7 @@
+             ADDR_FFT_BIN_ADDR: read_value = {3'd0, bin_addr};
+             ADDR_FFT_CYCLES: read_value = fft_cycles;
+             ADDR_STATUS: read_value = {8'd0, fft_held, wake_pending, tps_block_ok, tps_sync, int_found, peak_lock, state};
+-            ADDR_EVENTS: read_value = {10'd0, events};
++            ADDR_EVENTS: read_value = {9'd0, events};
+             ADDR_DET_MODE: read_value = {13'd0, sym_guard, sym_mode_8k};
+             ADDR_DET_TIMING: read_value = timing_start;
+             ADDR_DET_FREQ: read_value = coarse_freq;
+diff -ruN a/rtl/tpsmon_core.v b/rtl/tpsmon_core.v
+--- a/rtl/tpsmon_core.v
++++ b/rtl/tpsmon_core.v
+@@ -332,6 +332,7 @@
+     wire        wake_event;
+     wire        wake_pending;
+     wire        sync_lost;
++    wire        lock_loss;
+ 
+     tps_decoder u_tps_decoder (
+         .clk             (clk_pilot),
+@@ -447,6 +448,7 @@
+         .wake_event         (wake_event),
+         .wake_pending       (wake_pending),
+         .sync_lost          (sync_lost),
++        .lock_loss          (lock_loss),
+         .bist_done          (bist_done),
+         .bist_pass          (bist_pass),
+         .bist_fail_mask     (bist_fail_mask),
+@@ -479,6 +481,7 @@
+         .pilot_ok           (pilot_ok),
+         .sync_lost          (sync_lost),
+         .fft_start          (fft_start),
++        .lock_loss          (lock_loss),
+         .en_front           (en_front),
+         .en_corr            (en_corr),
+         .en_fft             (en_fft),

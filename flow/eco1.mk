@@ -1,12 +1,13 @@
 ECO1 := build/tpsmon_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCH := eco/tpsmon_eco1.patch
-ECO1_BASE := design.json $(sort $(wildcard rtl/*.v tb/* model/*.py tests/cases/*))
+ECO1_BASE := design.json $(sort $(wildcard rtl/*.v tb/* model/*.py tests/cases/* tests/unit/control/*))
 eco1_rtl = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
 
 .PHONY: eco1_src eco1_synth eco1_edit eco1_route eco1_final eco1_gds eco1_patch
 
-# the released sources with the ECO's patch, in a copy that the patch must fit exactly
+# the released sources with the ECO's patch, in a copy that the patch must fit exactly; the unit test of the
+# control units comes along, since the patch extends it
 $(ECO1)/src.hash: $(ECO1_BASE) $(ECO1_PATCH) FORCE
 	$(call stamp,$(ECO1_BASE) $(ECO1_PATCH),patch -p1)
 $(ECO1_SRC)/design.json: $(ECO1)/src.hash
