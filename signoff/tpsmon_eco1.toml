@@ -89,3 +89,33 @@ reason = "the held read data is loaded into the shift register only when the syn
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops, the scan_en tree and the scan-out multiplexers in front of the demod pads are added by the layout flow; test_mode also selects the reset synchronizers, so its test-mode path is covered by the scan shift simulation and not by this comparison"
+
+# ECO 1 on the routed database of release 1.0.1, as make rebuilds it
+[frozen]
+start = "build/tpsmon/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_core.u_register_file.control\\[6\\]$_DFFE_PN0P_", "u_core.u_register_file.events\\[6\\]$_DFFE_PN0P_"]
+reason = "the two new registers are new sinks on existing leaves of the clock tree"
+
+# Bounds of the ECO, from the difference of the resynthesized netlist: two registers more, and new or changed
+# next-state functions of six registers (control[6], events[6], events[4], wake_n_q, rd_data_q[0], rd_data_q[6])
+# that share the new lock_loss term.
+# at most five gates for each of the six functions, and the two registers
+[[goal]]
+figure = "cells_added"
+max = 32
+
+# the new cells go where fill cells were, which the check does not count, so no start cell goes
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# no start cell moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the nets of the new cells' pins, about three for each of at most 32 cells, with the wires the router moves aside
+[[goal]]
+figure = "nets_rerouted"
+max = 100
