@@ -107,3 +107,31 @@ The project's checks ran on the same layout, with the parasitics that the run ex
      - pass
 
 Nothing was skipped. The run's whole report stays in build/signoff/tpsmon (report.json), which is not committed; runs/signoff.csv holds the figures that it recorded.
+
+Equivalence job on this layout
+------------------------------
+
+At commit 9f8293a the equivalence job read spi_miso's three-state pad as the library's enable buffer and compared its enable in every state. On the placed netlist of this layout ``make equivalence`` proved the netlist equal to the RTL, and ``make equivalence_faults`` found both copies with a fault in the pad's enable unequal. The earlier job read the pad as the AND of data and enable, so it compared the enable only where the data was 1, and it passed the copy whose enable is also on wherever the data is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed netlist
+     - Earlier job, pad as the AND of data and enable
+     - Job of commit 9f8293a
+   * - as placed
+     - not recorded
+     - equal
+   * - an inverter on spi_miso's pad enable
+     - not recorded
+     - unequal
+   * - the enable also on wherever the data is 0
+     - equal, so the fault went unseen
+     - unequal
+
+Power report and IR maps on this layout
+---------------------------------------
+
+The power report and the IR maps were first run on this layout. The power check's activity files had clk_sys high for 15.7%, 29.4% and 43.9% of the acquisition, tracking and idle windows, where the bench drives it at 50%. The simulator counts a net's high time inside the window only, but the duration from time zero, and the check had scaled both state times by the window over the duration. The RAM power and enable counts came out about three times low, while the workload ratios moved by under a point. The power report now corrects such a file from the clock's duty. From commit eaee802 the power check keeps the recorded high times, takes the low times as the window less them, and fails when clk_sys is not high for 45 to 55% of a window, which it does on the old scaled file.
+
+The layout tool's own power report gave 25.5 mW of standard-cell power for the acquisition window, where the timer of the power report gave 30.5 mW on the same netlist, activity and parasitics. The IR maps therefore run in OpenROAD, so that the rails carry the reported power (commit 33d0175). The pad rows that the grid reached on this layout are given in run 114.

@@ -48,7 +48,55 @@ Tried and dropped: mouths held to 30% (85 edges, the cells piled up above the mo
 
 The reports of IR drop (doc/checks.rst, Reports) found that pdngen had joined the core ring to the pad ring's supply rails on the west and east edges only, so the three south supply pads of each net and the north ones fed the core only through the pad ring's own rail. Every north and south supply pad now has two TopMetal2 bars from its VDD rail to the outer ring and two TopMetal1 bars from its VSS rail across it to the inner ring (doc/floorplan.rst, Power grid). The first version put a via array onto a core strap's own vias at the north VSS ring (22 cut shorts in the router's check); the bars now move along the pad clear of the core straps.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Grid shapes into the pad row, for each of VDD and VSS
+     - West
+     - East
+     - South
+     - North
+   * - run 113 (commit 4ca1e75)
+     - 49
+     - 27
+     - 0
+     - 0
+   * - release 1.0 (run 117)
+     - 49
+     - 27
+     - 12
+     - 4
+
 The new layer check then found TopMetal2 gaps of 378.2 um for VDD and 226.8 um for VSS, against its 151.2 um limit. pdngen had left out every TopMetal2 strap that a west pad connection crossed before the grid script cut the connection back. A second grid after the cut lays the same straps where there is now room, and each net has 35 straps at 75.6 um (largest gaps 143.9 and 128.3 um, where rows end at macros).
+
+The layer check (commit 09f3c9a) was run on the routed layout of run 113 (commit 4ca1e75), and on a copy of its DEF whose first Metal2 wire in NETS was moved to TopMetal1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Measured on run 113's layout
+     - Result
+   * - signals
+     - 551,119 wires and 473,165 vias on 59,606 nets and 51 special signal nets, none outside Metal1 to Metal5, 51 port pins on their bond pads
+     - pass
+   * - signals, copy with one wire on TopMetal1
+     - 1 wire above Metal5
+     - fail, as it must
+   * - VDD and VSS on Metal5
+     - no strap over the rows
+     - fail
+   * - VDD and VSS on TopMetal1
+     - 61 and 65 straps, largest gaps 131.6 and 143.7 um
+     - pass
+   * - VDD on TopMetal2
+     - 21 straps, largest gap 378.2 um below the pilot RAM, where no VDD strap lies between y = 2676 and 2979 um
+     - fail
+   * - VSS on TopMetal2
+     - 24 straps, largest gap 226.8 um, where no VSS strap lies between y = 1429 and 1656 um
+     - fail
+
+The TopMetal2 gaps are straps of the regular 75.6 um pitch that were missing from that layout's grid.
 
 .. list-table::
    :header-rows: 1

@@ -131,3 +131,5 @@ The project's checks on the same layout all passed (``make checks`` inside ``mak
     layers: PASS         no signal wire or via above Metal5; VDD and VSS straps on Metal5, TopMetal1 and TopMetal2 over the rows
 
 Survivors of the mutant run: the BIST collar's fail flag of bank 5 (rtl/mbist_collar.v:108), which needs a faulty RAM that the chip's bench does not have (the BIST unit test covers the fail path); bit 10 of the clamped timing error stuck at 1 (rtl/loop_filter.v:30), which shifts a decision of the timing loop by up to 1,024 units of 2^-16 sample, inside the 2,000 units by which the drift cases keep every decision from the step; and the BCH decoder's LOCATOR match (rtl/bch_decoder.v:109) in the control set. The drift cases of the lockloss run killed the two survivors of run 113 that they were written for, the 8K timing gain bit and buffer B's move clear.
+
+The rtl check noted that 504 of its 25,478 compare points, the next states of the butterfly's complex-multiplier registers from ``u_core.u_fft.u_transform.single.u_single.im_im_high[10]`` on, rest on 64 random runs of 20,000 cycles and are not proved.

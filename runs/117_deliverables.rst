@@ -69,7 +69,7 @@ At typical, over the 40,000-cycle window of each workload, on the routed netlist
      - 0.01
      - 6.72
 
-Tracking draws 56.9% and idle 4.4% of acquisition's standard-cell power, and 97.5% of the flip-flops sit behind clock gates. Acquisition enables all twelve RAMs, tracking the nine of the FFT and the pilot engine, and idle none. The SRAM and pad figures rest on the kit's abstract Liberty views at typical only, and are estimates: counting enabled cycles at the views' access energies gives 27.9 mW for the RAMs in acquisition where the timer gives 10.4 mW. Glitches are not counted.
+The report took the power check's activity files, in which clk_sys is high for 45 to 55% of every window, so it found nothing to correct. Tracking draws 56.9% and idle 4.4% of acquisition's standard-cell power, and 97.5% of the flip-flops sit behind clock gates. Acquisition enables all twelve RAMs, tracking the nine of the FFT and the pilot engine, and idle none. The SRAM and pad figures rest on the kit's abstract Liberty views at typical only, and are estimates: counting enabled cycles at the views' access energies gives 27.9 mW for the RAMs in acquisition where the timer gives 10.4 mW. Glitches are not counted.
 
 IR maps
 -------
