@@ -46,7 +46,7 @@ Tried and dropped: mouths held to 30% (85 edges, the cells piled up above the mo
     Metal5         2372703        133923            5.64%             0 /  0 /  0
     Total          7164036        576297            8.04%             0 /  0 /  0
 
-The reports of IR drop (doc/checks.rst, Reports) found that pdngen had joined the core ring to the pad ring's supply rails on the west and east edges only, so the three south supply pads of each net and the north ones fed the core only through the pad ring's own rail. Every north and south supply pad now has two TopMetal2 bars from its VDD rail to the outer ring and two TopMetal1 bars from its VSS rail across it to the inner ring (doc/floorplan.rst, Power grid). The first version put a via array onto a core strap's own vias at the north VSS ring (22 cut shorts in the router's check); the bars now move along the pad clear of the core straps.
+The reports of IR drop (Project checks, Reports) found that pdngen had joined the core ring to the pad ring's supply rails on the west and east edges only, so the three south supply pads of each net and the north ones fed the core only through the pad ring's own rail. Every north and south supply pad now has two TopMetal2 bars from its VDD rail to the outer ring and two TopMetal1 bars from its VSS rail across it to the inner ring (doc/floorplan.rst, Power grid). The first version put a via array onto a core strap's own vias at the north VSS ring (22 cut shorts in the router's check); the bars now move along the pad clear of the core straps.
 
 .. list-table::
    :header-rows: 1
@@ -133,4 +133,4 @@ The IR drop did not fall. A Metal5 strap is joined to its rail only where the ra
 
 doc/images/congestion_before.png and congestion_after.png show the channel mouths (x = 1,150 to 2,950 um, y = 950 to 1,750 um) before and after, drawn by ``make congestion`` (flow/congestion_picture.tcl and flow/congestion_map.py). The viewer routes the repaired placement again with its own global router, which is not the flow's, so the pictures show where the demand lies and not the flow's overflow count. Red is 100% and over, and the macros read as full.
 
-Not checked here: the bench, mutants and the gate-level simulation ran on this layout only in the closing run (run 115). The IR maps of the south and north supply pads rest on the sign-off's assumption that each pad feeds the core ring where it stands (doc/checks.rst, IR maps).
+Not checked here: the bench, mutants and the gate-level simulation ran on this layout only in the closing run (run 115). The IR maps of the south and north supply pads rest on the sign-off's assumption that each pad feeds the core ring where it stands (Project checks, ir_maps).

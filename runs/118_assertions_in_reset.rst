@@ -37,7 +37,7 @@ Runs of ``tb/run_test.sh -s START resets`` on the RTL:
      - stops, rotator.v:69
      - pass
 
-From starts 6, 7 and all ones the reset synchronizers start released, so the assertions saw a state that no reset had made. The assertions state rules for states reached from a reset, so the testbench holds the chip's assertions off in the resets run until its first rst_n pulse has ended (commit 5f74364). Every start then passes with 11,695 checks. CI runs the resets run from starts 1 to 8 and all ones (doc/checks.rst). The runs that start through the testbench's power-up sequence stopped at 5 ns from starts 6, 7 and all ones for the same reason, and the spi run, which gave a single reset at time 0 that the simulator does not take, failed from starts 3 to 7 and all ones with BIST_STATUS, BIST_FAIL and SAMPLE_COUNT at random values. The power-up sequence now holds the assertions off until its second reset has ended (commit 9344542), and the spi run gives its first reset twice with adc_clk running between (commit 8734d15). Every one of the twelve sign-off runs then passed on the RTL from starts 1 to 8 and all ones, and CI runs resets, spi, bist_fault and lockloss from those nine starts (doc/checks.rst). Sign-off never runs the RTL from a random start, and its gate-level runs have no assertions.
+From starts 6, 7 and all ones the reset synchronizers start released, so the assertions saw a state that no reset had made. The assertions state rules for states reached from a reset, so the testbench holds the chip's assertions off in the resets run until its first rst_n pulse has ended (commit 5f74364). Every start then passes with 11,695 checks. CI runs the resets run from starts 1 to 8 and all ones (Project checks, Bench runs beyond sign-off). The runs that start through the testbench's power-up sequence stopped at 5 ns from starts 6, 7 and all ones for the same reason, and the spi run, which gave a single reset at time 0 that the simulator does not take, failed from starts 3 to 7 and all ones with BIST_STATUS, BIST_FAIL and SAMPLE_COUNT at random values. The power-up sequence now holds the assertions off until its second reset has ended (commit 9344542), and the spi run gives its first reset twice with adc_clk running between (commit 8734d15). Every one of the twelve sign-off runs then passed on the RTL from starts 1 to 8 and all ones, and CI runs resets, spi, bist_fault and lockloss from those nine starts (Project checks, Random start states). Sign-off never runs the RTL from a random start, and its gate-level runs have no assertions.
 
 Runs with the bench of commit 5f74364
 -------------------------------------

@@ -73,7 +73,7 @@ The electrical check passed its 19 items, spi_miso among them at 8 pF in both mo
      - 36.3 s
      - 29.9 s
 
-The fault run bist_fault, which took the place of the bist run, passed in the bench, in the gate-level runs on the synthesized and routed netlists from three random starts and all ones, and in the mutant set, where it caught the BIST collar's survivor of run 115 (mutant 7). The two survivors left are mutant 31 (rtl/loop_filter.v:30, bit 10 of timing_clamped stuck at 1 in the late compare) and mutant 108 (rtl/bch_decoder.v:109, the LOCATOR case match stuck at 1 in the logic of degree_two). Neither changes an output of its module, as tests/unit/mutant_proofs proves from reset (doc/checks.rst), but sign-off's own proof did not end within its limit on the whole chip, so it counts them as survivors.
+The fault run bist_fault, which took the place of the bist run, passed in the bench, in the gate-level runs on the synthesized and routed netlists from three random starts and all ones, and in the mutant set, where it caught the BIST collar's survivor of run 115 (mutant 7). The two survivors left are mutant 31 (rtl/loop_filter.v:30, bit 10 of timing_clamped stuck at 1 in the late compare) and mutant 108 (rtl/bch_decoder.v:109, the LOCATOR case match stuck at 1 in the logic of degree_two). Neither changes an output of its module, as tests/unit/mutant_proofs proves from reset (Project checks, mutant_proofs), but sign-off's own proof did not end within its limit on the whole chip, so it counts them as survivors.
 
 The rtl check noted that 498 of its 25,478 compare points (504 in run 115), from ``u_core.u_fft.u_transform.single.u_single.im_im_high[10]`` on, rest on 64 random runs of 20,000 cycles. The project's equivalence job on the routed netlist, which ``make checks`` now runs, proved every output and RAM pin equal to the RTL in functional mode. That job was first run at commit ccf130d, on a layout built from the same RTL, constraints and layout scripts as this run. It proved the routed netlist equal in about a minute, and a copy of that netlist with one sg13g2_inv_1 replaced by an sg13g2_buf_1 got no answer within the job's budget of 1,500 s, which fails the target.
 
