@@ -3,6 +3,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCH := eco/tpsmon_eco1.patch
 ECO1_BASE := design.json $(sort $(wildcard rtl/*.v tb/* model/*.py tests/cases/* tests/unit/control/*))
 eco1_rtl = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
+eco1_rtl_list = $(shell test -f $(ECO1_SRC)/design.json && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
 
 .PHONY: eco1_src eco1_synth eco1_edit eco1_route eco1_final eco1_gds eco1_patch
 
@@ -84,3 +85,19 @@ $(ECO1)/final.gds: $(ECO1)/gds.hash
 	    || { tail -n 40 $(ECO1)/gds.log; exit 1; }; echo "eco1 gds: $$(( $$(date +%s) - start )) s"
 	@grep -aE '^density' $(ECO1)/gds.log
 eco1_gds: $(ECO1)/final.gds
+
+# Release 1.1 with CHIP_ID as released, WAKE_ON_LOSS held at 0 and EVENTS[6] left out of the read data, for the
+# proof that nothing else changed at the ports. The bad copy still reads EVENTS[6], so its proof must fail.
+ECO1_MASK_PATCH := eco/tpsmon_eco1_masked.patch
+.PHONY: eco1_masked_src
+$(ECO1)/masked.hash: $(ECO1)/src.hash $(ECO1_MASK_PATCH) FORCE
+	$(call stamp,$(ECO1)/src.hash $(ECO1_MASK_PATCH),patch -p1)
+$(ECO1)/masked/rtl/register_file.v: $(ECO1)/masked.hash $(ECO1_SRC)/design.json
+	@rm -rf $(ECO1)/masked $(ECO1)/masked_fault
+	@mkdir -p $(ECO1)/masked $(ECO1)/masked_fault
+	@cp -r $(ECO1_SRC)/rtl $(ECO1)/masked/
+	patch -p1 -d $(ECO1)/masked --forward --batch --no-backup-if-mismatch -r - < $(ECO1_MASK_PATCH)
+	@cp -r $(ECO1)/masked/rtl $(ECO1)/masked_fault/
+	@sed -i "s/read_value = {10'd0, events\[5:0\]};/read_value = {9'd0, events};/" $(ECO1)/masked_fault/rtl/register_file.v
+	@grep -q "read_value = {9'd0, events};" $(ECO1)/masked_fault/rtl/register_file.v
+eco1_masked_src: $(ECO1)/masked/rtl/register_file.v
