@@ -5,7 +5,7 @@ ECO1_BASE := design.json $(sort $(wildcard rtl/*.v tb/* model/*.py tests/cases/*
 eco1_rtl = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
 eco1_rtl_list = $(shell test -f $(ECO1_SRC)/design.json && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
 
-.PHONY: eco1_src eco1_synth eco1_edit eco1_route eco1_final eco1_gds eco1_patch
+.PHONY: eco1_src eco1_synth eco1_edit eco1_route eco1_final eco1_gds eco1_patch eco1_pictures
 
 # the released sources with the ECO's patch, in a copy that the patch must fit exactly; the unit test of the
 # control units comes along, since the patch extends it
@@ -64,13 +64,16 @@ $(ECO1)/2_route.def: $(ECO1)/2_route.hash
 eco1_route: $(ECO1)/2_route.def
 
 # final database, netlist, report and picture
-ECO1_FINAL_INPUTS := $(ECO1)/2_route.def flow/eco1_final.tcl flow/picture.tcl $(SDC_FILES) $(FLOW_COMMON)
+ECO1_FINAL_INPUTS := $(ECO1)/2_route.def flow/eco1_final.tcl flow/picture.tcl flow/eco1_picture.tcl $(SDC_FILES) \
+    $(FLOW_COMMON)
 $(ECO1)/final.hash: $(ECO1_FINAL_INPUTS) FORCE
 	$(call stamp,$(ECO1_FINAL_INPUTS),$(PNR) $(VIEWER))
 $(ECO1)/final.def: $(ECO1)/final.hash
 	$(call run_eco1_stage,eco1_final)
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=../tpsmon_eco1/final $(VIEWER) flow/picture.tcl \
 	    > $(ECO1)/picture.log 2>&1 < /dev/null || { tail -n 20 $(ECO1)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(VIEWER) flow/eco1_picture.tcl > $(ECO1)/eco_picture.log 2>&1 < /dev/null \
+	    || { tail -n 20 $(ECO1)/eco_picture.log; exit 1; }
 	@grep -E '^(standard cells|worst slack|tns)' $(ECO1)/eco1_final.log
 eco1_final: $(ECO1)/final.def
 
@@ -101,3 +104,14 @@ $(ECO1)/masked/rtl/register_file.v: $(ECO1)/masked.hash $(ECO1_SRC)/design.json
 	@sed -i "s/read_value = {10'd0, events\[5:0\]};/read_value = {9'd0, events};/" $(ECO1)/masked_fault/rtl/register_file.v
 	@grep -q "read_value = {9'd0, events};" $(ECO1)/masked_fault/rtl/register_file.v
 eco1_masked_src: $(ECO1)/masked/rtl/register_file.v
+
+# pictures for the documents: the whole revised chip, and the ECO's cells highlighted among their neighbours
+doc/images/routed_eco1.png: $(ECO1)/final.def
+	@mkdir -p $(@D)
+	convert $(ECO1)/final.png -resize 800x800 -colors 64 $@
+
+doc/images/eco1_cells.png: $(ECO1)/final.def
+	@mkdir -p $(@D)
+	convert $(ECO1)/eco_cells.png -resize 1000x1000 -colors 64 $@
+
+eco1_pictures: doc/images/routed_eco1.png doc/images/eco1_cells.png
