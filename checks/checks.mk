@@ -45,7 +45,8 @@ checks:
 ECO1_CHECKS = CHECKS_OUT=build/checks_eco1 PENDING_PREFIX=tpsmon_eco1_ CHECK_DESIGN=$(ECO1_SRC)/design.json \
     PLACED_DEF=$(ECO1)/final.def FLOORPLAN_ARGS=--routed FINAL_NETLIST=$(ECO1)/final.v FINAL_DEF=$(ECO1)/final.def \
     FINAL_GDS=$(ECO1)/final.gds FINAL_SPEF=$(ECO1)/final_{corner}.spef POWER_SPEF=$(ECO1)/final_typ.spef
-checks_eco1: $(ECO1_SRC)/design.json
+checks_eco1:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1_src
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks $(ECO1_CHECKS)
 
 # behavioural cells from the Liberty; the clock gates are written by hand in checks/cells
