@@ -93,7 +93,8 @@ for pad in sorted(set(release_pads) | set(revised_pads)):
                      f"{args.labels[0]}")
 for label, found in zip(args.labels, (release_disagreements, revised_disagreements)):
     if found:
-        failures.append(f"the pinout of {label} disagrees with the specification in {len(found)} places")
+        failures.append(f"the pinout of {label} disagrees with the specification in {len(found)} "
+                        f"place{'s' if len(found) > 1 else ''}")
 
 print(f"LEF: {args.lef[0]} and {args.lef[1]}, {pins} pins, obstructions and {lines} statements compared")
 print(f"pinout: {args.pinout[0]} and {args.pinout[1]}, 71 pads by edge, position, cell, bond pad centre and direction")
