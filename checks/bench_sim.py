@@ -35,8 +35,8 @@ def bench(design_path="design.json"):
 
 
 def data_root(design_path="design.json"):
-    """The bench reads its cases relative to the folder of its design description, as the patched copy of an ECO
-    level holds its own."""
+    """Folder that the bench runs in: that of its design description, which holds the test cases that the bench
+    reads, the patched copy's on an ECO level."""
     return os.path.dirname(os.path.abspath(design_path))
 
 
