@@ -16,6 +16,9 @@ A failed item also writes a row under its key into ``build/checks/pending.txt``,
    * - ``make checks``, inside ``make signoff``
      - floorplan, power, scan_shift, reset_x, adc_skew, utilization, tm2, bist_netlist, clock_slew, layers, equivalence_routed
      - the checkpoints of ``make gds``
+   * - ``make checks_eco1``, inside ``make signoff``
+     - the same
+     - the ECO level's routed chip and patched sources (Checks of the ECO level)
    * - CI (``make test``)
      - floorplan and equivalence, the layer check's test layouts, the unit tests and the bench runs beyond sign-off
      - the flow through detailed placement, the RTL
@@ -85,7 +88,7 @@ A failed item also writes a row under its key into ``build/checks/pending.txt``,
      - ``equivalence``, ``equivalence_routed``
      - the placed or the routed netlist against the RTL
      - a proof
-     - netlist, RTL of design.json
+     - netlist, RTL of design.json (of CHECK_DESIGN for equivalence_routed)
 
 The limits are the specification's, except for those that the checks set themselves:
 
@@ -146,6 +149,12 @@ The checks read the build outputs through make variables, which can be set on th
    * - FOUR_STATE_SIM
      - the simulator command of the tool settings under ``tools/``
      - reset_x
+   * - CHECK_DESIGN
+     - ``design.json``
+     - power, reset_x, bist_netlist and equivalence_routed, for the RTL and the bench
+   * - CHECKS_OUT, PENDING_PREFIX
+     - ``build/checks``, none
+     - every check, for its report, working files and pending rows, and a prefix on its pending keys
 
 The equivalence jobs take their netlists from variables of their own (Tools, Equivalence). ``make signoff`` links the three parasitics files of the sign-off run beside the netlist as ``final_slow.spef``, ``final_typ.spef`` and ``final_fast.spef``, and runs the checks with FINAL_SPEF set to ``final_{corner}.spef`` and POWER_SPEF to the typical file.
 
@@ -166,7 +175,7 @@ Every flip-flop must be a scan flip-flop. The chains are traced from the adc_i a
 
 Its pending keys are floorplan_placed, floorplan_utilization, floorplan_macros, floorplan_keepout, floorplan_orientation, floorplan_channels, floorplan_pads, floorplan_clock_pads, floorplan_scan_flops, floorplan_scan_chains, floorplan_scan_balance and floorplan_layers. A pad count per edge that differs from the table, and a table entry on another edge than the plan's, fail the check without a row. No run of the check on a bad input is recorded.
 
-The check does not judge placement legality, congestion or the order of the pads along an edge.
+The check does not judge placement legality, congestion or the order of the pads along an edge. With ``FLOORPLAN_ARGS=--routed`` it reads a routed DEF and reports utilization there without judging it (Checks of the ECO level).
 
 power
 -----
@@ -177,7 +186,7 @@ A flip-flop counts as gated when the path from its clock pin back to the clock p
 
 The windows, activity files and power log stay in ``build/checks/power``, where the power report takes them up. Its pending keys are power_tracking_ratio, power_idle_ratio, power_gated_flops, power_ram_idle, power_ram_tracking and power_bench_WORKLOAD for a workload run that fails on the netlist. It failed on the synthesized netlist at 69.5% of acquisition in tracking (the run record Tracking power against acquisition), and its clock-duty rule failed on the scaled activity file of run 113 (run 113).
 
-Without parasitics the figures rest on pin loads alone. Glitches are not counted, because the simulation has no delays. The RAMs are not measured, since their power comes from their Liberty only. No estimate from RTL activity is made. Before layout the synthesized netlist serves instead (``make check_power POWER_NETLIST=build/tpsmon/synth.v``), without parasitics.
+Without parasitics the figures rest on pin loads alone. Glitches are not counted, because the simulation has no delays. The RAMs are not measured, since their power comes from their Liberty only. No estimate from RTL activity is made. Before layout the synthesized netlist serves instead (``make check_power POWER_NETLIST=build/tpsmon/synth.v``), without parasitics. The bench is that of CHECK_DESIGN, and it runs in the folder of that file, which holds the test cases that it reads.
 
 scan_shift
 ----------
@@ -193,7 +202,7 @@ The four-state simulator (FOUR_STATE_SIM) runs a testbench of the check (``check
 
 Errors and assertion failures before the reset has acted are reported but not counted, because the RTL's assertions see the unknown start. One after it fails the check. The check also fails when a run ends without its summary line, when no clock-gate enable was seen, and when FOUR_STATE_SIM is empty. Its pending keys are reset_x_rtl and reset_x_netlist for unknown values, and reset_x_rtl_errors and reset_x_netlist_errors for errors. No run of the check on a bad input is recorded.
 
-Soft reset and the reset of one domain alone are covered by the bench, not here.
+Soft reset and the reset of one domain alone are covered by the bench, not here. The RTL run takes the files of CHECK_DESIGN.
 
 adc_skew
 --------
@@ -225,7 +234,7 @@ bist_netlist
 
 The bench is built in Verilator around the final netlist, with the cell models above, and run with ``+test=bist``, which starts BIST twice over the SPI. The run must end with BENCH PASS and no error within 1,800 s. The check fails when the bench has no bist run. Its pending key is bist_netlist. No run of the check on a bad input is recorded.
 
-The RAMs are the PDK's behavioural models without a fault, so the check sees only the passing path, and the figures of the run are estimates for the memories. The fail path is shown by the BIST fault run and by the unit test ``tests/unit/bist``.
+The RAMs are the PDK's behavioural models without a fault, so the check sees only the passing path, and the figures of the run are estimates for the memories. The fail path is shown by the BIST fault run and by the unit test ``tests/unit/bist``. The bench is that of CHECK_DESIGN, run in the folder of that file as in the power check.
 
 clock_slew
 ----------
@@ -288,9 +297,84 @@ CI runs ``make equivalence`` after detailed placement. It proves the placed netl
 
 ``make equivalence_faults`` runs the job on two copies of the netlist with a fault in spi_miso's pad enable, an inverter on the enable and an enable that is also on wherever the data is 0, and fails unless the job finds each copy unequal. Neither CI nor ``make checks`` runs it. Both faults were found on the placed netlist of run 113's layout (run 113).
 
-``make equivalence_routed`` runs the same job on the routed netlist of the sign-off (``build/tpsmon/final.v``), and ``make checks`` runs it after the sign-off command, so that every ``make signoff`` proves the netlist that it signs off. It prints the equivalence tool's verdict line, which names the mode, the free registers and the constants on scan_en and test_mode, and passes only on a proof, with the netlist's name and the start of its SHA-256. Antenna diodes, which only load a net, are left out of the comparison. A copy of a routed netlist with one inverter turned into a buffer got no answer within the budget and failed the target (run 119).
+``make equivalence_routed`` runs the same job on the routed netlist of the sign-off (FINAL_NETLIST, by default ``build/tpsmon/final.v``) against the RTL of CHECK_DESIGN, and ``make checks`` runs it after the sign-off command, so that every ``make signoff`` proves the netlist that it signs off. It prints the equivalence tool's verdict line, which names the mode, the free registers and the constants on scan_en and test_mode, and passes only on a proof, with the netlist's name and the start of its SHA-256. Antenna diodes, which only load a net, are left out of the comparison. A copy of a routed netlist with one inverter turned into a buffer got no answer within the budget and failed the target (run 119).
 
 Sign-off's rtl check compares the final netlist with the RTL register by register, and it leaves the next states of the butterfly's complex-multiplier registers from ``u_core.u_fft.u_transform.single.u_single.im_im_high[10]`` on to random runs. The latest count of those compare points stands in the record of run 119. No job of the project proves those registers one by one either, because the project's job leaves registers free. What it proves on the routed netlist is every output port and every RAM pin, into which those registers feed through the butterfly's results. A difference in those registers that no output or RAM pin can see is not covered, and neither is scan mode.
+
+Checks of the ECO level
+-----------------------
+
+The ECO level ``tpsmon_eco1`` (release 1.1) is held to the release's limits. ``make checks_eco1`` brings the patched copy of the sources up to date (``make eco1_src``) and runs every check of ``make checks`` on the ECO's routed chip in ``build/tpsmon_eco1``. The parasitics are those of the level's own sign-off run, which ``make signoff`` links beside the chip from ``build/signoff/tpsmon_eco1/parasitics``, and CHECK_DESIGN is the patched design description ``build/tpsmon_eco1/src/design.json``. Reports, working files and pending rows go to ``build/checks_eco1``, and every pending key there begins with ``tpsmon_eco1_`` (for example ``tpsmon_eco1_power_tracking_ratio``), so the rows of the two levels never mix. ``make signoff`` runs it after the level's sign-off command, and ``make checks_eco1 CHECK_NAMES=check_power`` runs one check alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - On the ECO level
+   * - floorplan
+     - reads the routed DEF, since the ECO has no placement stage. Utilization there also counts the clock trees, repair buffers and antenna diodes, so it is reported and not judged (``--routed``). Every other item is judged, so each new flip-flop must be a scan flip-flop on a chain of one clock, and the clk_sys chains must stay within 10%.
+   * - utilization
+     - reads the release's floorplan DEF, which the ECO keeps
+   * - power, bist_netlist
+     - run the patched bench in ``build/tpsmon_eco1/src``, so that it reads the copy's test cases and expects the revised registers, CHIP_ID 0x5451 among them
+   * - reset_x
+     - the RTL run takes the patched RTL
+   * - equivalence_routed
+     - proves the ECO's routed netlist against the patched RTL
+   * - scan_shift, adc_skew, tm2, clock_slew, layers
+     - as on the release, on the ECO's files. The chains are traced from the netlist, so a new flip-flop is shifted through in the chain that it joins.
+
+Sign-off's bench runs from the project's root, so on the ECO level it reads the test cases of ``tests/cases``, while these checks read those of the patched copy.
+
+The checks were run at commit 9779311 on the ECO layout of commit 9f0c247, with parasitics extracted by sign-off's parasitics check alone, not by a whole sign-off run of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan
+     - pass. 7,386 scan flip-flops on 20 chains. The two new ones, control[6] and events[6] of the register file, are the 248th and 258th of the 407 on the chain from adc_i[6], and the clk_sys chains hold 404 to 407 (0.7% apart). Utilization 56.3% of the routed chip, not judged.
+   * - power
+     - pass. Tracking 56.9% and idle 4.5% of the 30.69 mW of acquisition, 97.5% of the flip-flops gated, no RAM enabled in idle and no correlator RAM in tracking
+   * - scan_shift
+     - pass, every chain shifts its pattern through
+   * - reset_x
+     - pass on the patched RTL and on the routed netlist
+   * - adc_skew
+     - pass. 0.461 ns at slow, 0.305 ns at typical and 0.225 ns at fast, two sample clocks of pass-through
+   * - utilization
+     - pass, 53.1% of the release's floorplan
+   * - tm2
+     - pass, no place
+   * - bist_netlist
+     - fail, because the patch of that commit revises the RTL but not the bench. The patched RTL reads CHIP_ID 0x5451 where the bench expects 0x5450 (row ``tpsmon_eco1_bist_netlist``).
+   * - clock_slew
+     - pass, no constraint sets a limit
+   * - layers
+     - pass. No signal wire above Metal5, and largest strap gaps of 68.0, 134.2 and 143.9 um on Metal5, TopMetal1 and TopMetal2
+   * - equivalence_routed
+     - pass, proved equal to the patched RTL
+
+These runs show that the checks of the ECO level read its own inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - equivalence_routed, the ECO's routed netlist against the release's RTL (CHECK_DESIGN=design.json)
+     - fail, not equivalent at spi_miso
+   * - bist_netlist, with a scratch copy of the sources patched by a later revision of the patch that also revises the bench, on the ECO's routed netlist
+     - pass
+   * - bist_netlist, with that copy, on the release's routed netlist
+     - fail, CHIP_ID reads 0x5450 where the bench expects 0x5451
+   * - floorplan on the ECO's routed DEF without ``--routed``
+     - fail, utilization 56.3% against 53% +- 3
+
+CI applies the patch to a fresh copy of the released sources (step eco1_src) and fails on a hunk that lands only with an offset or with fuzz, since the patch must fit the released files exactly. The step failed on copies of the patch with a hunk header three lines off, with one context line changed and with a removed line that the released files lack. CI then runs sign-off's lock, design and bench on the level (step signoff_eco1_sources). At commit 9779311 that step fails, because the patch there revises the RTL but not yet the bench, and five of the twelve runs fail on CHIP_ID and EVENTS[6]. With the later revision of the patch that also revises the bench, it passed in 58 s.
+
+Sign-off's mutants and coverage on the level took 11.3 minutes together with design and bench on four cores, with that later revision. They caught 29 of 30 and 19 of 20 mutants, with the release's survivors 31 and 108, and covered 98.6% of lines and 97.9% of branches. Added to the 736 s of the last CI they would bring it to about 1,400 s, past its aim of 20 minutes, so they are not in CI.
 
 Reports
 -------

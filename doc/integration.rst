@@ -192,7 +192,7 @@ During the test every register can be read and written. RUN and SOFT_RESET take 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the routed chip as it stands (``BUILD``, by default ``build/tpsmon``) and the sign-off parasitics that ``make signoff`` links beside it. It does not rebuild the layout, so ``make gds`` and ``make signoff`` come first. A single view can be made by its path, for example ``make build/handoff/tpsmon_chip.lef``. Every rule hashes its inputs as the flow does and fails when an input or an output is missing or empty. ``HANDOFF_OUT`` sets the output folder, ``HANDOFF_SPEF`` the parasitics (with ``{corner}`` standing for slow, typ and fast) and ``LAYOUT_COMMIT`` the commit that the pinout names. The views described here were made from the clean checkout of release 1.0.1 (commit aea1a3f) after its make signoff, with ``make handoff`` (run 121). The bad inputs of the checks below were made from a test run of ``make handoff`` on the layout of release 1.0 (commit 9eb648a).
+``make handoff`` writes the views of both parts, each from its routed chip as it stands and the sign-off parasitics that ``make signoff`` links beside it. Those of release 1.0.1 go into ``build/handoff`` from ``build/tpsmon``, and those of release 1.1 into ``build/handoff_eco1`` from the ECO level's ``build/tpsmon_eco1``, with the ECO level's sign-off configuration for the pads' Liberty and its pinout in ``build/handoff_eco1/pinout.rst``. Each part is read back as below, and the two are then compared (The two parts). It does not rebuild the layout, so ``make gds`` and ``make signoff`` come first. ``make handoff_part`` builds the views of one part, the release's unless the variables below name the other. A single view can be made by its path, for example ``make build/handoff/tpsmon_chip.lef``. Every rule hashes its inputs as the flow does and fails when an input or an output is missing or empty. ``HANDOFF_BUILD`` sets the routed chip (by default ``BUILD``, which is ``build/tpsmon``), ``HANDOFF_OUT`` the output folder, ``HANDOFF_SPEF`` the parasitics (with ``{corner}`` standing for slow, typ and fast), ``HANDOFF_CONFIG`` the sign-off configuration, ``HANDOFF_PINOUT`` the pinout file and ``LAYOUT_COMMIT`` the commit that the pinout names (``ECO1_LAYOUT_COMMIT`` for release 1.1, the same by default). The views of release 1.0.1 described here were made from the clean checkout of release 1.0.1 (commit aea1a3f) after its make signoff, with ``make handoff`` (run 121). The bad inputs of the checks below were made from a test run of ``make handoff`` on the layout of release 1.0 (commit 9eb648a).
 
 .. list-table::
    :header-rows: 1
@@ -382,10 +382,42 @@ The checks and stops of this section were seen to fail on bad inputs made from t
    * - a check list in which rst_n meets a setup check of clk_sys besides its recovery
      - ``flow/handoff_models.py`` stops on rst_n against clk_sys
 
+The two parts
+~~~~~~~~~~~~~
+
+Both parts serve one board, so ``make handoff`` ends with ``make handoff_compare``, which compares the revised part's abstract and pinout with the release's (``flow/handoff_compare.py``) and writes ``build/handoff_eco1/compare.txt``. The abstracts must be equal statement by statement, comments aside: the outline, every pin with its direction, use, antenna figures and shapes, and the obstructions. The pinouts must be equal in the edge, position, cell, bond pad centre and direction of all 71 pads, and neither may disagree with the specification. The connection column names cells inside the chip, which the ECO may change, so a difference there is listed as a note and does not fail the comparison.
+
+The ECO layout of commit 9f0c247 was handed off at commit 9779311 with parasitics extracted by sign-off's parasitics check alone. Both parts were read back as above, with the same figures but for the cells (58,589 in the revised logical netlist, 286,667 in its physical one), and the comparison found them equal:
+
+.. code-block:: text
+
+    LEF: build/handoff/tpsmon_chip.lef and build/handoff_eco1/tpsmon_chip.lef, 55 pins, obstructions and 882 statements compared
+    pinout: doc/pinout.rst and build/handoff_eco1/pinout.rst, 71 pads by edge, position, cell, bond pad centre and direction
+    note: pad clk_sys connects to CLK of 7,285 flip-flops, A_BIST_CLK of 12 RAMs, A_CLK of 12 RAMs in release 1.1, to CLK of 7,283 flip-flops, A_BIST_CLK of 12 RAMs, A_CLK of 12 RAMs in release 1.0.1
+    note: pad scan_en connects to SCE of 7,386 flip-flops, SCE of 1,274 clock gates in release 1.1, to SCE of 7,384 flip-flops, SCE of 1,274 clock gates in release 1.0.1
+    parts: the two parts have the same LEF and pinout
+
+The comparison failed on each of these copies of the revised part's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - the LEF with wake_n's bond pad moved 10 um east
+     - FAIL, pin wake_n differs in its RECT
+   * - the LEF with spi_miso given as INOUT
+     - FAIL, pin spi_miso differs in its DIRECTION
+   * - the pinout with test_mode and scan_en swapped
+     - FAIL, both pads differ in position
+   * - the pinout with a disagreement with the specification
+     - FAIL, the pinout of release 1.1 disagrees with the specification in 1 place
+
 Estimated, unchecked and not signed off
 ---------------------------------------
 
 * Release 1.0.1 (commit aea1a3f) is signed off: its make signoff run (run 119) and its release run (run 120) both ended SIGNOFF PASS, and every project check passed. The views and figures of this manual are of that layout (run 121), and a later layout needs ``make handoff`` again.
+* Release 1.1 is not signed off. Its views (The two parts) were made with parasitics from sign-off's extraction alone, before a whole sign-off run of its level.
 * The models cannot hold the functional bounds of rst_n and wake_n, which ignore clock latency. They time both ports against their clocks at the pads instead (Timing models), and the flat figures of Port timing govern them.
 * Only func mode has timing models. scan_en and test_mode have no arcs, and shift mode is covered by the SDC and the flat timing of the sign-off.
 * The models hold no derate, no power or current data, no input or output voltage levels of the pads and no noise data. A board flow applies its own derates, and the models agree with the flat chip only with the 5% derates of the functional constraints applied.

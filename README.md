@@ -57,11 +57,11 @@ The tools that the project needs are the sign-off command `signoff` (the project
 
 | Command | What it does |
 |---|---|
-| `make test` | everything that CI runs: the model check, the unit tests (the proofs of two mutants among them), the layer check's test layouts, sign-off of lock, design, bench, mutants and coverage, the 8K acquisition to a decoded TPS block (tb/run_test.sh lock8k), the resets, spi, bist_fault and lockloss runs from nine start states, the flow through detailed placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and the placed-design and floorplan checks |
+| `make test` | everything that CI runs: the model check, the unit tests (the proofs of two mutants among them), the layer check's test layouts, sign-off of lock, design, bench, mutants and coverage, the ECO's patch on a fresh copy of the sources and sign-off of its lock, design and bench, the 8K acquisition to a decoded TPS block (tb/run_test.sh lock8k), the resets, spi, bist_fault and lockloss runs from nine start states, the flow through detailed placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and the placed-design and floorplan checks |
 | `make gds` | the chip from synthesis to build/tpsmon/final.gds, each stage rerun only when the content of its inputs changed |
-| `make signoff` | the GDS, the whole sign-off run and the project's own checks on it; `SIGNOFF_ARGS=--record` records the run's figures in runs/signoff.csv |
-| `make checks` | the project's own checks (doc/checks.rst), with the equivalence of the routed netlist |
-| `make handoff`, `make pinout` | the hand-off views in build/handoff and the pad table doc/pinout.rst, from the routed chip after `make signoff` (doc/integration.rst) |
+| `make signoff` | the GDS of both levels, then for each the whole sign-off run and the project's own checks on it; `SIGNOFF_ARGS=--record` records the runs' figures in runs/signoff.csv |
+| `make checks`, `make checks_eco1` | the project's own checks (doc/checks.rst), with the equivalence of the routed netlist, on the release or on the ECO level |
+| `make handoff`, `make pinout` | the hand-off views of both parts in build/handoff and build/handoff_eco1, the pad table doc/pinout.rst, and the check that both parts have the same LEF and pinout, from the routed chips after `make signoff` (doc/integration.rst) |
 | `make reports` | the power of the three workloads, the IR maps and the BIST run on the routed netlist (doc/checks.rst, Reports) |
 | `make path_report`, `make congestion` | the worst path of each timing class, and the congestion map of the channel mouths |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
