@@ -356,6 +356,8 @@ The checks were run at commit 9779311 on the ECO layout of commit 9f0c247, with 
    * - equivalence_routed
      - pass, proved equal to the patched RTL
 
+At commit 7381f24 ``make checks`` passed on the routed chip of release 1.0.1 with the figures of run 119. At commit 1292ca4 ``make signoff`` was run with ``SIGNOFF_ARGS="--only parasitics -j 4"`` and with both GDS taken as built (``-o``). It linked each level's parasitics, ran the release's checks, which passed, and then the ECO level's, and it failed on the ECO's bist_netlist as above.
+
 These runs show that the checks of the ECO level read its own inputs:
 
 .. list-table::
