@@ -326,7 +326,7 @@ The ECO level ``tpsmon_eco1`` (release 1.1) is held to the release's limits. ``m
 
 Sign-off's bench runs from the project's root, so on the ECO level it reads the test cases of ``tests/cases``, while these checks read those of the patched copy.
 
-The checks were run at commit 9779311 on the ECO layout of commit 9f0c247, with parasitics extracted by sign-off's parasitics check alone, not by a whole sign-off run of the level.
+The checks were run at commit 9779311 on the ECO layout of run 123 (the ECO scripts of commit 9596390), with parasitics extracted by sign-off's parasitics check alone, not by a whole sign-off run of the level.
 
 .. list-table::
    :header-rows: 1

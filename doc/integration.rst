@@ -387,7 +387,7 @@ The two parts
 
 Both parts serve one board, so ``make handoff`` ends with ``make handoff_compare``, which compares the revised part's abstract and pinout with the release's (``flow/handoff_compare.py``) and writes ``build/handoff_eco1/compare.txt``. The abstracts must be equal statement by statement, comments aside: the outline, every pin with its direction, use, antenna figures and shapes, and the obstructions. The pinouts must be equal in the edge, position, cell, bond pad centre and direction of all 71 pads, and neither may disagree with the specification. The connection column names cells inside the chip, which the ECO may change, so a difference there is listed as a note and does not fail the comparison.
 
-The ECO layout of commit 9f0c247 was handed off at commit 9779311 with parasitics extracted by sign-off's parasitics check alone. Both parts were read back as above, with the same figures but for the cells (58,589 in the revised logical netlist, 286,667 in its physical one), and the comparison found them equal:
+The ECO layout of run 123 (the ECO scripts of commit 9596390) was handed off at commit 9779311 with parasitics extracted by sign-off's parasitics check alone. Both parts were read back as above, with the same figures but for the cells (58,589 in the revised logical netlist, 286,667 in its physical one), and the comparison found them equal:
 
 .. code-block:: text
 
