@@ -110,6 +110,127 @@ diff -ruN a/design.json b/design.json
    "macros": [
      "RM_IHPSG13_1P_1024x64_c2_bm_bist",
      "RM_IHPSG13_1P_256x32_c2_bm_bist"
+diff -ruN a/model/control.py b/model/control.py
+--- a/model/control.py
++++ b/model/control.py
+@@ -16,7 +16,12 @@
+ READ_ANSWER_MAX = 40
+ BIN_TIMEOUT = 32
+ 
+-CHIP_ID = 0x5450
++CHIP_ID = 0x5451
++
++# loss of lock in tracking: transform starts in a row with incoherent pilots, and the
++# clk_sys cycles from EVENTS[6] to EVENTS[3] when AUTO_REACQUIRE restarts acquisition
++PILOT_LOST_SYMBOLS = 8
++RESTART_AFTER_LOSS = {"sync": 5, "pilot": 6}
+ 
+ 
+ @dataclass(frozen=True)
+@@ -62,7 +67,7 @@
+     Register(0x00, "CHIP_ID", "R", CHIP_ID, (_f("id", 15, 0),)),
+     Register(0x01, "CONTROL", "RW", 0x0010, (
+         _f("run", 1, 0), _f("soft_reset", 2), _f("tps_test", 3),
+-        _f("auto_reacquire", 4), _f("fft_hold", 5))),
++        _f("auto_reacquire", 4), _f("fft_hold", 5), _f("wake_on_loss", 6))),
+     Register(0x02, "MODE_SET", "RW", 0x0000, (_f("mode_8k", 0), _f("guard", 2, 1))),
+     Register(0x03, "TIMING_SET", "RW", 0x0000, (_f("timing", 15, 0),)),
+     Register(0x04, "FREQ_SET", "RW", 0x0000, (_f("freq", 15, 0),)),
+@@ -82,7 +87,7 @@
+         _f("block_valid", 5), _f("wake_pending", 6), _f("fft_held", 7))),
+     Register(0x11, "EVENTS", "RC", 0x0000, (
+         _f("block_decoded", 0), _f("block_failed", 1), _f("sync_lost", 2),
+-        _f("restarted", 3), _f("wake", 4), _f("fft_started", 5))),
++        _f("restarted", 3), _f("wake", 4), _f("fft_started", 5), _f("lock_lost", 6))),
+     Register(0x12, "DET_MODE", "R", 0x0000, (_f("mode_8k", 0), _f("guard", 2, 1))),
+     Register(0x13, "DET_TIMING", "R", 0x0000, (_f("timing", 15, 0),)),
+     Register(0x14, "DET_FREQ", "R", 0x0000, (_f("freq", 15, 0),)),
+@@ -225,6 +230,35 @@
+         self.write(0x1D, 1)
+         self.event("wake")
+ 
++    def wake_on_loss(self):
++        return bool(self.stored[BY_NAME["CONTROL"].address] & (1 << 6))
++
++    def loss(self, wake_on_loss=None):
++        """A loss of lock in tracking by either route. WAKE_ON_LOSS is taken as it
++        stands in the cycle of the loss, so a CONTROL write of that cycle passes the
++        old value here."""
++        if wake_on_loss is None:
++            wake_on_loss = self.wake_on_loss()
++        self.event("lock_lost")
++        if wake_on_loss:
++            self.event("wake")
++
++    def write_with_loss(self, address, data):
++        """A write and a loss in one cycle; the loss sees the registers before the write."""
++        wake_on_loss = self.wake_on_loss()
++        if BY_ADDRESS.get(address) is BY_NAME["WAKE_CTRL"]:
++            self.write(address, data)
++            self.loss(wake_on_loss)
++        else:
++            self.loss(wake_on_loss)
++            self.write(address, data)
++
++    def read_with_loss(self, address):
++        """A read and a loss in one cycle; the read returns the registers before the loss."""
++        value = self.read(address)
++        self.loss()
++        return value
++
+ 
+ def emit_sv(path):
+     lines = ["localparam int REGISTER_COUNT = %d;" % len(REGISTERS)]
+@@ -251,12 +285,48 @@
+     assert window_start(100, 1, 3) == 100 + 2049
+     regs = Registers()
+     assert regs.read(0x01) == 0x0010 and regs.read(0x06) == 0x00FF
++    assert regs.read(0x00) == 0x5451
+     regs.write(0x01, 0xFFFF)
+-    assert regs.read(0x01) == 0x003F
++    assert regs.read(0x01) == 0x007F
+     regs.event("restarted")
+     assert regs.read(0x11) == 0x0008 and regs.read(0x11) == 0
+     regs.release_with_event()
+     assert regs.wake_n == 0
++
++    # loss of lock at both settings of WAKE_ON_LOSS
++    regs.reset()
++    assert regs.read(0x01) == 0x0010
++    regs.loss()
++    assert regs.read(0x11) == 0x0040 and regs.wake_n == 1
++    regs.write(0x01, 0x0052)
++    regs.loss()
++    assert regs.read(0x11) == 0x0050 and regs.wake_n == 0
++
++    # wake_n already low: EVENTS[4] again only with WAKE_ON_LOSS
++    regs.loss()
++    assert regs.read(0x11) == 0x0050 and regs.wake_n == 0
++    regs.write(0x01, 0x0012)
++    regs.loss()
++    assert regs.read(0x11) == 0x0040 and regs.wake_n == 0
++
++    # a CONTROL write in the loss cycle applies from the next cycle on
++    regs.write(0x1D, 1)
++    regs.write_with_loss(0x01, 0x0052)
++    assert regs.read(0x11) == 0x0040 and regs.wake_n == 1
++    regs.write_with_loss(0x01, 0x0012)
++    assert regs.read(0x11) == 0x0050 and regs.wake_n == 0
++
++    # a release in the loss cycle takes effect only with WAKE_ON_LOSS at 0
++    regs.write_with_loss(0x1D, 1)
++    assert regs.wake_n == 1
++    regs.write(0x01, 0x0052)
++    regs.event("wake")
++    regs.write_with_loss(0x1D, 1)
++    assert regs.wake_n == 0
++
++    # a read of EVENTS in the loss cycle keeps the loss for the next read
++    regs.read(0x11)
++    assert regs.read_with_loss(0x11) == 0x0000 and regs.read(0x11) == 0x0050
+     return True
+ 
+ 
 diff -ruN a/rtl/mode_control.v b/rtl/mode_control.v
 --- a/rtl/mode_control.v
 +++ b/rtl/mode_control.v
