@@ -375,3 +375,325 @@ diff -ruN a/rtl/tpsmon_core.v b/rtl/tpsmon_core.v
          .en_front           (en_front),
          .en_corr            (en_corr),
          .en_fft             (en_fft),
+diff -ruN a/tb/run_test.sh b/tb/run_test.sh
+--- a/tb/run_test.sh
++++ b/tb/run_test.sh
+@@ -3,8 +3,15 @@
+ # too long for sign-off's bench or outside its rules. Exits 0 only when the run ends
+ # with BENCH PASS.
+ set -u
+-cd "$(dirname "$0")/.."
+-usage="usage: tb/run_test.sh [-n NETLIST] [-s ones|SEED] TEST [+PLUSARG...]"
++
++# This copy of the bench lies in build/tpsmon_eco1/src, and build may be a link, so the project's root is
++# taken four folders up or, failing that, from the working folder.
++root=$(cd "$(dirname "$0")/../../../.." && pwd)
++[ -f "$root/signoff/tpsmon_eco1.toml" ] || root=$PWD
++cd "$root" || exit 1
++[ -f signoff/tpsmon_eco1.toml ] || { echo "run from the project's root"; exit 1; }
++copy=build/tpsmon_eco1/src
++usage="usage: $copy/tb/run_test.sh [-n NETLIST] [-s ones|SEED] TEST [+PLUSARG...]"
+ 
+ netlist=
+ start=
+@@ -24,11 +31,11 @@
+ if [ ${#plusargs[@]} -eq 0 ]; then
+     read -r -a plusargs <<< "$(python3 -c '
+ import json, sys
+-for line in json.load(open("design.json"))["bench"]["plusargs"]:
++for line in json.load(open(sys.argv[2]))["bench"]["plusargs"]:
+     words = line.split()
+     if words[0] == "+test=" + sys.argv[1]:
+         print(" ".join(words[1:]))
+-        break' "$test")"
++        break' "$test" "$copy/design.json")"
+ fi
+ for plusarg in "${plusargs[@]}"; do
+     case $plusarg in
+@@ -53,21 +60,21 @@
+ ram_models=$(python3 -c '
+ import os, tomllib
+ paths = []
+-for macro in tomllib.load(open("signoff/tpsmon.toml", "rb")).get("macro", []):
++for macro in tomllib.load(open("signoff/tpsmon_eco1.toml", "rb")).get("macro", []):
+     paths += [os.path.expandvars(path) for path in macro.get("model", []) if os.path.expandvars(path) not in paths]
+ print(" ".join(paths))')
+-[ -n "$ram_models" ] || { echo "no RAM model in signoff/tpsmon.toml"; exit 1; }
++[ -n "$ram_models" ] || { echo "no RAM model in signoff/tpsmon_eco1.toml"; exit 1; }
+ models="$models $ram_models"
+ if [ -n "$netlist" ]; then
+-    out=build/bench/netlist
++    out=build/tpsmon_eco1/bench/netlist
+     design=$netlist
+ else
+-    out=build/bench/rtl
+-    design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
++    out=build/tpsmon_eco1/bench/rtl
++    design=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$copy/design.json")
+ fi
+ 
+ out=${BENCH_OUT:-$out}
+-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
++bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$copy/design.json")
+ for path in $models $design $bench; do
+     [ -f "$path" ] || { echo "missing input: $path"; exit 1; }
+ done
+@@ -75,10 +82,10 @@
+ 
+ # The build is skipped when the command and the content of every input are those of the last one.
+ command=(verilator --cc --exe --main --build --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN
+-         -DFUNCTIONAL --x-initial unique --x-assign unique --top-module tpsmon_tb -Itb -Irtl --Mdir "$out/obj" -o bench
++         -DFUNCTIONAL --x-initial unique --x-assign unique --top-module tpsmon_tb -I$copy/tb -I$copy/rtl --Mdir "$out/obj" -o bench
+          --build-jobs $jobs --output-split-cfuncs 1000 --output-groups $jobs -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1
+          $models $design $bench)
+-stamp=$( { echo "${command[*]}"; verilator --version; cat $models $design tb/*.sv tb/*.svh; } | sha256sum | cut -d' ' -f1)
++stamp=$( { echo "${command[*]}"; verilator --version; cat $models $design $copy/tb/*.sv $copy/tb/*.svh; } | sha256sum | cut -d' ' -f1)
+ if [ -x "$out/obj/bench" ] && [ "$(cat "$out/obj/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
+     echo "bench in $out is up to date"
+ else
+diff -ruN a/tb/tpsmon_checks.svh b/tb/tpsmon_checks.svh
+--- a/tb/tpsmon_checks.svh
++++ b/tb/tpsmon_checks.svh
+@@ -43,9 +43,9 @@
+         write_mask[address] = 16'h0000;
+         readable[address] = 1'b1;
+     end
+-    reset_value[CHIP_ID] = 16'h5450;
++    reset_value[CHIP_ID] = 16'h5451;
+     reset_value[CONTROL] = 16'h0010;
+-    write_mask[CONTROL] = 16'h003F;
++    write_mask[CONTROL] = 16'h007F;
+     write_mask[MODE_SET] = 16'h0007;
+     write_mask[TIMING_SET] = 16'hFFFF;
+     write_mask[FREQ_SET] = 16'hFFFF;
+diff -ruN a/tb/tpsmon_registers.svh b/tb/tpsmon_registers.svh
+--- a/tb/tpsmon_registers.svh
++++ b/tb/tpsmon_registers.svh
+@@ -25,6 +25,14 @@
+         expect_reg(unlisted[index], 16'h0000, 16'hFFFF, "unlisted address after reset");
+     check(wake_n === 1'b1, "wake_n is not high after reset");
+ 
++    // WAKE_ON_LOSS alone, and the reserved bits above it ignore a write of ones
++    write_reg(CONTROL, WAKE_ON_LOSS);
++    expect_reg(CONTROL, WAKE_ON_LOSS, 16'hFFFF, "WAKE_ON_LOSS written alone");
++    write_reg(CONTROL, 16'hFFFF);
++    expect_reg(CONTROL, 16'h007F, 16'hFFFF, "CONTROL written with 0xFFFF");
++    write_reg(CONTROL, AUTO_REACQUIRE | RUN_IDLE);
++    expect_reg(CONTROL, 16'h0010, 16'hFFFF, "WAKE_ON_LOSS cleared");
++
+     // every settable register with every pattern, read back at once and all together
+     foreach (patterns[pattern]) begin
+         for (int address = 0; address < REGISTERS; address++) begin
+diff -ruN a/tb/tpsmon_resets.svh b/tb/tpsmon_resets.svh
+--- a/tb/tpsmon_resets.svh
++++ b/tb/tpsmon_resets.svh
+@@ -192,6 +192,14 @@
+     spi.frame(frame_word, 12, 1'b1, 0.0, frame_bits);
+     wait (pulse_done);
+     expect_clean_reset("rst_n, spi_cs_n and SOFT_RESET together");
++
++    // rst_n clears WAKE_ON_LOSS with the rest of CONTROL
++    write_reg(CONTROL, WAKE_ON_LOSS | AUTO_REACQUIRE | RUN_IDLE);
++    expect_reg(CONTROL, WAKE_ON_LOSS | AUTO_REACQUIRE | RUN_IDLE, 16'hFFFF, "WAKE_ON_LOSS before rst_n");
++    reset_pulse();
++    wait_first_frame();
++    expect_reg(CONTROL, 16'h0010, 16'hFFFF, "WAKE_ON_LOSS after rst_n");
++    check(wake_n === 1'b1, $sformatf("wake_n is %b after rst_n with WAKE_ON_LOSS set", wake_n));
+ endtask
+ 
+ // loss of lock in tracking
+@@ -255,8 +263,101 @@
+                                count - now, data));
+     check(count - now >= 16'd8, $sformatf("lockloss: acquisition after only %0d transforms without signal", count - now));
+     read_reg(EVENTS, data);
+-    check((data & (EVENT_RESTART | EVENT_SYNC_LOST)) == EVENT_RESTART,
+-          $sformatf("lockloss: EVENTS %04x, expected acquisition restarted without sync lost", data));
++    check((data & (EVENT_RESTART | EVENT_SYNC_LOST | EVENT_WAKE | EVENT_LOCK_LOST)) == (EVENT_RESTART | EVENT_LOCK_LOST),
++          $sformatf("lockloss: EVENTS %04x, expected lock lost and acquisition restarted, without sync lost or wake",
++                    data));
++    check(wake_n === 1'b1, "lockloss: wake_n low with WAKE_ON_LOSS at 0");
++
++    // the pilot route at the other settings; without AUTO_REACQUIRE the outage is then also
++    // reported by the sync route, here made by TEST_TPS bits
++    signal_lost(words, WAKE_ON_LOSS, 3, 3, "pilots lost with WAKE_ON_LOSS");
++    outage_sync_loss();
++    signal_lost(words, WAKE_ON_LOSS | AUTO_REACQUIRE, 2, 0, "pilots lost with WAKE_ON_LOSS and AUTO_REACQUIRE");
++    signal_lost(words, 16'h0000, 2, 0, "pilots lost without WAKE_ON_LOSS and AUTO_REACQUIRE");
++endtask
++
++// noise from a case line on, beside the polls of the test
++event noise_request;
++int   noise_line = 0;
++
++always @(noise_request) begin
++    wait (adc.case_index >= noise_line);
++    adc.source = adc.SOURCE_NOISE;
++end
++
++// A warm start on track2k whose signal gives way to noise from the useful part of a
++// symbol. Transform starts 1 to 3 count as incoherent after a warm start, and start n
++// judges buffer n - 1 against buffer n - 2. With noise from symbol 3, start 4 clears
++// the count and start 5 is the first to judge noise, so the 8th incoherent start is
++// start 12; with noise from symbol 2 no start is coherent and it is start 8. EVENTS is
++// read after every start, and the starts that follow the loss must not report it again.
++task automatic signal_lost(input word_array_t words, input logic [15:0] control, input int noise_symbol,
++                           input int more_starts, input string when);
++    logic [15:0] c0;
++    logic [15:0] data;
++    logic [15:0] count;
++    logic [15:0] expected;
++    logic [15:0] now;
++    longint start_cycle;
++    realtime start_ns;
++    bit changed;
++    int loss_start;
++    int last;
++
++    power_up();
++    warm_start(words, words[3] - 300, control | RUN_WARM, c0);
++    adc.running = 1'b1;
++    read_reg(EVENTS, data);
++    noise_line = words[3] + noise_symbol * words[4];
++    -> noise_request;
++
++    loss_start = noise_symbol < 3 ? 8 : noise_symbol + 9;
++    last = loss_start + more_starts;
++    count = 16'd0;
++    while (count < last) begin
++        poll_change(FFT_COUNT, count, 40000, changed, now, start_cycle, start_ns);
++        if (!changed || now != count + 16'd1) begin
++            fail($sformatf("%s: FFT_COUNT %0d after %0d", when, now, count));
++            report_state(when);
++            return;
++        end
++        count = now;
++        read_reg(EVENTS, data);
++        expected = EVENT_FFT_START;
++        if (count == loss_start) begin
++            expected |= EVENT_LOCK_LOST;
++            if (control & WAKE_ON_LOSS)
++                expected |= EVENT_WAKE;
++            if (control & AUTO_REACQUIRE)
++                expected |= EVENT_RESTART;
++        end
++        check(data == expected, $sformatf("%s: EVENTS %04x after transform start %0d, expected %04x",
++                                          when, data, count, expected));
++        if (count == loss_start)
++            check(wake_n === !(control & WAKE_ON_LOSS), $sformatf("%s: wake_n is %b at the loss", when, wake_n));
++    end
++    expect_state(control & AUTO_REACQUIRE ? STATE_ACQUISITION : STATE_TRACKING, {when, ", after the loss"});
++    check(wake_n === !(control & WAKE_ON_LOSS), $sformatf("%s: wake_n is %b after the loss", when, wake_n));
++endtask
++
++// The outage of signal_lost, still without AUTO_REACQUIRE and with the pilot count at 8:
++// a sync loss reports it again and, with wake_n already low, sets EVENTS[4] again. A
++// write of AUTO_REACQUIRE then starts acquisition at once without a new EVENTS[6].
++task automatic outage_sync_loss();
++    tps_fields_t fields;
++    logic [15:0] data;
++    stop_adc();
++    fields = '{length: 6'b010111, constellation: 2'd1, hierarchy: 3'd0, rate_hp: 3'd2, rate_lp: 3'd0,
++               guard: 2'd0, mode: 2'd0, cell_id: 8'd0, other: 6'd0};
++    write_reg(LOCK_CFG, 16'h0001);
++    sync_loss(fields, WAKE_ON_LOSS | TPS_TEST | RUN_WARM, EVENT_LOCK_LOST | EVENT_SYNC_LOST | EVENT_WAKE,
++              STATE_TRACKING, 1'b0, 0, "outage reported again by a sync loss");
++    write_reg(CONTROL, WAKE_ON_LOSS | AUTO_REACQUIRE | TPS_TEST | RUN_WARM);
++    expect_state(STATE_ACQUISITION, "AUTO_REACQUIRE written with the pilot count at 8");
++    read_reg(EVENTS, data);
++    check(data == EVENT_RESTART,
++          $sformatf("AUTO_REACQUIRE written with the pilot count at 8: EVENTS %04x, expected %04x", data, EVENT_RESTART));
++    check(wake_n === 1'b0, "AUTO_REACQUIRE written with the pilot count at 8: wake_n released");
+ endtask
+ 
+ // Tracking under sample-clock drift. The window of a listed buffer is held,
+diff -ruN a/tb/tpsmon_tb.sv b/tb/tpsmon_tb.sv
+--- a/tb/tpsmon_tb.sv
++++ b/tb/tpsmon_tb.sv
+@@ -47,6 +47,7 @@
+     localparam logic [15:0] TPS_TEST       = 16'h0008;
+     localparam logic [15:0] AUTO_REACQUIRE = 16'h0010;
+     localparam logic [15:0] FFT_HOLD       = 16'h0020;
++    localparam logic [15:0] WAKE_ON_LOSS   = 16'h0040;
+ 
+     // STATUS and EVENTS bits
+     localparam int STATE_IDLE = 0;
+@@ -59,6 +60,7 @@
+     localparam logic [15:0] EVENT_RESTART = 16'h0008;
+     localparam logic [15:0] EVENT_WAKE = 16'h0010;
+     localparam logic [15:0] EVENT_FFT_START = 16'h0020;
++    localparam logic [15:0] EVENT_LOCK_LOST = 16'h0040;
+ 
+     localparam int WINDOW_CYCLES = 40000;
+ 
+@@ -199,13 +201,13 @@
+             "tracking":    limit_us = 1500.0;
+             "idle":        limit_us = 800.0;
+             "fft8k":       limit_us = 2500.0;
+-            "tps":         limit_us = 8000.0;
++            "tps":         limit_us = 10000.0;
+             "spi":         limit_us = 1500.0;
+             "passthrough": limit_us = 800.0;
+             "bist":        limit_us = 1500.0;
+             "bist_fault":  limit_us = 3000.0;
+             "resets":      limit_us = 2500.0;
+-            "lockloss":    limit_us = 25000.0;
++            "lockloss":    limit_us = 35000.0;
+             "modes":       limit_us = 10000.0;
+             "lock8k":      limit_us = 160000.0;
+             default:       limit_us = 1.0;
+diff -ruN a/tb/tpsmon_tps.svh b/tb/tpsmon_tps.svh
+--- a/tb/tpsmon_tps.svh
++++ b/tb/tpsmon_tps.svh
+@@ -233,9 +233,51 @@
+             check(!data[4], $sformatf("%s: still in sync after two misses (STATUS %04x)", when, data));
+             check(data[1:0] == STATE_ACQUISITION,
+                   $sformatf("%s: state %0d after the loss, expected acquisition", when, data[1:0]));
+-            expect_events(EVENT_SYNC_LOST | EVENT_RESTART, EVENT_FAILED, frame, when);
++            expect_events(EVENT_SYNC_LOST | EVENT_RESTART | EVENT_LOCK_LOST, EVENT_FAILED, frame, when);
++            check(wake_n === 1'b1, $sformatf("%s: wake_n low with WAKE_ON_LOSS at 0", when));
+         end
+     end
+     shown = field_registers(tps_block(2'd1, fields));
+     expect_reg(TPS_FIELDS0, shown[47:32], 16'hFFFF, "fields kept through the loss");
++
++    // sync route at the other settings of WAKE_ON_LOSS and AUTO_REACQUIRE, with wake_n high and low
++    write_reg(LOCK_CFG, 16'h0001);
++    write_reg(CONTROL, TPS_TEST | RUN_IDLE);
++    sync_loss(fields, WAKE_ON_LOSS | AUTO_REACQUIRE | TPS_TEST | RUN_WARM,
++              EVENT_LOCK_LOST | EVENT_SYNC_LOST | EVENT_WAKE | EVENT_RESTART, STATE_ACQUISITION, 1'b0, 0,
++              "sync loss with WAKE_ON_LOSS and AUTO_REACQUIRE");
++    write_reg(CONTROL, TPS_TEST | RUN_IDLE);
++    sync_loss(fields, WAKE_ON_LOSS | TPS_TEST | RUN_WARM, EVENT_LOCK_LOST | EVENT_SYNC_LOST | EVENT_WAKE,
++              STATE_TRACKING, 1'b0, 1, "sync loss with WAKE_ON_LOSS and wake_n already low");
++    sync_loss(fields, TPS_TEST | RUN_WARM, EVENT_LOCK_LOST | EVENT_SYNC_LOST, STATE_TRACKING, 1'b0, 2,
++              "sync loss without WAKE_ON_LOSS and wake_n already low");
++    write_reg(WAKE_CTRL, 16'h0001);
++    sync_loss(fields, TPS_TEST | RUN_WARM, EVENT_LOCK_LOST | EVENT_SYNC_LOST, STATE_TRACKING, 1'b1, 3,
++              "sync loss without WAKE_ON_LOSS and AUTO_REACQUIRE");
++endtask
++
++// Two blocks through TEST_TPS take the decoder into sync, and the sync word of the third is
++// missed, which with LOCK_CFG at 1 loses sync at its s16. EVENTS is read once in sync, so
++// that the loss shows on its own.
++task automatic sync_loss(input tps_fields_t fields, input logic [15:0] control, input logic [15:0] required,
++                         input int state, input logic wake_after, input int ending, input string when);
++    logic [67:0] block;
++    logic [15:0] data;
++    write_reg(CONTROL, control);
++    expect_state(STATE_TRACKING, {when, ", before the loss"});
++    for (int frame = 0; frame < 2; frame++)
++        push_tps_block(tps_block(frame[1:0], fields));
++    read_reg(STATUS, data);
++    check(data[4] && data[1:0] == STATE_TRACKING, $sformatf("%s: no TPS sync in tracking (STATUS %04x)", when, data));
++    expect_events(EVENT_DECODED, 16'h0000, ending, {when, ", in sync"});
++    block = tps_block(2'd2, fields);
++    block[66:51] = ~block[66:51] ^ 16'h1248;
++    for (int index = 67; index >= 51; index--)
++        push_tps_bit(block[index]);
++    cycles(200);
++    read_reg(STATUS, data);
++    check(!data[4] && data[1:0] == state[1:0],
++          $sformatf("%s: STATUS %04x, expected state %0d without TPS sync", when, data, state));
++    expect_events(required, 16'h0000, ending + 1, when);
++    check(wake_n === wake_after, $sformatf("%s: wake_n is %b", when, wake_n));
+ endtask
