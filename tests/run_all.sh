@@ -38,6 +38,8 @@ step signoff_sources signoff run signoff/tpsmon.toml --only lock,design,bench,mu
 step eco1_src bash -c 'rm -f build/tpsmon_eco1/src.hash; make eco1_src > build/ci/eco1_patch.out 2>&1; status=$?;
     cat build/ci/eco1_patch.out; [ $status -eq 0 ] && ! grep -E "^Hunk .*(offset|fuzz)" build/ci/eco1_patch.out'
 step signoff_eco1_sources signoff run signoff/tpsmon_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_sources
+step model_eco1 bash -c 'cd build/tpsmon_eco1/src && python3 model/check_model.py'
+step unit_control_eco1 bash build/tpsmon_eco1/src/tests/unit/control/run.sh
 
 # the 8K acquisition to a decoded TPS block, too long for sign-off's bench
 step bench_lock8k bash tb/run_test.sh lock8k
