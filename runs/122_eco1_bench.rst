@@ -1,5 +1,5 @@
-Testbench of release 1.1
-========================
+122 Testbench of release 1.1
+============================
 
 The testbench of release 1.0.1 on the patched RTL of release 1.1 failed five of its twelve runs, at the two differences that Interface, Revisions gives::
 

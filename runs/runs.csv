@@ -29,4 +29,5 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 119,tpsmon fresh-window frequency,signoff,8,58485,976995,56.3,1.09,0.00,0.08,0,0,release 1.0.1 (aea1a3f): make signoff from a clean checkout; SIGNOFF PASS (29 passed and the record written); every project check passes
 120,tpsmon fresh-window frequency,signoff,6,58485,976995,56.3,1.09,0.00,0.08,,0,release run of aea1a3f: SIGNOFF PASS (30 passed)
 121,tpsmon fresh-window frequency,final,8,58485,976995,56.3,,,,,,hand-off views with every port timed and the kit's pad supplies; path report; power report; IR maps; BIST report; pictures of aea1a3f
+122,tpsmon_eco1 testbench,bench,4,,,,,,,,,"testbench, model and unit test of release 1.1 in the patch (cb19db0): all twelve runs pass, bench sum 31.8 s alone, mutants 29 of 30 and 19 of 20, coverage 98.6% of lines and 97.9% of branches"
 123,tpsmon_eco1 ECO 1,signoff,6,58506,977310,56.3,1.09,0.00,0.08,,0,"ECO 1 (scripts of 9596390) on the rebuilt database of release 1.0.1: 21 cells added, none moved or removed, 63 nets routed again; trial sign-off of logic, timing, layout, decks and goals passes all but the testbench goal, which had no bench run"
