@@ -326,57 +326,9 @@ The ECO level ``tpsmon_eco1`` (release 1.1) is held to the release's limits. ``m
 
 Sign-off's bench runs from the project's root, so on the ECO level it reads the test cases of ``tests/cases``, while these checks read those of the patched copy.
 
-The checks were run at commit 9779311 on the ECO layout of run 123 (the ECO scripts of commit 9596390), with parasitics extracted by sign-off's parasitics check alone, not by a whole sign-off run of the level.
+Each of these checks was seen to fail on a bad input on the ECO level: equivalence_routed on the ECO's routed netlist against the release's RTL (not equivalent at spi_miso), bist_netlist with the revised bench on the release's routed netlist (CHIP_ID reads 0x5450 where 0x5451 is expected), and floorplan on the ECO's routed DEF without ``--routed`` (56.3% against 53% +- 3). The runs and their figures stand in the record of run 123.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - floorplan
-     - pass. 7,386 scan flip-flops on 20 chains. The two new ones, control[6] and events[6] of the register file, are the 248th and 258th of the 407 on the chain from adc_i[6], and the clk_sys chains hold 404 to 407 (0.7% apart). Utilization 56.3% of the routed chip, not judged.
-   * - power
-     - pass. Tracking 56.9% and idle 4.5% of the 30.69 mW of acquisition, 97.5% of the flip-flops gated, no RAM enabled in idle and no correlator RAM in tracking
-   * - scan_shift
-     - pass, every chain shifts its pattern through
-   * - reset_x
-     - pass on the patched RTL and on the routed netlist
-   * - adc_skew
-     - pass. 0.461 ns at slow, 0.305 ns at typical and 0.225 ns at fast, two sample clocks of pass-through
-   * - utilization
-     - pass, 53.1% of the release's floorplan
-   * - tm2
-     - pass, no place
-   * - bist_netlist
-     - fail, because the patch of that commit revises the RTL but not the bench. The patched RTL reads CHIP_ID 0x5451 where the bench expects 0x5450 (row ``tpsmon_eco1_bist_netlist``).
-   * - clock_slew
-     - pass, no constraint sets a limit
-   * - layers
-     - pass. No signal wire above Metal5, and largest strap gaps of 68.0, 134.2 and 143.9 um on Metal5, TopMetal1 and TopMetal2
-   * - equivalence_routed
-     - pass, proved equal to the patched RTL
-
-At commit 7381f24 ``make checks`` passed on the routed chip of release 1.0.1 with the figures of run 119. At commit 1292ca4 ``make signoff`` was run with ``SIGNOFF_ARGS="--only parasitics -j 4"`` and with both GDS taken as built (``-o``). It linked each level's parasitics, ran the release's checks, which passed, and then the ECO level's, and it failed on the ECO's bist_netlist as above.
-
-These runs show that the checks of the ECO level read its own inputs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Result
-   * - equivalence_routed, the ECO's routed netlist against the release's RTL (CHECK_DESIGN=design.json)
-     - fail, not equivalent at spi_miso
-   * - bist_netlist, with a scratch copy of the sources patched by a later revision of the patch that also revises the bench, on the ECO's routed netlist
-     - pass
-   * - bist_netlist, with that copy, on the release's routed netlist
-     - fail, CHIP_ID reads 0x5450 where the bench expects 0x5451
-   * - floorplan on the ECO's routed DEF without ``--routed``
-     - fail, utilization 56.3% against 53% +- 3
-
-CI applies the patch to a fresh copy of the released sources (step eco1_src) and fails on a hunk that lands only with an offset or with fuzz, since the patch must fit the released files exactly. The step failed on copies of the patch with a hunk header three lines off, with one context line changed and with a removed line that the released files lack. CI then runs sign-off's lock, design and bench on the level (step signoff_eco1_sources). At commit 9779311 that step fails, because the patch there revises the RTL but not yet the bench, and five of the twelve runs fail on CHIP_ID and EVENTS[6]. With the later revision of the patch that also revises the bench, it passed in 58 s.
-
-Sign-off's mutants and coverage on the level took 11.3 minutes together with design and bench on four cores, with that later revision. They caught 29 of 30 and 19 of 20 mutants, with the release's survivors 31 and 108, and covered 98.6% of lines and 97.9% of branches. Added to the 736 s of the last CI they would bring it to about 1,400 s, past its aim of 20 minutes, so they are not in CI.
+CI applies the patch to a fresh copy of the released sources (step eco1_src) and fails on a hunk that lands only with an offset or with fuzz, since the patch must fit the released files exactly. The step failed on copies of the patch with a hunk header three lines off, with one context line changed and with a removed line that the released files lack. CI then runs sign-off's lock, design and bench on the level (step signoff_eco1_sources), the model check of the copy (model_eco1) and the copy's unit test of the control units (unit_control_eco1). Sign-off's mutants and coverage of the level are left out of CI, because they take about 11 minutes on four cores and would bring CI past its aim of 20 minutes. They run in every whole sign-off run of the level.
 
 Reports
 -------
