@@ -157,7 +157,7 @@ The SPI slave works in mode 0, most significant bit first, at up to 10 MHz. A fr
 Scan and test mode
 ------------------
 
-Every flip-flop is on one of 20 scan chains, which start at the adc_i and adc_q pads and end at the demod_i and demod_q pads of the same bit.
+Every flip-flop is on one of 20 scan chains, which start at the adc_i and adc_q pads and end at the demod_i and demod_q pads of the same bit. Shift patterns of one release do not fit the other, because the chain from adc_i[6] differs in length.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,7 @@ Every flip-flop is on one of 20 scan chains, which start at the adc_i and adc_q 
      - 58
    * - the other 18 pairs
      - clk_sys
-     - 404 or 405 each, 7,283 together
+     - 404 or 405 each, 7,283 together. In release 1.1 the chain from adc_i[6] to demod_i[6] holds 407, with control[6] and events[6] of the register file in places 248 and 258, and the 18 hold 7,285 together.
 
 For shifting, test_mode and scan_en are held high, rst_n high and spi_cs_n low, because spi_cs_n high clears the SPI frame logic even in test mode. All three clocks run at 25 MHz and demod_clk keeps forwarding adc_clk. test_mode bypasses the reset synchronizers and puts the chain ends on the demod pads through a multiplexer in front of each pad. scan_en opens every clock gate. The RAMs are not on the chains and are tested by the BIST. The project shifts a pattern through every chain on the routed netlist (Project checks, scan_shift), but it generates no test patterns, and capture is not tested.
 
