@@ -49,11 +49,12 @@ def main(report, args):
     binary = bench_sim.build(args.verilator, entry, [args.netlist] + bench_sim.gate_models(args.cell_models),
                              os.path.join(args.work, "bench"), saif=True)
     log = os.path.join(args.work, "bist.log")
-    saif = os.path.join(args.work, "bist.saif")
+    saif = os.path.abspath(os.path.join(args.work, "bist.saif"))
     if os.path.exists(saif):
         os.remove(saif)
     process = bench_sim.start(binary, ["+test=bist", f"+period_ns={period}", "+saif_start_ns=0",
-                                       "+saif_end_ns=1000000000", f"+saif_file={saif}"], log)
+                                       "+saif_end_ns=1000000000", f"+saif_file={saif}"], log,
+                              bench_sim.data_root(args.design))
     if bench_sim.wait(process, RUN_SECONDS) is None:
         raise CheckFailed(f"BIST run timed out after {RUN_SECONDS} s (log {log})")
     passed, _, _ = bench_sim.verdict(log)

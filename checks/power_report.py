@@ -122,7 +122,8 @@ def main(report, args):
         report.say(f"no current activity in {args.activity_dir}, so the workloads run here")
         binary = bench_sim.build(args.verilator, entry, [args.netlist] + bench_sim.gate_models(args.cell_models),
                                  os.path.join(args.work, "bench"), saif=True)
-        windows, activity = power.run_workloads(report, binary, args.work, saif=True)
+        windows, activity = power.run_workloads(report, binary, args.work, saif=True,
+                                                root=bench_sim.data_root(args.design))
     report.say()
     rows = []
     for workload in WORKLOADS:
