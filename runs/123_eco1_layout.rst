@@ -94,7 +94,7 @@ What failed on the way:
 
 - The first frozen check stopped in its netlist reader, because new nets and cells had the same names (``eco1_address_high_zero``) and a Verilog netlist gives a wire and an instance one name space. The cells are now named ``eco1_gate_*``.
 - Every reset net of the CONTROL registers already drove eight pins, so a search among the CONTROL registers alone found no reset net with room. Resets and scan enables are now taken from any register of the register file.
-- The equivalence checker ran 16 minutes on the synthesized netlist of the masked copy (release 1.1 with its new bits held or hidden) against the released RTL and ended with no answer (exit 2, no relation between the registers found, 1,272 clock gates without partner). The promise that release 1.1 behaves as release 1.0.1 with WAKE_ON_LOSS at 0 is proved instead by the unit test release_equivalence (Project checks), module by module with PDR, where a copy that still reads EVENTS[6] fails.
+- The equivalence checker ran 16 minutes on the synthesized netlist of the masked copy (release 1.1 with its new bits held or hidden) against the released RTL and ended with no answer, leaving the inferred clock gates without partner (tools/README.rst, Equivalence). The promise that release 1.1 behaves as release 1.0.1 with WAKE_ON_LOSS at 0 is proved instead by the unit test release_equivalence (Project checks), module by module with PDR, where a copy that still reads EVENTS[6] fails.
 
 Project checks on the trial layout
 ----------------------------------
