@@ -140,7 +140,7 @@ Revisions
 
 Release 1.0.1 is the frozen design. Its RTL, testbench, constraints and design description are locked, and ``make`` rebuilds its layout unchanged as the level ``tpsmon``.
 
-Release 1.1 is ECO 1 on that layout, the level ``tpsmon_eco1``. It adds CONTROL[6] WAKE_ON_LOSS, EVENTS[6] lock lost and CHIP_ID 0x5451 (Interface, Loss of lock and Revisions). The RTL, model, testbench and test-case changes are one patch in ``eco/``, which ``make`` applies to a copy of the released sources under ``build/tpsmon_eco1/src``. That copy is synthesized as the reference netlist of the ECO. The layout is not placed again: the ECO script adds the new cells to the routed database of release 1.0.1 in free rows beside the logic they join, moves and removes no cell but the fill cells where new cells go, and routes only the nets it touches. The two new flip-flops are scan flip-flops on the always-on branch, beside the registers of their words, and join the scan chain that passes nearest. Their changes to mode control and the register file are given in Mode control and Register file, and the ECO's figures stand in its run record.
+Release 1.1 is ECO 1 on that layout, the level ``tpsmon_eco1``. It adds CONTROL[6] WAKE_ON_LOSS, EVENTS[6] lock lost and CHIP_ID 0x5451 (Interface, Loss of lock and Revisions). The RTL, model, testbench and test-case changes are one patch in ``eco/``, which ``make`` applies to a copy of the released sources under ``build/tpsmon_eco1/src``. That copy is synthesized as the reference netlist of the ECO. The layout is not placed again: the ECO script adds the new cells to the routed database of release 1.0.1 in free rows beside the logic they join, moves and removes no cell but the fill cells where new cells go, and routes only the nets it touches. The two new flip-flops are scan flip-flops on the always-on branch, beside the registers of their words, and join the scan chain that passes nearest. Their changes to mode control and the register file are given in Mode control and Register file. The resynthesized copy has 46,116 cells in the synthesis log, 7,386 of them registers, and the revised chip routes with 58,506 standard cells, 21 more than release 1.0.1 (run 123).
 
 Unit interfaces
 ---------------
