@@ -6,9 +6,63 @@ A DVB-T standby receiver front end in IHP SG13G2, one flat level named `tpsmon`.
 
 The routed chip: the pad ring, the correlator's three RAM strips along the west core edge, the FFT's two rows of four strips with the butterfly band between them, and the pilot RAM in the north band.
 
+There are two releases of the part, with the same die, pinout and port timing. Release 1.0.1 (level `tpsmon`) is the frozen design. Release 1.1 (level `tpsmon_eco1`) is ECO 1 on its routed layout: it reports loss of lock in EVENTS[6], can wake the host on it (CONTROL[6] WAKE_ON_LOSS), and reads CHIP_ID 0x5451 (doc/interface.rst, Loss of lock and Revisions).
+
+## Release 1.1
+
+**Status: not signed off.** Release 1.1 is built by the scripts of commit 8f89369 on the rebuilt database of release 1.0.1. From a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record` rebuilt both levels (run 124): release 1.0.1 ended SIGNOFF PASS, and every project check passed on both layouts, but the ECO level's sign-off run was killed for lack of memory. Run again alone in the same checkout (run 125), it had passed 26 checks (lock, design, bench, coverage, size, structure, equiv, rtl, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions) when the work was landed, with gatesim, mutants, drc, goals and record still running. So the level has no SIGNOFF PASS of a whole run yet, runs/signoff.csv holds no figures of it, and its release run (`signoff run signoff/tpsmon_eco1.toml --release`), which needs them, was not made. On the same layout, drc and goals passed in run 123 (all goals of the ECO, the testbench's aside, which had no bench run there), and mutants (29 of 30, 19 of 20) and coverage passed on the same patched RTL and bench in run 122.
+
+![the ECO's cells](doc/images/eco1_cells.png)
+
+The 21 cells of ECO 1 (highlighted) among the register file and mode control, in fill runs beside the logic they join. The whole revised chip is doc/images/routed_eco1.png.
+
+The patch in eco/ changes three RTL files, the reference model, the testbench and the unit test of the control units, and make applies it to a copy of the released sources under build/tpsmon_eco1/src. The ECO script (flow/eco1_edit.tcl, flow/eco1_route.tcl, flow/eco1_final.tcl) edits the routed database of release 1.0.1 as make rebuilds it, moves and removes no cell but fill, and routes only the nets it touches. Its own bounds stand in signoff/tpsmon_eco1.toml, set from the difference of the resynthesized netlist (runs/123).
+
+The figures below come from the layout that commit 8f89369 builds and from runs 122 to 126, each named in its row. runs/signoff.csv holds the figures of release 1.0.1 alone, which run 124 wrote again unchanged.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| setup, every mode and corner, 5% OCV | 0 ns | +1.094 ns (func, slow), +3.111 ns (shift, slow), as release 1.0.1 | sign-off slack, runs/123; passed again in runs/125 | met |
+| hold, every mode and corner | 0 ns | +0.082 ns (func, fast), +0.242 ns (func, slow) | sign-off slack, runs/123; passed again in runs/125 | met |
+| port budgets, clock skew at port registers, clock slew | the limits file | port skew 0.209 ns, clock skew 0.474 ns, clock slew 72 ps | sign-off sdc, clocks, runs/123; passed again in runs/125 | met |
+| output loads | 10 pF on the east outputs and wake_n, 8 pF on spi_miso, in both modes | all within the pads' tables | sign-off electrical, runs/125 | met |
+| 8K transform | at most 95,000 cycles | 53,341 cycles | bench fft8k, runs/125 | met |
+| die area | at most 11,235,904 um2 | 11,235,904 um2, the outline of release 1.0.1 | sign-off goals, runs/123 | met |
+| ECO bounds | cells added at most 32, none removed or moved, nets rerouted at most 100 | 21 added, 0 removed, 0 moved, 0 resized, 63 nets rerouted | sign-off frozen and goals, runs/123; frozen passed again in runs/125 | met |
+| frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.0.1 | no change but the two new sinks on existing leaves | sign-off frozen, runs/125 | met |
+| standard-cell size | about 32,000 placed instances | 46,116 synthesized (synthesis log), 58,506 routed (final report) | runs/123, runs/125 | 83% over the plan with FFT_BUTTERFLIES = 1, as release 1.0.1 |
+| bench, coverage, gate-level simulation | sign-off bars | bench and coverage pass, 98.6% of lines and 97.9% of branches; gate-level runs not finished | sign-off, runs/125 | bench and coverage met, gate-level open |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 | sign-off mutants, runs/122 (not finished in runs/125) | met in run 122, survivors 31 and 108 as in release 1.0.1 |
+| equivalence | proof | sign-off equiv (against the resynthesized patched RTL) and rtl (against the patched RTL) pass; the project's job proves the routed netlist equal to the patched RTL | sign-off, runs/125; checks equivalence_routed, runs/124 | met |
+| release 1.0.1 behaviour with WAKE_ON_LOSS at 0 | equal at the ports in function mode but CHIP_ID and EVENTS[6] | proved for the register file and mode control with their new bits held or hidden, and the core adds only the lock_loss wire | unit test release_equivalence, runs/123 | met |
+| tracking / acquisition standard-cell power | at most 65% | 56.9% (17.47 of 30.69 mW, routed netlist, sign-off parasitics) | checks power, runs/124 | met |
+| idle / acquisition standard-cell power | at most 15% | 4.5% (1.37 mW) | checks power, runs/124 | met |
+| flip-flops behind clock gates | at least 90% | 97.5% of 7,386 | checks power, runs/124 | met |
+| SRAM enables | none in idle, none to the correlator in tracking | none and none | checks power, runs/124 | met |
+| pass-through latency, adc_clk skew | at most 4 sample clocks, 0.8 ns | 2 sample clocks, 0.461 ns slow | checks adc_skew, runs/124 | met |
+| static IR drop | 1.6% at acquisition power (2% at 1.25 times) | 0.33% on VDD, 0.47% on VSS | sign-off ir, runs/123; passed again in runs/125; maps in runs/126 | met |
+| signals on Metal1 to Metal5, grid on Metal5, TopMetal1 and TopMetal2 | as release 1.0.1 | no signal wire above Metal5, straps of both nets on all three layers | checks layers, runs/124 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places | checks tm2, runs/124 | met |
+| LVS, antennas, DRC | none | LVS 26 of 26 items, no antenna violation; no DRC marker counted in any deck | sign-off lvs, antenna, runs/125; drc, runs/123 | met |
+| scan | every flip-flop, chains on one clock, clk_sys chains within 10% | 7,386 flip-flops on 20 chains, clk_sys chains of 404 to 407, every chain shifts on the routed netlist | checks floorplan, scan_shift, runs/124 | met |
+| four-state reset | no control output unknown | none on the patched RTL and the routed netlist | checks reset_x, runs/124 | met |
+| BIST on the final netlist | passes, and fails on a faulty RAM | passes; the bench run bist_fault on both netlists | checks bist_netlist, runs/124; runs/126 | met |
+| hand-off LEF and pinout | equal to release 1.0.1 | equal | make handoff, runs/126 | met |
+| release run of the level | SIGNOFF PASS | not made | | open: it needs the level's recorded figures |
+
+Open for release 1.1, each with its record:
+
+- The level is not signed off: its whole sign-off run (run 125) had not ended when the work was landed, so its gate-level runs, mutants, DRC, goals and record stand unfinished there, runs/signoff.csv holds no figures of it, and its release run was not made (runs/124, runs/125). The first run of it in run 124 was killed for lack of memory, because two sign-off runs, the reports of another checkout and a GDS stream shared the 47 GB of the machine.
+- A warm start into a wrong window is not certain to be reported by either loss route, in both releases, because the continual pilots can stay coherent in a window that is off by a fixed amount (review row E1). The interface manual no longer claims it and tells the host to check TPS sync after a warm start. No bench case covers it, since it takes about 600 symbols.
+- The chip testbench runs the pilot route with WAKE_ON_LOSS alone and with AUTO_REACQUIRE alone, not at all four settings, to keep the twelve runs near 40 s. The sync route runs at all four, and the unit test of the control units runs both routes at both settings of AUTO_REACQUIRE cycle by cycle (runs/122). An FFT_+0.082 ns (func, fast), +0.242 ns (func, slow) in tracking, which can make the decoder lose sync (review row E8), is not run.
+- The bench sum of the twelve runs is 31.8 s when each runs alone; sign-off's own figure, with four runs at a time, read 29.2 to 40.0 s in six runs on the loaded machine (runs/122).
+- The random-start runs of resets, spi, bist_fault and lockloss that CI makes for release 1.0.1 are not made for release 1.1, and the ECO level's mutants and coverage are left out of CI for its run time; both run in every whole sign-off run of the level through its gate-level and mutant checks.
+- The equivalence checker gave no answer on the synthesized netlist of release 1.1 with its new bits held or hidden, so that promise rests on the unit test release_equivalence, which proves the register file and mode control module by module and checks that the core only adds the lock_loss wire (runs/123).
+- The open items of release 1.0.1 below hold for release 1.1 as well, survivors 31 and 108 among them.
+
 ## Release 1.0.1
 
-**Status: signed off.** Release 1.0.1 is commit aea1a3f. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS with 29 checks passed (its record check has nothing to compare in the run that writes the record), and every project check passed (run 119). `signoff run signoff/tpsmon.toml --release`, from a second clean checkout of the same commit, ended SIGNOFF PASS with all 30 checks passed (run 120). The locked limits now give spi_miso its 8 pF load in scan shift as well, so the one open item of release 1.0 is closed with no change to the layout flow. The RTL is frozen with FFT_BUTTERFLIES set to 1 (the specification, section RTL freeze), with two later changes that failing testbench runs called for: mode control's frequency estimate (run 110) and assertions held off in reset (run 118, no change to the netlist). Every figure below comes from the layout of commit aea1a3f and runs 119 to 121, and runs/signoff.csv holds what run 119 recorded.
+**Status: signed off.** Release 1.0.1 is commit aea1a3f. Run 124 rebuilt it from a clean checkout of commit 8f89369 with the same final DEF (sha256 13a5766cf4b9), and its sign-off ended SIGNOFF PASS again with the recorded figures unchanged and every project check passed. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS with 29 checks passed (its record check has nothing to compare in the run that writes the record), and every project check passed (run 119). `signoff run signoff/tpsmon.toml --release`, from a second clean checkout of the same commit, ended SIGNOFF PASS with all 30 checks passed (run 120). The locked limits now give spi_miso its 8 pF load in scan shift as well, so the one open item of release 1.0 is closed with no change to the layout flow. The RTL is frozen with FFT_BUTTERFLIES set to 1 (the specification, section RTL freeze), with two later changes that failing testbench runs called for: mode control's frequency estimate (run 110) and assertions held off in reset (run 118, no change to the netlist). Every figure below comes from the layout of commit aea1a3f and runs 119 to 121, and runs/signoff.csv holds what run 119 recorded.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
