@@ -32,5 +32,5 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 122,tpsmon_eco1 testbench,bench,4,,,,,,,,,"testbench, model and unit test of release 1.1 in the patch (cb19db0): all twelve runs pass, bench sum 31.8 s alone, mutants 29 of 30 and 19 of 20, coverage 98.6% of lines and 97.9% of branches"
 123,tpsmon_eco1 ECO 1,signoff,6,58506,977310,56.3,1.09,0.00,0.08,,0,"ECO 1 (scripts of 9596390) on the rebuilt database of release 1.0.1: 21 cells added, none moved or removed, 63 nets routed again; trial sign-off of logic, timing, layout, decks and goals passes all but the testbench goal, which had no bench run"
 124,tpsmon and tpsmon_eco1,signoff,12,58485,976995,56.3,1.09,0.00,0.08,,0,"make signoff SIGNOFF_ARGS=--record from a clean checkout of 8f89369: tpsmon SIGNOFF PASS (29 passed, recorded figures unchanged), final DEF equal to the release's; the tpsmon_eco1 run was killed for memory; every project check passes on both layouts"
-125,tpsmon_eco1 ECO 1,signoff,8,58506,977310,56.3,,,,,,"tpsmon_eco1 sign-off run again alone in the checkout of run 124: 26 checks passed when the work was landed, gatesim, mutants, drc, goals and record unfinished"
+125,tpsmon_eco1 ECO 1,signoff,8,58506,977310,56.3,1.09,0.00,0.08,,0,"tpsmon_eco1 sign-off run again alone with --record in the checkout of run 124: SIGNOFF PASS (30 passed), figures recorded; release run not made"
 126,tpsmon and tpsmon_eco1,final,8,58506,977310,56.3,,,,,,"hand-off views of both parts, LEF and pinout equal; power report, IR maps and BIST report of release 1.1"
