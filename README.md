@@ -50,11 +50,11 @@ The figures below come from the layout that commit 8f89369 builds and from runs 
 | hand-off LEF and pinout | equal to release 1.0.1 | equal | make handoff, runs/126 | met |
 | release run of the level | SIGNOFF PASS | not made | | open |
 
-Open for release 1.1, each with its record:
+Open for release 1.1, each with its record. Each open item of both releases also stands in tb/pending as a row of the project's own, with its figure and cause; no row names a sign-off check.
 
 - The level's release run was not made. Its whole sign-off run passed in run 125, in the checkout of run 124 after the first one was killed for lack of memory, when two sign-off runs, the reports of another checkout and a GDS stream shared the 47 GB of the machine (runs/124, runs/125). So `make signoff` of one clean checkout has not yet passed for both levels in one go.
 - A warm start into a wrong window is not certain to be reported by either loss route, in both releases, because the continual pilots can stay coherent in a window that is off by a fixed amount (review row E1). The interface manual no longer claims it and tells the host to check TPS sync after a warm start. No bench case covers it, since it takes about 600 symbols.
-- The chip testbench runs the pilot route with WAKE_ON_LOSS alone and with AUTO_REACQUIRE alone, not at all four settings, to keep the twelve runs near 40 s. The sync route runs at all four, and the unit test of the control units runs both routes at both settings of AUTO_REACQUIRE cycle by cycle (runs/122). An FFT_+0.082 ns (func, fast), +0.242 ns (func, slow) in tracking, which can make the decoder lose sync (review row E8), is not run.
+- The chip testbench runs the pilot route with WAKE_ON_LOSS alone and with AUTO_REACQUIRE alone, not at all four settings, to keep the twelve runs near 40 s. The sync route runs at all four, and the unit test of the control units runs both routes at both settings of AUTO_REACQUIRE cycle by cycle (runs/122). An FFT_HOLD in tracking, which can make the decoder lose sync (review row E8), is not run.
 - The bench sum of the twelve runs is 31.8 s when each runs alone; sign-off's own figure, with four runs at a time, read 29.2 to 40.0 s in six runs on the loaded machine (runs/122).
 - The random-start runs of resets, spi, bist_fault and lockloss that CI makes for release 1.0.1 are not made for release 1.1, and the ECO level's mutants and coverage are left out of CI for its run time; both run in every whole sign-off run of the level through its gate-level and mutant checks.
 - The equivalence checker gave no answer on the synthesized netlist of release 1.1 with its new bits held or hidden, so that promise rests on the unit test release_equivalence, which proves the register file and mode control module by module and checks that the core only adds the lock_loss wire (runs/123).
