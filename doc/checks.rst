@@ -478,6 +478,9 @@ The sign-off bench holds twelve runs, which together must stay within 40 seconds
    * - spi, bist_fault and lockloss from random starts
      - ``tb/run_test.sh -s SEED`` on the RTL from starts 1 to 8 and all ones (step bench_random_starts)
      - the gate-level runs from three random starts and all ones
+   * - release 1.1: resets, spi, bist_fault and lockloss from random starts
+     - ``tests/eco1_random_starts.sh``: the patched bench's ``build/tpsmon_eco1/src/tb/run_test.sh -s SEED`` on the patched RTL from starts 1 to 8 and all ones, four runs at a time (step bench_eco1_random_starts). A copy whose CHIP_ID read 0x5450 failed its first run, and one whose lock_loss was held at 0 failed 9 of the 36 runs, every lockloss run
+     - the ECO level's gate-level runs from three random starts and all ones
 
 lockloss drift cases
 ~~~~~~~~~~~~~~~~~~~~

@@ -47,6 +47,9 @@ step bench_lock8k bash tb/run_test.sh lock8k
 # runs from random starts, which sign-off takes on the RTL only in one resets run
 step bench_random_starts bash -c 'status=0; for test in resets spi bist_fault lockloss; do for start in 1 2 3 4 5 6 7 8 ones; do bash tb/run_test.sh -s $start $test || status=1; done; done; exit $status'
 
+# the same runs on release 1.1's bench and patched RTL
+step bench_eco1_random_starts bash tests/eco1_random_starts.sh
+
 # flow through global placement
 step flow make detail_place
 step equivalence make equivalence

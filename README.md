@@ -56,7 +56,7 @@ Open for release 1.1, each with its record. Each open item of both releases also
 - A warm start into a wrong window is not certain to be reported by either loss route, in both releases, because the continual pilots can stay coherent in a window that is off by a fixed amount (review row E1). The interface manual no longer claims it and tells the host to check TPS sync after a warm start. No bench case covers it, since it takes about 600 symbols.
 - The chip testbench runs the pilot route with WAKE_ON_LOSS alone and with AUTO_REACQUIRE alone, not at all four settings, to keep the twelve runs near 40 s. The sync route runs at all four, and the unit test of the control units runs both routes at both settings of AUTO_REACQUIRE cycle by cycle (runs/122). An FFT_HOLD in tracking, which can make the decoder lose sync (review row E8), is not run.
 - The bench sum of the twelve runs is 31.8 s when each runs alone; sign-off's own figure, with four runs at a time, read 29.2 to 40.0 s in six runs on the loaded machine (runs/122).
-- The random-start runs of resets, spi, bist_fault and lockloss that CI makes for release 1.0.1 are not made for release 1.1, and the ECO level's mutants and coverage are left out of CI for its run time; both run in every whole sign-off run of the level through its gate-level and mutant checks.
+- The ECO level's mutants and coverage are left out of CI for their run time (about 11 minutes); they run in every whole sign-off run of the level. CI now makes release 1.1's random-start runs of resets, spi, bist_fault and lockloss as it does for release 1.0.1.
 - The equivalence checker gave no answer on the synthesized netlist of release 1.1 with its new bits held or hidden, so that promise rests on the unit test release_equivalence, which proves the register file and mode control module by module and checks that the core only adds the lock_loss wire (runs/123).
 - The open items of release 1.0.1 below hold for release 1.1 as well, survivors 31 and 108 among them.
 
@@ -111,7 +111,7 @@ The tools that the project needs are the sign-off command `signoff` (the project
 
 | Command | What it does |
 |---|---|
-| `make test` | everything that CI runs: the model check, the unit tests (the proofs of two mutants among them), the layer check's test layouts, sign-off of lock, design, bench, mutants and coverage, the ECO's patch on a fresh copy of the sources and sign-off of its lock, design and bench, the 8K acquisition to a decoded TPS block (tb/run_test.sh lock8k), the resets, spi, bist_fault and lockloss runs from nine start states, the flow through detailed placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and the placed-design and floorplan checks |
+| `make test` | everything that CI runs: the model check, the unit tests (the proofs of two mutants among them), the layer check's test layouts, sign-off of lock, design, bench, mutants and coverage, the ECO's patch on a fresh copy of the sources and sign-off of its lock, design and bench, its resets, spi, bist_fault and lockloss runs from nine start states, the 8K acquisition to a decoded TPS block (tb/run_test.sh lock8k), the resets, spi, bist_fault and lockloss runs from nine start states, the flow through detailed placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and the placed-design and floorplan checks |
 | `make gds` | the chip from synthesis to build/tpsmon/final.gds, each stage rerun only when the content of its inputs changed |
 | `make signoff` | the GDS of both levels, then for each the whole sign-off run and the project's own checks on it; `SIGNOFF_ARGS=--record` records the runs' figures in runs/signoff.csv |
 | `make checks`, `make checks_eco1` | the project's own checks (doc/checks.rst), with the equivalence of the routed netlist, on the release or on the ECO level |
