@@ -120,17 +120,20 @@ check_place: $(BUILD)/4_place.def
 
 # The whole sign-off from a clean checkout: both levels to GDS, the ECO from the release's routed database, then
 # for each level the sign-off command and the project's own checks on the same layout, with the parasitics that
-# the command extracted. The two levels run side by side, six threads each, since a sign-off run holds about
-# 16 GB; each level's output is printed when it ends. It fails when either level fails.
+# the command extracted. The levels run one after the other, eight threads each: a sign-off run holds up to 21 GB
+# and its DRC decks up to 9 GB more, so two side by side overran the machine's 47 GB. The second level runs even
+# when the first fails, and make signoff fails when either level fails.
 SIGNOFF_OUT := build/signoff/tpsmon
 ECO1_SIGNOFF_OUT := build/signoff/tpsmon_eco1
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 8
 link_parasitics = for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
     ln -sf $(abspath $(1))/parasitics/$$corner.spef $(2)/final_$${corner%%_*}.spef; done
 .PHONY: signoff_tpsmon signoff_tpsmon_eco1
 signoff: $(BUILD)/final.gds $(ECO1)/final.gds
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target signoff_tpsmon signoff_tpsmon_eco1
+	@status=0; $(MAKE) --no-print-directory signoff_tpsmon || status=1; \
+	$(MAKE) --no-print-directory signoff_tpsmon_eco1 || status=1; \
+	exit $$status
 
 signoff_tpsmon:
 	@status=0; signoff run signoff/tpsmon.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
