@@ -35,3 +35,4 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 125,tpsmon_eco1 ECO 1,signoff,8,58506,977310,56.3,1.09,0.00,0.08,,0,"tpsmon_eco1 sign-off run again alone with --record in the checkout of run 124: SIGNOFF PASS (30 passed), figures recorded; release run not made"
 126,tpsmon and tpsmon_eco1,final,8,58506,977310,56.3,,,,,,"hand-off views of both parts, LEF and pinout equal; power report, IR maps and BIST report of release 1.1"
 127,tpsmon_eco1 ECO 1,signoff,8,58506,977310,56.3,1.09,0.00,0.08,,0,"signoff run signoff/tpsmon_eco1.toml --release from a second clean checkout of 06c17ba with both layouts as run 124 built them: SIGNOFF PASS (31 passed, record within 2% of runs/signoff.csv), 60 minutes"
+128,tpsmon and tpsmon_eco1,signoff,12,58506,977310,56.3,,,,,,"make signoff SIGNOFF_ARGS=--record from a clean checkout of 06c17ba, levels side by side: both layouts rebuilt with the hashes of run 124; the tpsmon_eco1 run killed for memory 28 minutes in with no other work on the machine (its project checks pass); tpsmon stopped by hand to run the levels one after the other"
