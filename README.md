@@ -10,7 +10,7 @@ There are two releases of the part, with the same die, pinout and port timing. R
 
 ## Release 1.1
 
-**Status: signed off at the level, release run not made.** Release 1.1 is built by the scripts of commit 8f89369 on the rebuilt database of release 1.0.1. From a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record` rebuilt both levels (run 124): release 1.0.1 ended SIGNOFF PASS and every project check passed on both layouts, but the ECO level's sign-off run was killed for lack of memory. Run again alone in the same checkout with `--record` (run 125), `signoff run signoff/tpsmon_eco1.toml` ended SIGNOFF PASS with 30 checks passed (the record check writes the figures in that run), and runs/signoff.csv now holds the level's figures. The level's release run (`signoff run signoff/tpsmon_eco1.toml --release` from a second clean checkout) was not made, for lack of time in the session.
+**Status: signed off.** Release 1.1 is commit 3fe6d4a, built by its scripts on the rebuilt database of release 1.0.1. From a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record` ran the two levels one after the other (run 129): release 1.0.1 ended SIGNOFF PASS with 29 checks passed and release 1.1 SIGNOFF PASS with 30 (each level's record check has nothing to compare in a run that writes the record, and both wrote the figures that runs/signoff.csv already held), and every project check passed on both layouts. The final DEFs are those of every rebuild since run 124 (release 1.0.1 sha256 13a5766cf4b9, release 1.1 53d451056ef8). `signoff run signoff/tpsmon_eco1.toml --release`, from a second clean checkout, ended SIGNOFF PASS with 31 checks passed (run 127). That checkout was at commit 06c17ba, which differs from 3fe6d4a only in how make signoff orders the levels, a CI step, documents, run records and the wording of the project's own rows in tb/pending; every file that the run read and hashed is the same. `make handoff` then built and read back the views of both parts in the checkout of run 129, with equal LEF and pinout (run 130). The first attempts ran the levels side by side, and the ECO level's run was killed for memory each time (runs 124 and 128).
 
 ![the ECO's cells](doc/images/eco1_cells.png)
 
@@ -18,44 +18,43 @@ The 21 cells of ECO 1 (highlighted) among the register file and mode control, in
 
 The patch in eco/ changes three RTL files, the reference model, the testbench and the unit test of the control units, and make applies it to a copy of the released sources under build/tpsmon_eco1/src. The ECO script (flow/eco1_edit.tcl, flow/eco1_route.tcl, flow/eco1_final.tcl) edits the routed database of release 1.0.1 as make rebuilds it, moves and removes no cell but fill, and routes only the nets it touches. Its own bounds stand in signoff/tpsmon_eco1.toml, set from the difference of the resynthesized netlist (runs/123).
 
-The figures below come from the layout that commit 8f89369 builds and from runs 122 to 126, each named in its row. runs/signoff.csv holds the figures of release 1.0.1, which run 124 wrote again unchanged, and those of release 1.1 from run 125.
+The figures below come from the layout that commit 3fe6d4a builds and from runs 122 to 130, each named in its row. runs/signoff.csv holds the figures of release 1.0.1 as run 119 recorded them and those of release 1.1 as run 125 recorded them; run 129 wrote both again unchanged.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| setup, every mode and corner, 5% OCV | 0 ns | +1.094 ns (func, slow), +3.111 ns (shift, slow), as release 1.0.1 | sign-off slack, runs/125 | met |
-| hold, every mode and corner | 0 ns | +0.082 ns (func, fast), +0.242 ns (func, slow) | sign-off slack, runs/125 | met |
-| port budgets, clock skew at port registers, clock slew | the limits file | port skew 0.209 ns, clock skew 0.474 ns, clock slew 72 ps | sign-off sdc, clocks, runs/123; passed in runs/125 | met |
-| output loads | 10 pF on the east outputs and wake_n, 8 pF on spi_miso, in both modes | all within the pads' tables | sign-off electrical, runs/125 | met |
-| 8K transform | at most 95,000 cycles | 53,341 cycles | bench fft8k, runs/125 | met |
-| die area | at most 11,235,904 um2 | 11,235,904 um2, the outline of release 1.0.1 | sign-off goals, runs/125 | met |
-| ECO bounds | cells added at most 32, none removed or moved, nets rerouted at most 100 | 21 added, 0 removed, 0 moved, 0 resized, 63 nets rerouted | sign-off frozen and goals, runs/125 | met |
-| frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.0.1 | no change but the two new sinks on existing leaves | sign-off frozen, runs/125 | met |
-| standard-cell size | about 32,000 placed instances | 46,116 synthesized (synthesis log), 58,506 routed (final report) | runs/123, runs/125 | 83% over the plan with FFT_BUTTERFLIES = 1, as release 1.0.1 |
-| bench, coverage, gate-level simulation | sign-off bars | all pass; 98.6% of lines and 97.9% of branches | sign-off, runs/125 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 | sign-off mutants, runs/125 | met, survivors 31 and 108 as in release 1.0.1 |
-| equivalence | proof | sign-off equiv (against the resynthesized patched RTL) and rtl (against the patched RTL) pass; the project's job proves the routed netlist equal to the patched RTL | sign-off, runs/125; checks equivalence_routed, runs/124 | met |
+| setup, every mode and corner, 5% OCV | 0 ns | +1.094 ns (func, slow), +3.111 ns (shift, slow), as release 1.0.1 | sign-off slack, runs/129 | met |
+| hold, every mode and corner | 0 ns | +0.082 ns (func, fast), +0.242 ns (func, slow) | sign-off slack, runs/129 | met |
+| port budgets, clock skew at port registers, clock slew | the limits file | port skew 0.209 ns, clock skew 0.474 ns, clock slew 72 ps | sign-off sdc, clocks, runs/127; passed in runs/129 | met |
+| output loads | 10 pF on the east outputs and wake_n, 8 pF on spi_miso, in both modes | all within the pads' tables | sign-off electrical, runs/129 | met |
+| 8K transform | at most 95,000 cycles | 53,341 cycles | bench fft8k, runs/129 | met |
+| die area | at most 11,235,904 um2 | 11,235,904 um2, the outline of release 1.0.1 | sign-off goals, runs/129 | met |
+| ECO bounds | cells added at most 32, none removed or moved, nets rerouted at most 100 | 21 added, 0 removed, 0 moved, 0 resized, 63 nets rerouted | sign-off frozen and goals, runs/129 | met |
+| frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.0.1 | no change but the two new sinks on existing leaves | sign-off frozen, runs/129 | met |
+| standard-cell size | about 32,000 placed instances | 46,116 synthesized (synthesis log), 58,506 routed (final report) | runs/123, runs/129 | 83% over the plan with FFT_BUTTERFLIES = 1, as release 1.0.1 |
+| bench, coverage, gate-level simulation | sign-off bars | all pass; 98.6% of lines and 97.9% of branches | sign-off, runs/129 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 | sign-off mutants, runs/129 | met, survivors 31 and 108 as in release 1.0.1 |
+| equivalence | proof | sign-off equiv (against the resynthesized patched RTL) and rtl (against the patched RTL) pass; the project's job proves the routed netlist equal to the patched RTL | sign-off, runs/129; checks equivalence_routed, runs/129 | met |
 | release 1.0.1 behaviour with WAKE_ON_LOSS at 0 | equal at the ports in function mode but CHIP_ID and EVENTS[6] | proved for the register file and mode control with their new bits held or hidden, and the core adds only the lock_loss wire | unit test release_equivalence, runs/123 | met |
-| tracking / acquisition standard-cell power | at most 65% | 56.9% (17.47 of 30.69 mW, routed netlist, sign-off parasitics) | checks power, runs/124 | met |
-| idle / acquisition standard-cell power | at most 15% | 4.5% (1.37 mW) | checks power, runs/124 | met |
-| flip-flops behind clock gates | at least 90% | 97.5% of 7,386 | checks power, runs/124 | met |
-| SRAM enables | none in idle, none to the correlator in tracking | none and none | checks power, runs/124 | met |
-| pass-through latency, adc_clk skew | at most 4 sample clocks, 0.8 ns | 2 sample clocks, 0.461 ns slow | checks adc_skew, runs/124 | met |
-| static IR drop | 1.6% at acquisition power (2% at 1.25 times) | 0.33% on VDD, 0.47% on VSS | sign-off ir, runs/125; maps in runs/126 | met |
-| signals on Metal1 to Metal5, grid on Metal5, TopMetal1 and TopMetal2 | as release 1.0.1 | no signal wire above Metal5, straps of both nets on all three layers | checks layers, runs/124 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places | checks tm2, runs/124 | met |
-| LVS, antennas, DRC | none | LVS 26 of 26 items, no antenna violation; no DRC marker counted in any deck | sign-off lvs, antenna, drc, runs/125 | met |
-| scan | every flip-flop, chains on one clock, clk_sys chains within 10% | 7,386 flip-flops on 20 chains, clk_sys chains of 404 to 407, every chain shifts on the routed netlist | checks floorplan, scan_shift, runs/124 | met |
-| four-state reset | no control output unknown | none on the patched RTL and the routed netlist | checks reset_x, runs/124 | met |
-| BIST on the final netlist | passes, and fails on a faulty RAM | passes; the bench run bist_fault on both netlists | checks bist_netlist, runs/124; runs/126 | met |
-| hand-off LEF and pinout | equal to release 1.0.1 | equal | make handoff, runs/126 | met |
-| release run of the level | SIGNOFF PASS | not made | | open |
+| tracking / acquisition standard-cell power | at most 65% | 56.9% (17.47 of 30.69 mW, routed netlist, sign-off parasitics) | checks power, runs/129 | met |
+| idle / acquisition standard-cell power | at most 15% | 4.5% (1.37 mW) | checks power, runs/129 | met |
+| flip-flops behind clock gates | at least 90% | 97.5% of 7,386 | checks power, runs/129 | met |
+| SRAM enables | none in idle, none to the correlator in tracking | none and none | checks power, runs/129 | met |
+| pass-through latency, adc_clk skew | at most 4 sample clocks, 0.8 ns | 2 sample clocks, 0.461 ns slow | checks adc_skew, runs/129 | met |
+| static IR drop | 1.6% at acquisition power (2% at 1.25 times) | 0.33% on VDD, 0.47% on VSS | sign-off ir, runs/129; maps in runs/126 | met |
+| signals on Metal1 to Metal5, grid on Metal5, TopMetal1 and TopMetal2 | as release 1.0.1 | no signal wire above Metal5, straps of both nets on all three layers | checks layers, runs/129 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 places | checks tm2, runs/129 | met |
+| LVS, antennas, DRC | none | LVS 26 of 26 items, no antenna violation; no DRC marker counted in any deck | sign-off lvs, antenna, drc, runs/129 | met |
+| scan | every flip-flop, chains on one clock, clk_sys chains within 10% | 7,386 flip-flops on 20 chains, clk_sys chains of 404 to 407, every chain shifts on the routed netlist | checks floorplan, scan_shift, runs/129 | met |
+| four-state reset | no control output unknown | none on the patched RTL and the routed netlist | checks reset_x, runs/129 | met |
+| BIST on the final netlist | passes, and fails on a faulty RAM | passes; the bench run bist_fault on both netlists | checks bist_netlist, runs/129; bist_fault in runs/126 | met |
+| hand-off LEF and pinout | equal to release 1.0.1 | equal | make handoff, runs/130 | met |
+| release run of the level | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, figures within the record | signoff --release, runs/127 | met |
 
 Open for release 1.1, each with its record. Each open item of both releases also stands in tb/pending as a row of the project's own, with its figure and cause; no row names a sign-off check.
 
-- The level's release run was not made. Its whole sign-off run passed in run 125, in the checkout of run 124 after the first one was killed for lack of memory, when two sign-off runs, the reports of another checkout and a GDS stream shared the 47 GB of the machine (runs/124, runs/125). So `make signoff` of one clean checkout has not yet passed for both levels in one go.
 - A warm start into a wrong window is not certain to be reported by either loss route, in both releases, because the continual pilots can stay coherent in a window that is off by a fixed amount (review row E1). The interface manual no longer claims it and tells the host to check TPS sync after a warm start. No bench case covers it, since it takes about 600 symbols.
 - The chip testbench runs the pilot route with WAKE_ON_LOSS alone and with AUTO_REACQUIRE alone, not at all four settings, to keep the twelve runs near 40 s. The sync route runs at all four, and the unit test of the control units runs both routes at both settings of AUTO_REACQUIRE cycle by cycle (runs/122). An FFT_HOLD in tracking, which can make the decoder lose sync (review row E8), is not run.
-- The bench sum of the twelve runs is 31.8 s when each runs alone; sign-off's own figure, with four runs at a time, read 29.2 to 40.0 s in six runs on the loaded machine (runs/122).
+- The bench sum of the twelve runs is 31.8 s when each runs alone; sign-off's own figure, with four runs at a time, read 29.2 to 40.0 s in six runs on the loaded machine (runs/122), and 33.2 s and 29.9 s with nothing else running (runs/127, runs/129).
 - The ECO level's mutants and coverage are left out of CI for their run time (about 11 minutes); they run in every whole sign-off run of the level. CI now makes release 1.1's random-start runs of resets, spi, bist_fault and lockloss as it does for release 1.0.1.
 - The equivalence checker gave no answer on the synthesized netlist of release 1.1 with its new bits held or hidden, so that promise rests on the unit test release_equivalence, which proves the register file and mode control module by module and checks that the core only adds the lock_loss wire (runs/123).
 - The open items of release 1.0.1 below hold for release 1.1 as well, survivors 31 and 108 among them.
@@ -113,7 +112,7 @@ The tools that the project needs are the sign-off command `signoff` (the project
 |---|---|
 | `make test` | everything that CI runs: the model check, the unit tests (the proofs of two mutants among them), the layer check's test layouts, sign-off of lock, design, bench, mutants and coverage, the ECO's patch on a fresh copy of the sources and sign-off of its lock, design and bench, its resets, spi, bist_fault and lockloss runs from nine start states, the 8K acquisition to a decoded TPS block (tb/run_test.sh lock8k), the resets, spi, bist_fault and lockloss runs from nine start states, the flow through detailed placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and the placed-design and floorplan checks |
 | `make gds` | the chip from synthesis to build/tpsmon/final.gds, each stage rerun only when the content of its inputs changed |
-| `make signoff` | the GDS of both levels, then for each the whole sign-off run and the project's own checks on it; `SIGNOFF_ARGS=--record` records the runs' figures in runs/signoff.csv |
+| `make signoff` | the GDS of both levels, then for each in turn the whole sign-off run and the project's own checks on it (about three hours; two sign-off runs side by side do not fit in 47 GB); `SIGNOFF_ARGS=--record` records the runs' figures in runs/signoff.csv |
 | `make checks`, `make checks_eco1` | the project's own checks (doc/checks.rst), with the equivalence of the routed netlist, on the release or on the ECO level |
 | `make handoff`, `make pinout` | the hand-off views of both parts in build/handoff and build/handoff_eco1, the pad table doc/pinout.rst, and the check that both parts have the same LEF and pinout, from the routed chips after `make signoff` (doc/integration.rst) |
 | `make reports` | the power of the three workloads, the IR maps and the BIST run on the routed netlist (doc/checks.rst, Reports) |
