@@ -417,7 +417,7 @@ Estimated, unchecked and not signed off
 ---------------------------------------
 
 * Release 1.0.1 (commit aea1a3f) is signed off: its make signoff run (run 119) and its release run (run 120) both ended SIGNOFF PASS, and every project check passed. The views and figures of this manual are of that layout (run 121), and a later layout needs ``make handoff`` again.
-* Release 1.1 (commit 3fe6d4a) is signed off: its make signoff run (run 129) and its release run (run 127) both ended SIGNOFF PASS, and every project check passed. Its views (The two parts) come from that layout and run 129's parasitics (run 130).
+* Release 1.1 (commit 3fe6d4a) is signed off: its make signoff run (run 129) and its release run (runs 127 and 131) ended SIGNOFF PASS, and every project check passed. Its views (The two parts) come from that layout and run 129's parasitics (run 130).
 * The models cannot hold the functional bounds of rst_n and wake_n, which ignore clock latency. They time both ports against their clocks at the pads instead (Timing models), and the flat figures of Port timing govern them.
 * Only func mode has timing models. scan_en and test_mode have no arcs, and shift mode is covered by the SDC and the flat timing of the sign-off.
 * The models hold no derate, no power or current data, no input or output voltage levels of the pads and no noise data. A board flow applies its own derates, and the models agree with the flat chip only with the 5% derates of the functional constraints applied.

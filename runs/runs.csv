@@ -38,3 +38,4 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 128,tpsmon and tpsmon_eco1,signoff,12,58506,977310,56.3,,,,,,"make signoff SIGNOFF_ARGS=--record from a clean checkout of 06c17ba, levels side by side: both layouts rebuilt with the hashes of run 124; the tpsmon_eco1 run killed for memory 28 minutes in with no other work on the machine (its project checks pass); tpsmon stopped by hand to run the levels one after the other"
 129,tpsmon and tpsmon_eco1,signoff,8,58506,977310,56.3,1.09,0.00,0.08,,0,"make signoff SIGNOFF_ARGS=--record in the clean checkout of run 128 brought to 3fe6d4a, levels one after the other: tpsmon SIGNOFF PASS (29 passed) and tpsmon_eco1 SIGNOFF PASS (30 passed), runs/signoff.csv unchanged, final DEFs as run 124, every project check passes on both layouts; 170 minutes"
 130,tpsmon and tpsmon_eco1,final,8,58506,977310,56.3,,,,,,"make handoff in the checkout of run 129: views of both parts built and read back, LEF and pinout equal"
+131,tpsmon_eco1 ECO 1,signoff,8,58506,977310,56.3,1.09,0.00,0.08,,0,"signoff run signoff/tpsmon_eco1.toml --release from the second clean checkout at 3d77250 (the commit of run 129 and its records): SIGNOFF PASS (31 passed, record within 2%), 58 minutes"

@@ -10,7 +10,7 @@ There are two releases of the part, with the same die, pinout and port timing. R
 
 ## Release 1.1
 
-**Status: signed off.** Release 1.1 is commit 3fe6d4a, built by its scripts on the rebuilt database of release 1.0.1. From a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record` ran the two levels one after the other (run 129): release 1.0.1 ended SIGNOFF PASS with 29 checks passed and release 1.1 SIGNOFF PASS with 30 (each level's record check has nothing to compare in a run that writes the record, and both wrote the figures that runs/signoff.csv already held), and every project check passed on both layouts. The final DEFs are those of every rebuild since run 124 (release 1.0.1 sha256 13a5766cf4b9, release 1.1 53d451056ef8). `signoff run signoff/tpsmon_eco1.toml --release`, from a second clean checkout, ended SIGNOFF PASS with 31 checks passed (run 127). That checkout was at commit 06c17ba, which differs from 3fe6d4a only in how make signoff orders the levels, a CI step, documents, run records and the wording of the project's own rows in tb/pending; every file that the run read and hashed is the same. `make handoff` then built and read back the views of both parts in the checkout of run 129, with equal LEF and pinout (run 130). The first attempts ran the levels side by side, and the ECO level's run was killed for memory each time (runs 124 and 128).
+**Status: signed off.** Release 1.1 is commit 3fe6d4a, built by its scripts on the rebuilt database of release 1.0.1. From a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record` ran the two levels one after the other (run 129): release 1.0.1 ended SIGNOFF PASS with 29 checks passed and release 1.1 SIGNOFF PASS with 30 (each level's record check has nothing to compare in a run that writes the record, and both wrote the figures that runs/signoff.csv already held), and every project check passed on both layouts. The final DEFs are those of every rebuild since run 124 (release 1.0.1 sha256 13a5766cf4b9, release 1.1 53d451056ef8). `signoff run signoff/tpsmon_eco1.toml --release`, from a second clean checkout of the same commit with its run records (3d77250), ended SIGNOFF PASS with 31 checks passed (run 131), as it had at 06c17ba (run 127). `make handoff` then built and read back the views of both parts in the checkout of run 129, with equal LEF and pinout (run 130). The first attempts ran the levels side by side, and the ECO level's run was killed for memory each time (runs 124 and 128).
 
 ![the ECO's cells](doc/images/eco1_cells.png)
 
@@ -18,7 +18,7 @@ The 21 cells of ECO 1 (highlighted) among the register file and mode control, in
 
 The patch in eco/ changes three RTL files, the reference model, the testbench and the unit test of the control units, and make applies it to a copy of the released sources under build/tpsmon_eco1/src. The ECO script (flow/eco1_edit.tcl, flow/eco1_route.tcl, flow/eco1_final.tcl) edits the routed database of release 1.0.1 as make rebuilds it, moves and removes no cell but fill, and routes only the nets it touches. Its own bounds stand in signoff/tpsmon_eco1.toml, set from the difference of the resynthesized netlist (runs/123).
 
-The figures below come from the layout that commit 3fe6d4a builds and from runs 122 to 130, each named in its row. runs/signoff.csv holds the figures of release 1.0.1 as run 119 recorded them and those of release 1.1 as run 125 recorded them; run 129 wrote both again unchanged.
+The figures below come from the layout that commit 3fe6d4a builds and from runs 122 to 131, each named in its row. runs/signoff.csv holds the figures of release 1.0.1 as run 119 recorded them and those of release 1.1 as run 125 recorded them; run 129 wrote both again unchanged.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -48,7 +48,7 @@ The figures below come from the layout that commit 3fe6d4a builds and from runs 
 | four-state reset | no control output unknown | none on the patched RTL and the routed netlist | checks reset_x, runs/129 | met |
 | BIST on the final netlist | passes, and fails on a faulty RAM | passes; the bench run bist_fault on both netlists | checks bist_netlist, runs/129; bist_fault in runs/126 | met |
 | hand-off LEF and pinout | equal to release 1.0.1 | equal | make handoff, runs/130 | met |
-| release run of the level | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, figures within the record | signoff --release, runs/127 | met |
+| release run of the level | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, figures within the record | signoff --release, runs/127 and runs/131 | met |
 
 Open for release 1.1, each with its record. Each open item of both releases also stands in tb/pending as a row of the project's own, with its figure and cause; no row names a sign-off check.
 
