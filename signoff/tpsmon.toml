@@ -1,6 +1,12 @@
 include = "signoff/tpsmon.limits.toml"
 design = "design.json"
 
+# Every tool's time-out at twice its default. The longest gate-level run, lockloss on the final netlist, took
+# about 900 s of one core here and needs about 1,000 s on another machine of the same kind, against the default
+# 20 minutes; at 40 minutes it ends within two thirds of its time-out on a slower or busier machine as well.
+# The bench of this level is frozen, so the time-out and not the run is changed.
+patience = 2
+
 [files]
 synth = "build/tpsmon/synth.v"
 def = "build/tpsmon/final.def"

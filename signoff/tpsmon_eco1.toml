@@ -2,6 +2,12 @@ include = "signoff/tpsmon_eco1.limits.toml"
 # the released sources with the ECO's patch, as make eco1_src writes them
 design = "build/tpsmon_eco1/src/design.json"
 
+# Every tool's time-out at twice its default. The longest gate-level run, lockloss on the final netlist, took
+# 1,160 s of one core here under a sign-off run's load and 1,227 s alone on another machine of the same kind,
+# where a busier run gave it no verdict within the default 20 minutes; at 40 minutes it ends within two thirds of
+# its time-out on a slower or busier machine as well. The chip bench keeps all its runs.
+patience = 2
+
 [files]
 synth = "build/tpsmon_eco1/synth.v"
 def = "build/tpsmon_eco1/final.def"
