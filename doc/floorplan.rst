@@ -138,3 +138,127 @@ Every flip-flop is replaced by its scan twin after the floorplan, and scan_en dr
      - clk_sys, in 18 bands of equal count from south to north, each ordered from west to east
 
 The clk_sys bands are assigned to the pairs in the order of their west pads from south to north, so that each chain runs across the core at the height of its pads. A chain never ends on a synchronizer's first stage (``*.stage1``). A mux on test_mode is inserted in front of each of the 20 demod output pads, so that test_mode selects the chain output. A falling-edge domain would take a pair of its own, after the spi_sclk chain.
+
+Compact die (release 1.2)
+-------------------------
+
+Release 1.2 (level tpsmon_compact) is release 1.1 on a smaller die, with the same pad order, pad cells and port timing. It departs from the statement of work's 53% starting utilization by design: releases 1.0.1 and 1.1 keep 53.06%, and the compact core starts at 67.6%. The area that the released core leaves free between the macros is what the compact die gives up. Its floorplan and grid scripts are its own (``flow/compact/``), and the other stage scripts are the release's, run with the settings of ``flow/compact/settings.tcl`` read after the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0.1 and 1.1
+     - Release 1.2
+   * - die
+     - 3,352 x 3,352 um, 11.236 mm2
+     - 3,050 x 3,050 um, 9.3025 mm2
+   * - core
+     - 2,641.44 x 2,642.22 um, 6.979 mm2
+     - 2,339.52 x 2,339.82 um, 5.474 mm2
+   * - RAM and synthesized standard cells
+     - 3.703 mm2
+     - 3.702 mm2 (release 1.1's netlist)
+   * - starting utilization
+     - 53.06%
+     - 67.6%
+
+The die follows from the 355.2 um between core edge and die edge, which holds the same core ring, pads, bond pads and seal ring as the released die. The core is 4,874 sites by 619 rows. The core ring needs 29 um of the 34.9 um left on the north side, the narrowest.
+
+Pad rows
+~~~~~~~~
+
+Each pad row is 2,410 um long between the corner cells. The pads keep the released order and are spread evenly with I/O fillers in every gap, so the gaps are whole micrometres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads
+     - Gap between pads (um)
+     - Bond pad spacing (um)
+   * - west
+     - 25
+     - about 15.8
+     - about 25.8
+   * - east
+     - 27
+     - 8 or 9
+     - 18 or 19
+   * - north
+     - 13
+     - about 97.9
+     - about 107.9
+   * - south
+     - 6
+     - about 275.7
+     - about 285.7
+
+adc_clk, demod_clk and clk_sys stay near the middle of their edges, as on the released die.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The FFT bank keeps its inner geometry. Its four strip columns are placed as on the released die, from the east core edge less the demod column, with every pin edge on a 7.2 um gcell edge counted from the die origin (x 1,288.8, 1,418.4, 2,102.4 and 2,232.0 um on the die). The bank is 1,616.1 um wide with 11.08 um between the back-to-back strips, and 1,869.0 um tall with the 300 um butterfly band. That leaves a demod column of 126.3 um on the east, a north band of 470.9 um and a west region of 597.1 um.
+
+Three correlator strips need 2,353 um standing, more than the 2,339.8 um core height. The two delay RAMs therefore stand on the west core edge as before, and the window RAM lies flat in the north-west corner with its pins facing south, onto the pocket above the delay RAMs where the correlator's window logic sits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place (core origin, um)
+     - Orientation
+   * - correlator delay 0 and delay 1
+     - west core edge, x 0, y 0 and 894.48 (110 um apart)
+     - R90, pins into the west channel
+   * - correlator window
+     - north-west corner, x 0, y 2,003.36, flush with the north core edge
+     - R0, pins facing south
+   * - fft banks 4 to 7 (buffer B)
+     - south core edge, x 597.14 to 2,213.26
+     - R90, R270, R90, R270
+   * - fft banks 0 to 3 (buffer A)
+     - y 1,084.48, above buffer B and the butterfly band
+     - R90, R270, R90, R270
+   * - pilot RAM
+     - north core edge, x 1,560
+     - R0, pins facing south
+   * - root clock gates
+     - one row 40 um below the north core edge, centred under clk_sys
+     - standard cells, fixed
+
+The regions that follow are these. The west channel between the delay strips and buffer B is 260.7 um wide, as on the released die. The pocket between delay 1 (top at y 1,678.96) and the window RAM is 324.4 um tall and 336.5 um wide. Between the window RAM's lower edge (y 2,003.36) and the top of buffer A (y 1,868.96) a passage of 134.4 um and 187.3 um long carries every net between the west region and the north band, and the read registers of the window RAM that lie east of the west region. Rows are cut 10 um around every macro, as on the released die, so the passage keeps 114.4 um of rows. The channel mouths, the closed gap between back-to-back strips and the demod column's fence are the released ones.
+
+About 0.70 mm2 of the 0.97 mm2 of routed standard cells lie outside the FFT bank: the correlator and rotator take about 0.42 mm2, and the pilot engine, TPS decoder and control about 0.28 mm2. The west region, the pocket, the passage and the north band give them about 1.20 mm2 of rows, a density of about 58% against about 23% on the released die. The FFT bank's own rows stay at about a third. The free rows of the demod column (about 0.26 mm2) are the nearest relief for control logic.
+
+Pass criteria of the trial placements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each arrangement is laid out through global routing and judged by these criteria, set before the first trial, beside its congestion map and its worst paths. Detailed routing starts only on an arrangement that meets all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Pass
+     - Measured by
+   * - global-route overflow
+     - none on the die (no GRT-9010 demand over capacity), and no gcell in the passage or the FFT channels above 100% in the routing heat map
+     - the global_route stage's log and the congestion map of the repaired placement
+   * - peak placement density
+     - no 50 um square of free rows above 90% cell area after detailed placement
+     - ``flow/density.tcl`` on the detailed placement
+   * - worst slack at placement
+     - setup slack of at least +0.3 ns at the slow corner after detailed placement, and no setup or hold miss after the global route's repair
+     - the detailed placement and global route logs (the released die had +0.97 and +0.99 ns)
+
+Power grid
+~~~~~~~~~~
+
+The grid is the released one. The flat window RAM has its Metal4 supply pins running north to south, so it is strapped like the pilot RAM: Metal5 straps of 1.6 um at 15.12 um pitch cross it and are joined to its pins and to the TopMetal1 straps. No signal drops through it, since its Metal4 and below are the RAM's and its Metal5 is the straps'. TopMetal2 straps stay exactly 5 um wide, and the TopMetal2 check measures TM2.bR on every TopMetal2 shape of the GDS, the ring and pad connections included.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are those of the released die: one adc_clk and one spi_sclk chain, and 18 clk_sys chains in bands of equal count from south to north, each ordered from west to east and assigned to the pad pairs in the order of their west pads.
