@@ -5,11 +5,15 @@ include checks/reports.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/compact.mk
 
 BUILD := build/tpsmon
 PICTURES := build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
+# a level with a floorplan of its own names its settings here, and the layout scripts read them after the release's
+FLOW_LEVEL_SETTINGS ?=
+export FLOW_LEVEL_SETTINGS
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place report check_place signoff pictures test clean FORCE
@@ -26,7 +30,7 @@ endef
 
 define run_stage
 	@echo "$(1): started $$(date +%T)"
-	@start=$$(date +%s); $(PNR) flow/$(1).tcl > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; exit 1; }; \
+	@start=$$(date +%s); $(PNR) $(or $(3),flow/$(1).tcl) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; exit 1; }; \
 	    echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
@@ -42,11 +46,12 @@ $(BUILD)/synth.v: $(BUILD)/synth.hash
 synth: $(BUILD)/synth.v
 
 # floorplan
-FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FLOORPLAN_SCRIPT) $(FLOW_COMMON)
 $(BUILD)/1_floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR))
 $(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.hash
-	$(call run_stage,floorplan,1_floorplan)
+	$(call run_stage,floorplan,1_floorplan,$(FLOORPLAN_SCRIPT))
 floorplan: $(BUILD)/1_floorplan.def
 
 # scan flip-flops, before the grid
@@ -58,11 +63,12 @@ $(BUILD)/2_scan_swap.def: $(BUILD)/2_scan_swap.hash
 scan_swap: $(BUILD)/2_scan_swap.def
 
 # power grid
-PDN_INPUTS := $(BUILD)/2_scan_swap.def flow/pdn.tcl $(FLOW_COMMON)
+PDN_SCRIPT ?= flow/pdn.tcl
+PDN_INPUTS := $(BUILD)/2_scan_swap.def $(PDN_SCRIPT) $(FLOW_COMMON)
 $(BUILD)/3_pdn.hash: $(PDN_INPUTS) FORCE
 	$(call stamp,$(PDN_INPUTS),$(PNR))
 $(BUILD)/3_pdn.def: $(BUILD)/3_pdn.hash
-	$(call run_stage,pdn,3_pdn)
+	$(call run_stage,pdn,3_pdn,$(PDN_SCRIPT))
 pdn: $(BUILD)/3_pdn.def
 
 # global placement

@@ -1,7 +1,7 @@
 BUILD ?= build/tpsmon
 PICTURES ?= build/flow
 FLOW_COMMON ?= flow/settings.tcl flow/load.tcl
-BACKEND := build/backend
+BACKEND ?= build/backend
 KLAYOUT ?= klayout
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
@@ -66,7 +66,7 @@ $(BUILD)/final.def: $(BUILD)/final.hash
 final: $(BUILD)/final.def
 
 # stream with seal ring and fill
-GDS_INPUTS := $(BUILD)/final.def flow/gds.py flow/settings.tcl
+GDS_INPUTS := $(BUILD)/final.def flow/gds.py flow/settings.tcl $(FLOW_LEVEL_SETTINGS)
 $(BUILD)/gds.hash: $(GDS_INPUTS) FORCE
 	$(call stamp,$(GDS_INPUTS),$(KLAYOUT))
 $(BUILD)/final.gds: $(BUILD)/gds.hash

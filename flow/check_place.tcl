@@ -7,7 +7,7 @@ if {[info exists ::env(CHECK_SDC)]} {
 set failures {}
 
 # every constraint matches something
-set sdc_log build/tpsmon/check_place_sdc.log
+set sdc_log $build_dir/check_place_sdc.log
 sta::redirect_file_begin $sdc_log
 read_sdc $sdc_file
 sta::redirect_file_end
@@ -22,7 +22,7 @@ source $rc_script
 estimate_parasitics -placement
 
 # every endpoint is constrained
-set setup_log build/tpsmon/check_place_setup.log
+set setup_log $build_dir/check_place_setup.log
 sta::redirect_file_begin $setup_log
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 sta::redirect_file_end

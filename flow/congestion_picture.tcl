@@ -4,7 +4,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-set picture_dir [file normalize [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : "build/flow"}]]
+set picture_dir [file normalize [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : $picture_dir}]]
 read_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build_dir/8_repair.def"}]
 
 # the global-route stage's layers and adjustment; the map is this router's, on the repaired placement

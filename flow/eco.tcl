@@ -20,7 +20,7 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-set spef build/backend/11_eco.spef
+set spef $backend_dir/11_eco.spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
@@ -92,8 +92,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $load_misses > 0} {
 
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 \
-        -output_drc build/backend/eco_drc.rpt -verbose 1
-    check_antennas -report_file build/backend/eco_antenna.rpt
+        -output_drc $backend_dir/eco_drc.rpt -verbose 1
+    check_antennas -report_file $backend_dir/eco_antenna.rpt
 
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect

@@ -18,8 +18,8 @@ source $rc_script
 save_checkpoint final
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/backend/final.spef
-read_spef build/backend/final.spef
+write_spef $backend_dir/final.spef
+read_spef $backend_dir/final.spef
 
 # figures
 set cells 0
@@ -46,4 +46,4 @@ report_clock_skew
 report_clock_latency
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_antennas
-drt::check_drc -output_file build/backend/final_drc.rpt
+drt::check_drc -output_file $backend_dir/final_drc.rpt

@@ -29,8 +29,8 @@ set_global_routing_layer_adjustment Metal5 0.05
 
 # The router stops where no free track is left. Demand over the adjusted capacity alone is reported (GRT-9010)
 # and listed, edge by edge, in the congestion report.
-file mkdir build/backend
-global_route -congestion_report_file build/backend/congestion.rpt -congestion_iterations 100 -verbose
+file mkdir $backend_dir
+global_route -congestion_report_file $backend_dir/congestion.rpt -congestion_iterations 100 -verbose
 
 # setup and hold on the global routes
 estimate_parasitics -global_routing

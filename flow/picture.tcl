@@ -10,7 +10,7 @@ proc draw {stage} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/StdCells/*" visible true
-    save_image -resolution 2.0 [file normalize build/flow/$stage.png]
+    save_image -resolution 2.0 [file normalize $::picture_dir/$stage.png]
 
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Layers/Metal4" visible true
@@ -21,7 +21,7 @@ proc draw {stage} {
     gui::set_display_controls "Nets/Power" visible true
     gui::set_display_controls "Nets/Ground" visible true
     gui::set_display_controls "Instances/StdCells/*" visible false
-    save_image -resolution 2.0 [file normalize build/flow/${stage}_grid.png]
+    save_image -resolution 2.0 [file normalize $::picture_dir/${stage}_grid.png]
 }
 
 gui::show "draw $stage" false

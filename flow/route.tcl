@@ -20,11 +20,11 @@ global_connect
 check_placement -verbose
 
 set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 \
-    -output_drc build/backend/route_drc.rpt -verbose 1]
+    -output_drc $backend_dir/route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # antennas the router left: diodes need room, so the fillers come out around the repair
-set antenna_nets [check_antennas -report_file build/backend/route_antenna.rpt]
+set antenna_nets [check_antennas -report_file $backend_dir/route_antenna.rpt]
 if {$antenna_nets > 0} {
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10
@@ -33,15 +33,15 @@ if {$antenna_nets > 0} {
     global_connect
     check_placement -verbose
     detailed_route {*}$route_args
-    check_antennas -report_file build/backend/route_antenna.rpt
+    check_antennas -report_file $backend_dir/route_antenna.rpt
 }
 
 save_checkpoint 10_route
 
 # figures on extracted wires at the slow corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/backend/10_route.spef
-read_spef build/backend/10_route.spef
+write_spef $backend_dir/10_route.spef
+read_spef $backend_dir/10_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -25,6 +25,8 @@ set rc_script $platform/setRC.tcl
 
 set top tpsmon_chip
 set build_dir build/tpsmon
+set backend_dir build/backend
+set picture_dir build/flow
 set thread_count 8
 
 # cells kept out of synthesis and repair
@@ -117,3 +119,8 @@ set scan_mux_cell sg13g2_mux2_2
 set sync_first_stage *.stage1*
 set scan_buffer_cell sg13g2_buf_8
 set scan_fanout 8
+
+# another level's settings over these, for a level with a floorplan of its own
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+}
