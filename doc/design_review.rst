@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case. The table keeps the case, its severity, the fix that the plan took (or the reason for none) and the test or run that covers it. Findings R1 to R12 come from the first review and S1 to S4 from the second. L1 and L2 were found later, on the routed chip. E1 to E10 come from the review of ECO 1 (release 1.1), which two reviewers made from the specification and the change before the patch was written. They worked the cases of the change cycle by cycle against the released RTL, and ran the project's unit models for E1, E5 and E8. Every fix of E1 to E10 is in the documents, and none changed the patch.
+The plan was reviewed twice before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case. The table keeps the case, its severity, the fix that the plan took (or the reason for none) and the test or run that covers it. Findings R1 to R12 come from the first review and S1 to S4 from the second. L1 and L2 were found later, on the routed chip. E1 to E10 come from the review of ECO 1 (release 1.1), which two reviewers made from the specification and the change before the patch was written. They worked the cases of the change cycle by cycle against the released RTL, and ran the project's unit models for E1, E5 and E8. Every fix of E1 to E10 is in the documents, and none changed the patch. C1 to C5 come from the review of the compact die (release 1.2), made from the requirements, the plan, the released floorplan and the chip's limits while the plan still named a 3,000 um die. C6 to C9 come from a second review of the compact die by a reviewer with no part in it, who had only the requirements, the plan, the floorplan document with its section on the compact die, the specification and the level's limits, and worked the cases by hand before the first trial placement.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,48 @@ The plan was reviewed twice before design work by reviewers who had only the req
      - low
      - The register manual requires reserved bits to be written as 0, and the integration manual repeats it for CONTROL.
      - bench run test=spi of release 1.1: 0xFFFF written to CONTROL reads back 0x007F
+   * - C1
+     - The 3.703 mm2 of RAM and cells need a 6.99 mm2 core at 53%, which is a 3,354 um die. No die within the compact outline starts at the statement of work's 53%, and a floorplan check with the level's own figure would hide the difference.
+     - high
+     - No change to the target: releases 1.0.1 and 1.1 keep 53% and stay signed off at it, and release 1.2 departs from it by design. The specification, the floorplan document and the README give both figures (53.06% and 67.6%), and the floorplan check reports both.
+     - floorplan check on each level; sign-off's die_area goal on tpsmon_compact
+   * - C2
+     - At 3,000 um about 0.70 mm2 of cells outside the FFT bank had about 1.0 mm2 of rows, and every net between the west region and the north band crossed 84 um between the flat window RAM and FFT buffer A.
+     - medium
+     - The die is 3,050 um, which widens that passage to 130.1 um, and the trial placements were given pass criteria before they ran (overflow in the passage and channels, peak density, worst slack).
+     - run 136: the first trial, passage at most 64.7% in the routing heat map, no global-route overflow, peak density 71.3%
+   * - C3
+     - The compact level needs a flat RAM and its straps. Turning the released floorplan and grid scripts into settings would edit the frozen design's scripts, and CI, which stops at global placement, would not see a moved strap or route of release 1.0.1.
+     - medium
+     - The compact level has its own floorplan and grid scripts, and the released scripts learn only folder names and a hook for a level's settings. CI rebuilds both released final DEFs and compares their SHA-256 with run 129's at every commit.
+     - CI step released_layouts, which failed on a copy with another TopMetal2 strap pitch (run 137)
+   * - C4
+     - Under make -j the compact level's flow and sign-off could start beside the chip's, and two sign-off runs of 17 to 21 GB already overran 47 GB. One after the other, three levels take three to five hours.
+     - medium
+     - make signoff runs one level's sign-off at a time, the compact level is iterated with its own sign-off alone, and the release run is planned at about five hours.
+     - the clean-checkout make signoff of release 1.2 with its time and peak memory in runs/ (not yet run)
+   * - C5
+     - The floorplan check holds every 1024x64 RAM to R90 or R270, so the flat window RAM of the compact level fails it.
+     - low
+     - Macro places and orientations are settings of the level, beside its starting utilization.
+     - floorplan check on each level, and on a compact floorplan with one RAM turned, which must fail
+   * - C6
+     - The west channel is 260.7 um, not the released 563.1 um, so the west region holds 0.62 mm2 of rows against 1.53 mm2. If the correlator and rotator stayed beside their RAMs they would fill it to 68%, and the stated 58% holds only on average with the north band.
+     - medium
+     - No change to the floorplan. The document gives the width and each region's rows, and the trial criteria gained a limit of 65% on the west region's density before the first trial.
+     - run 136: west region and pocket at 45.2% after detailed placement
+   * - C7
+     - The free rows and densities were on different bases: the regions named hold 1.30 mm2 of rows and not 1.20, the released 23% counted the demod column, and that column is 0.22 mm2 and not 0.26.
+     - low
+     - The document quotes each region's rows and cells as measured on the first trial's detailed placement.
+     - run 136, density report by region
+   * - C8
+     - The window RAM's 350 pins lay on die y 2,358.56, 4.2 um into a gcell row, which then kept only 58% of its horizontal tracks at the top of the passage, the case that caused the released die's last overflows.
+     - low
+     - The window RAM's pin edge is on a gcell edge (die y 2,354.4). The passage becomes 130.1 um with 110.1 um of rows.
+     - run 136: no gcell of the passage above 64.7% in the routing heat map
+   * - C9
+     - The statement of work fixes the outline at RTL freeze at 53% starting utilization, and the compact die starts at 67.6% with an outline set after freeze.
+     - low
+     - As C1: the README and the specification list release 1.2 as a departure with both figures.
+     - README, release 1.2 row

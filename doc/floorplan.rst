@@ -213,7 +213,7 @@ Three correlator strips need 2,353 um standing, more than the 2,339.8 um core he
      - west core edge, x 0, y 0 and 894.48 (110 um apart)
      - R90, pins into the west channel
    * - correlator window
-     - north-west corner, x 0, y 2,003.36, flush with the north core edge
+     - north-west corner, x 0, y 1,999.08, its pin edge on a gcell edge (y 2,354.4 on the die)
      - R0, pins facing south
    * - fft banks 4 to 7 (buffer B)
      - south core edge, x 597.14 to 2,213.26
@@ -228,9 +228,43 @@ Three correlator strips need 2,353 um standing, more than the 2,339.8 um core he
      - one row 40 um below the north core edge, centred under clk_sys
      - standard cells, fixed
 
-The regions that follow are these. The west channel between the delay strips and buffer B is 260.7 um wide, as on the released die. The pocket between delay 1 (top at y 1,678.96) and the window RAM is 324.4 um tall and 336.5 um wide. Between the window RAM's lower edge (y 2,003.36) and the top of buffer A (y 1,868.96) a passage of 134.4 um and 187.3 um long carries every net between the west region and the north band, and the read registers of the window RAM that lie east of the west region. Rows are cut 10 um around every macro, as on the released die, so the passage keeps 114.4 um of rows. The channel mouths, the closed gap between back-to-back strips and the demod column's fence are the released ones.
+The window RAM's pin edge lies on a gcell edge, as the FFT strips' do, and not 4.2 um into a gcell row, where that row would keep only 58% of its horizontal tracks under 350 pins. The regions that follow are these. The west channel between the delay strips and buffer B is 260.7 um wide, against 563.1 um on the released die, where the FFT bank started 302 um further east. The pocket between delay 1 (top at y 1,678.96) and the window RAM is 320.1 um tall and 336.5 um wide. Between the window RAM's lower edge (y 1,999.08) and the top of buffer A (y 1,868.96) a passage of 130.1 um and 187.3 um long carries every net between the west region and the north band, and the read registers of the window RAM that lie east of the west region. Rows are cut 10 um around every macro, as on the released die, so the passage keeps 110.1 um of rows. The channel mouths, the closed gap between back-to-back strips and the demod column's fence are the released ones.
 
-About 0.70 mm2 of the 0.97 mm2 of routed standard cells lie outside the FFT bank: the correlator and rotator take about 0.42 mm2, and the pilot engine, TPS decoder and control about 0.28 mm2. The west region, the pocket, the passage and the north band give them about 1.20 mm2 of rows, a density of about 58% against about 23% on the released die. The FFT bank's own rows stay at about a third. The free rows of the demod column (about 0.26 mm2) are the nearest relief for control logic.
+About 0.70 mm2 of the 0.97 mm2 of routed standard cells belong to units outside the FFT bank: the correlator and rotator about 0.42 mm2, and the pilot engine, TPS decoder and control about 0.28 mm2. The rows that the cut macros leave were measured on the detailed placement of the first trial (run 136), with the cell area that placement put there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (die coordinates, um)
+     - Rows (mm2)
+     - Cells after detailed placement (mm2)
+     - Density
+   * - west region and pocket (x 355 to 952, y 355 to 2,354)
+     - 0.614
+     - 0.278
+     - 45.2%
+   * - passage (x 952 to 1,140, y 2,224 to 2,354)
+     - 0.020
+     - 0.010
+     - 52.5%
+   * - north band (x 952 to 2,695, y 2,224 to 2,695)
+     - 0.674
+     - 0.281
+     - 41.7%
+   * - FFT bank (x 952 to 2,568, y 355 to 2,224)
+     - 0.795
+     - 0.349
+     - 43.9%
+   * - demod column (x 2,568 to 2,695)
+     - 0.279
+     - 0.001
+     - 0.5%
+   * - whole core
+     - 2.303
+     - 0.909
+     - 39.5%
+
+If the correlator and rotator stayed beside their RAMs and the west pads, they alone would fill the west region and pocket to 68%. Placement spreads them instead: part of the rotator and of the correlator's arithmetic lies in the butterfly band and the north band, whose nets then cross the passage or the band. The free rows of the demod column are the nearest relief for control logic.
 
 Pass criteria of the trial placements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,13 +279,18 @@ Each arrangement is laid out through global routing and judged by these criteria
      - Measured by
    * - global-route overflow
      - none on the die (no GRT-9010 demand over capacity), and no gcell in the passage or the FFT channels above 100% in the routing heat map
-     - the global_route stage's log and the congestion map of the repaired placement
+     - the global_route stage's log and the congestion map of the repaired placement (``make compact_congestion``)
    * - peak placement density
      - no 50 um square of free rows above 90% cell area after detailed placement
      - ``flow/density.tcl`` on the detailed placement
+   * - density of the west region
+     - at most 65% cell area over the rows of the west region and pocket after detailed placement
+     - ``flow/density.tcl`` with that region
    * - worst slack at placement
      - setup slack of at least +0.3 ns at the slow corner after detailed placement, and no setup or hold miss after the global route's repair
      - the detailed placement and global route logs (the released die had +0.97 and +0.99 ns)
+
+A channel is taken as the gcells between two facing pin edges. The gcell column that lies over a strip's own pin edge holds its pin access and read above 100% in the heat map on the released die too (204 gcells, the hottest 108.8%), which routed without a violation, so that column is reported beside the criterion and not judged by it. This reading was written down after the first trial, from the released die's map (run 136).
 
 Power grid
 ~~~~~~~~~~

@@ -16,4 +16,4 @@ $(addprefix compact_,$(COMPACT_STAGES)): compact_%: $(ECO1_SRC)/design.json
 # peak cell density of a placement, in 50 um squares
 density_%: $(BUILD)/%.def
 	@DENSITY_STAGE=$* $(PNR) flow/density.tcl > $(BUILD)/density_$*.log 2>&1 || { tail -n 20 $(BUILD)/density_$*.log; exit 1; }
-	@grep -E '^(density|peak)' $(BUILD)/density_$*.log
+	@grep -E '^(density|peak|region)' $(BUILD)/density_$*.log

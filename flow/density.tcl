@@ -62,3 +62,32 @@ foreach square [lrange $squares 0 9] {
     puts [format "density: %.1f%% at x %d to %d, y %d to %d um" [expr {100 * $ratio}] $x [expr {$x + 50}] $y [expr {$y + 50}]]
 }
 puts [format "peak density %.1f%%, %d squares above %.0f%%" [expr {100 * [lindex $squares 0 0]}] $over [expr {100 * $limit}]]
+
+# average density of named regions, "NAME X0 Y0 X1 Y1" in um, separated by semicolons
+if {[info exists ::env(DENSITY_REGIONS)]} {
+    foreach region [split $::env(DENSITY_REGIONS) ";"] {
+        lassign $region name x0 y0 x1 y1
+        set row_area 0.0
+        set cell_area 0.0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set w [expr {min([$box xMax], $x1 * $dbu) - max([$box xMin], $x0 * $dbu)}]
+            set h [expr {min([$box yMax], $y1 * $dbu) - max([$box yMin], $y0 * $dbu)}]
+            if {$w > 0 && $h > 0} {
+                set row_area [expr {$row_area + double($w) * $h}]
+            }
+        }
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![$master isCore] || [string match sg13g2_fill_* [$master getName]]} continue
+            set box [$inst getBBox]
+            set w [expr {min([$box xMax], $x1 * $dbu) - max([$box xMin], $x0 * $dbu)}]
+            set h [expr {min([$box yMax], $y1 * $dbu) - max([$box yMin], $y0 * $dbu)}]
+            if {$w > 0 && $h > 0} {
+                set cell_area [expr {$cell_area + double($w) * $h}]
+            }
+        }
+        puts [format "region %s: %.3f mm2 of cells in %.3f mm2 of rows, %.1f%%" $name [expr {$cell_area / $dbu / $dbu / 1e6}] \
+            [expr {$row_area / $dbu / $dbu / 1e6}] [expr {$row_area > 0 ? 100 * $cell_area / $row_area : 0}]]
+    }
+}
