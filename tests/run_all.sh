@@ -57,6 +57,15 @@ step signoff_early signoff run signoff/tpsmon.toml --early build/tpsmon/6_detail
 step check_place make check_place
 step floorplan make check_floorplan PLACED_DEF=build/tpsmon/6_detail_place.def
 
+# both released layouts rebuilt to their final DEFs, which must equal the signed-off ones
+step released_layouts bash tests/released_layouts.sh
+
+# Release 1.2 on the compact die. Its sources are release 1.1's, whose bench, model and unit tests run above, so
+# only the level's own lock, design, flow and early sign-off run here.
+step signoff_compact_sources signoff run signoff/tpsmon_compact.toml --only lock,design --out build/signoff/ci_compact_sources
+step compact_flow make compact_detail_place
+step compact_signoff_early signoff run signoff/tpsmon_compact.toml --early build/tpsmon_compact/6_detail_place.def --out build/signoff/ci_compact_early
+
 echo
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
