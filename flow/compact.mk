@@ -17,3 +17,10 @@ $(addprefix compact_,$(COMPACT_STAGES)): compact_%: $(ECO1_SRC)/design.json
 density_%: $(BUILD)/%.def
 	@DENSITY_STAGE=$* $(PNR) flow/density.tcl > $(BUILD)/density_$*.log 2>&1 || { tail -n 20 $(BUILD)/density_$*.log; exit 1; }
 	@grep -E '^(density|peak|region)' $(BUILD)/density_$*.log
+
+# pictures of the compact die for the documents, scaled down from the flow's own
+.PHONY: compact_pictures
+compact_pictures: compact_final compact_report
+	@mkdir -p doc/images
+	convert $(COMPACT)/flow/6_detail_place.png -resize 800x800 -colors 64 doc/images/compact_placed.png
+	convert $(COMPACT)/flow/final.png -resize 800x800 -colors 64 doc/images/compact_routed.png

@@ -39,3 +39,6 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 129,tpsmon and tpsmon_eco1,signoff,8,58506,977310,56.3,1.09,0.00,0.08,,0,"make signoff SIGNOFF_ARGS=--record in the clean checkout of run 128 brought to 3fe6d4a, levels one after the other: tpsmon SIGNOFF PASS (29 passed) and tpsmon_eco1 SIGNOFF PASS (30 passed), runs/signoff.csv unchanged, final DEFs as run 124, every project check passes on both layouts; 170 minutes"
 130,tpsmon and tpsmon_eco1,final,8,58506,977310,56.3,,,,,,"make handoff in the checkout of run 129: views of both parts built and read back, LEF and pinout equal"
 131,tpsmon_eco1 ECO 1,signoff,8,58506,977310,56.3,1.09,0.00,0.08,,0,"signoff run signoff/tpsmon_eco1.toml --release from the second clean checkout at 3d77250 (the commit of run 129 and its records): SIGNOFF PASS (31 passed, record within 2%), 58 minutes"
+136,tpsmon_compact trial 1,global_route,4,52763,908809,70.5,0.94,0.00,0.10,0,,"compact die, first arrangement (delay RAMs standing west, window RAM flat north-west on a gcell edge): every trial criterion met; passage at most 64.7% in the heat map, peak density 71.3%, west region 45.2%, setup +0.90 ns after detailed placement"
+136,tpsmon_compact trial 1,final,4,59220,980718,71.9,0.55,0.00,0.08,,0,"routed with no router or antenna violation; signoff --only placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,structure passed 11 of 11 (setup +0.553 ns, hold +0.083 ns)"
+137,tpsmon and tpsmon_eco1,final,8,58506,977310,56.3,,,,,,"tests/released_layouts.sh: both final DEFs equal run 129's after the layout scripts learned level settings; failed on copies with place_density 0.63 (ECO edit stopped) and tm2_pitch 79.38 (both DEFs differ)"
