@@ -29,7 +29,7 @@ TYPICAL_STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2
 CHECK_NAMES := check_floorplan check_power check_scan_shift check_reset_x check_adc_skew check_utilization check_tm2 check_bist_netlist check_clock_slew \
     check_layers equivalence_routed
 
-.PHONY: checks checks_eco1 $(CHECK_NAMES)
+.PHONY: checks checks_eco1 checks_compact $(CHECK_NAMES)
 
 # every check runs even when one before it fails
 checks:
@@ -48,6 +48,17 @@ ECO1_CHECKS = CHECKS_OUT=build/checks_eco1 PENDING_PREFIX=tpsmon_eco1_ CHECK_DES
 checks_eco1:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1_src
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks $(ECO1_CHECKS)
+
+# The same checks on the compact level (release 1.2), from its own layout, release 1.1's sources and the parasitics
+# of its own sign-off, into a folder of their own.
+COMPACT_CHECKS = CHECKS_OUT=build/checks_compact PENDING_PREFIX=tpsmon_compact_ CHECK_DESIGN=$(ECO1_SRC)/design.json \
+    FLOW_LEVEL_SETTINGS=flow/compact/settings.tcl PLACED_DEF=$(COMPACT)/6_detail_place.def \
+    FLOORPLAN_DEF=$(COMPACT)/1_floorplan.def SYNTH_NETLIST=$(COMPACT)/synth.v FINAL_NETLIST=$(COMPACT)/final.v \
+    FINAL_DEF=$(COMPACT)/final.def FINAL_GDS=$(COMPACT)/final.gds FINAL_SPEF=$(COMPACT)/final_{corner}.spef \
+    POWER_SPEF=$(COMPACT)/final_typ.spef
+checks_compact:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1_src
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks $(COMPACT_CHECKS)
 
 # behavioural cells from the Liberty; the clock gates are written by hand in checks/cells
 $(CELL_MODELS): $(TYPICAL_STDCELL_LIB)
