@@ -5,6 +5,7 @@ import os
 import re
 import statistics
 import sys
+from dataclasses import dataclass
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -13,31 +14,190 @@ import layout_data
 import scan_chains
 from check_report import CheckFailed
 
-PLANNED_UTILIZATION = 53.0
+STATEMENT_OF_WORK_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 3.0
-STRIP_MASTER = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-PILOT_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-STRIPS = 11
 CHANNEL_ROWS_UM = 20.0
 CHAIN_BALANCE = 0.10
 SIGNAL_TOP_LAYER = "Metal5"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SUPPLY_PAD = re.compile(r"(iovdd|iovss|vdd|vss)_(north|south|east|west)\d+$")
+CORE_EDGES = ("north", "south", "east", "west")
+# OpenROAD's orientations by their DEF names
+ORIENTATIONS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270", "FN": "MY", "FE": "MYR90", "FS": "MX", "FW": "MXR90"}
+
+
+@dataclass
+class MacroGroup:
+    pattern: str
+    master: str
+    count: int
+    orientations: list
+    edges: list
+
+
+@dataclass
+class Level:
+    utilization: float
+    tolerance: float
+    groups: list
 
 
 def arguments(parser):
     parser.add_argument("--def", dest="def_path", help="placed DEF (default: newest placed checkpoint)")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--level-settings", help="settings of a level with a floorplan of its own, read after"
+                        " --settings as the layout scripts read FLOW_LEVEL_SETTINGS")
     parser.add_argument("--flow-dir", default="flow")
     parser.add_argument("--pads", default="doc/units/io.rst", help="document with the pad order table")
     parser.add_argument("--routed", action="store_true",
                         help="the DEF is routed: utilization is reported and not held to the placement plan")
 
 
-def newest_placed_def():
-    found = [path for path in glob.glob("build/tpsmon/*.def")
+def newest_placed_def(build_dir):
+    found = [path for path in glob.glob(os.path.join(build_dir, "*.def"))
              if re.search(r"place", os.path.basename(path))]
     return max(found, key=os.path.getmtime) if found else None
+
+
+# settings of the level
+
+def set_names(path):
+    names = set()
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)", line)
+        if match:
+            names.add(match.group(1))
+    return names
+
+
+def setter(name, paths):
+    """The last settings file that sets the variable."""
+    found = [path for path in paths if name in set_names(path)]
+    return found[-1] if found else None
+
+
+def tcl_list(text):
+    """Words of a Tcl list, with braces and backslashes resolved as Tcl resolves them."""
+    words = []
+    index = 0
+    while True:
+        while index < len(text) and text[index].isspace():
+            index += 1
+        if index == len(text):
+            return words
+        if text[index] == '"':
+            raise CheckFailed(f"quoted word in the Tcl list {text[:80]}")
+        if text[index] == "{":
+            depth = 1
+            start = index = index + 1
+            while index < len(text) and depth:
+                if text[index] == "\\":
+                    index += 1
+                elif text[index] in "{}":
+                    depth += 1 if text[index] == "{" else -1
+                index += 1
+            if depth or (index < len(text) and not text[index].isspace()):
+                raise CheckFailed(f"unbalanced braces in the Tcl list {text[:80]}")
+            words.append(text[start:index - 1])
+            continue
+        word = []
+        while index < len(text) and not text[index].isspace():
+            if text[index] == "\\" and index + 1 < len(text):
+                index += 1
+            word.append(text[index])
+            index += 1
+        words.append("".join(word))
+
+
+def tcl_match(pattern, name):
+    """Tcl's string match: * and ?, [chars] with ranges, and a backslash before a literal character."""
+    regex = []
+    index = 0
+    while index < len(pattern):
+        char = pattern[index]
+        if char == "*":
+            regex.append(".*")
+        elif char == "?":
+            regex.append(".")
+        elif char == "[":
+            end = pattern.find("]", index + 1)
+            if end < 0:
+                raise CheckFailed(f"unclosed bracket in the pattern {pattern}")
+            body = pattern[index + 1:end]
+            parts = []
+            position = 0
+            while position < len(body):
+                if position + 2 < len(body) and body[position + 1] == "-":
+                    low, high = sorted((body[position], body[position + 2]))
+                    parts.append(re.escape(low) + "-" + re.escape(high))
+                    position += 3
+                else:
+                    parts.append(re.escape(body[position]))
+                    position += 1
+            regex.append("[" + "".join(parts) + "]")
+            index = end
+        elif char == "\\" and index + 1 < len(pattern):
+            index += 1
+            regex.append(re.escape(pattern[index]))
+        else:
+            regex.append(re.escape(char))
+        index += 1
+    return re.fullmatch("".join(regex), name, re.S) is not None
+
+
+def number(settings, name):
+    try:
+        return float(settings[name])
+    except (KeyError, ValueError):
+        raise CheckFailed(f"{name} in the settings is not a number: {settings.get(name, '(not set)')}")
+
+
+def macro_group(entry):
+    words = tcl_list(entry)
+    if len(words) != 5:
+        raise CheckFailed(f"macro_places entry {{{entry}}} has {len(words)} words, not pattern, master, count,"
+                          " orientations and core edges")
+    pattern, master, count, orientations, edges = words
+    orientations, edges = tcl_list(orientations), tcl_list(edges)
+    wrong = [word for word in orientations if word not in ORIENTATIONS.values()]
+    wrong += [word for word in edges if word not in CORE_EDGES]
+    if not re.fullmatch(r"\d+", count) or not master or not orientations or wrong:
+        raise CheckFailed(f"macro_places entry {{{entry}}} is unreadable" + (f" at {', '.join(wrong)}" if wrong else ""))
+    return MacroGroup(pattern, master, int(count), orientations, edges)
+
+
+def read_level(report, settings, paths):
+    """Starting utilization and macro plan of the level, or those of the release where its settings set none."""
+    if "start_utilization" in settings:
+        utilization = number(settings, "start_utilization")
+        tolerance = number(settings, "start_utilization_tolerance")
+        report.say(f"starting utilization {utilization:g}% +- {tolerance:g} (start_utilization in"
+                   f" {setter('start_utilization', paths)}), statement of work {STATEMENT_OF_WORK_UTILIZATION:g}%")
+    else:
+        utilization, tolerance = STATEMENT_OF_WORK_UTILIZATION, UTILIZATION_TOLERANCE
+        report.say(f"starting utilization {utilization:g}% +- {tolerance:g}, the statement of work's"
+                   " (the settings set no start_utilization)")
+
+    if "macro_places" in settings:
+        groups = [macro_group(entry) for entry in tcl_list(settings["macro_places"])]
+        if not groups:
+            raise CheckFailed("macro_places in the settings is empty")
+        source = f"macro_places in {setter('macro_places', paths)}"
+    else:
+        missing = [name for name in ("corr_pattern", "fft_pattern", "ram_master", "pilot_master") if name not in settings]
+        if missing:
+            raise CheckFailed(f"no macro_places and no {', '.join(missing)} in the settings")
+        groups = [
+            MacroGroup(settings["corr_pattern"], settings["ram_master"], 3, ["R90"], ["west"]),
+            MacroGroup(settings["fft_pattern"], settings["ram_master"], 8, ["R90", "R270"], []),
+            MacroGroup("*", settings["pilot_master"], 1, ["R0"], ["north"]),
+        ]
+        source = "the release's, since the settings set no macro_places"
+    report.say(f"macro plan, {source}")
+    report.table(["pattern", "master", "count", "orientations", "core edges"],
+                 [[group.pattern, group.master, group.count, " ".join(group.orientations), " ".join(group.edges) or "-"]
+                  for group in groups])
+    return Level(utilization, tolerance, groups)
 
 
 # pad table of the pad chapter
@@ -162,7 +322,7 @@ def check_pads(report, design, masters, netlist, tracer, table):
                      figure=f"{clock} {offset / dbu:.0f} um from the middle of its edge, limit {pitch / dbu:.0f} um")
 
 
-def check_utilization(report, design, masters, key="floorplan_utilization", routed=False):
+def check_utilization(report, design, masters, key="floorplan_utilization", routed=False, level=None):
     report.say()
     report.say("utilization")
     dbu = design.dbu
@@ -198,15 +358,20 @@ def check_utilization(report, design, masters, key="floorplan_utilization", rout
         [f"standard cells ({cells})", f"{cell_area:,.0f}"],
         [f"macros ({len(macros)})", f"{macro_area:,.0f}"],
     ])
-    low, high = PLANNED_UTILIZATION - UTILIZATION_TOLERANCE, PLANNED_UTILIZATION + UTILIZATION_TOLERANCE
+    planned = level.utilization if level else STATEMENT_OF_WORK_UTILIZATION
+    tolerance = level.tolerance if level else UTILIZATION_TOLERANCE
+    plan = f"{planned:g}% +- {tolerance:g}"
+    statement = f", {STATEMENT_OF_WORK_UTILIZATION:g}% in the statement of work" if level else ""
     # a routed layout also holds the clock trees, repair buffers and antenna diodes, which the plan leaves out
     if routed:
-        report.say(f"not judged: utilization {utilization:.1f}% of a routed layout, against a plan of "
-                   f"{PLANNED_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f} for placement")
+        report.say(f"not judged: utilization {utilization:.1f}% of a routed layout, against a plan of {plan} "
+                   f"for placement{statement}")
         return core, rows, macros
-    report.check(low <= utilization <= high,
-                 f"utilization {utilization:.1f}%, planned {PLANNED_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f}",
-                 key=key, figure=f"{utilization:.1f}% of the core, planned {PLANNED_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
+    if level:
+        plan += " for the level" + statement
+    report.check(planned - tolerance <= utilization <= planned + tolerance,
+                 f"utilization {utilization:.1f}%, planned {plan}", key=key,
+                 figure=f"{utilization:.1f}% of the core, planned {plan}")
     return core, rows, macros
 
 
@@ -242,7 +407,7 @@ def facing_slab(rect, master, component, side, depth, dbu):
     return (x0, y1, x1, y1 + depth), "north"
 
 
-def check_macros(report, design, masters, settings, core, rows, macros):
+def check_macros(report, design, masters, settings, core, rows, macros, groups):
     report.say()
     report.say("macros")
     dbu = design.dbu
@@ -252,12 +417,23 @@ def check_macros(report, design, masters, settings, core, rows, macros):
     halo_dbu = round(halo * dbu)
     channel = 2 * halo + CHANNEL_ROWS_UM
 
-    strips = [n for n in macros if design.components[n].master == STRIP_MASTER]
-    pilots = [n for n in macros if design.components[n].master == PILOT_MASTER]
-    report.check(len(strips) == STRIPS, f"{len(strips)} {STRIP_MASTER} placed, planned {STRIPS}",
-                 key="floorplan_macros", figure=f"{len(strips)} 1024x64 RAMs, planned {STRIPS}")
-    report.check(len(pilots) == 1, f"{len(pilots)} {PILOT_MASTER} placed, planned 1", key="floorplan_macros",
-                 figure=f"{len(pilots)} 256x32 RAMs, planned 1")
+    # each macro in exactly one group of the plan
+    members = [[] for _ in groups]
+    strays = []
+    for name in sorted(macros):
+        master = design.components[name].master
+        found = [index for index, group in enumerate(groups)
+                 if group.master == master and tcl_match(group.pattern, name)]
+        if len(found) == 1:
+            members[found[0]].append(name)
+        else:
+            strays.append(f"{layout_data.unescape(name)} in {len(found)} groups")
+    for group, names in zip(groups, members):
+        report.check(len(names) == group.count, f"{len(names)} {group.master} matching {group.pattern},"
+                     f" planned {group.count}", key="floorplan_macros",
+                     figure=f"{len(names)} macros matching {group.pattern}, planned {group.count}")
+    report.check(not strays, "every macro in one group of the plan" + (": " + "; ".join(strays[:4]) if strays else ""),
+                 key="floorplan_macros", figure=f"{len(strays)} macros outside the plan's groups")
 
     cells = [(name, layout_data.placed_rect(c, masters[c.master], dbu))
              for name, c in design.components.items()
@@ -265,13 +441,17 @@ def check_macros(report, design, masters, settings, core, rows, macros):
     rows_summary = []
     keepout_faults = []
     orientation_faults = []
+    place_faults = []
     channel_faults = []
+    group_of = {name: group for group, names in zip(groups, members) for name in names}
     for name in sorted(macros):
+        group = group_of.get(name)
         component = design.components[name]
         master = masters[component.master]
         rect = macros[name]
+        label = layout_data.unescape(name)
         if component.status not in ("PLACED", "FIXED", "COVER"):
-            orientation_faults.append(f"{name} is not placed")
+            orientation_faults.append(f"{label} is not placed")
             continue
 
         # keep-out: rows cut, no cell inside, or a halo or blockage that covers it
@@ -282,29 +462,39 @@ def check_macros(report, design, masters, settings, core, rows, macros):
         row_hits = sum(1 for row in rows if layout_data.overlap(row, zone))
         cell_hits = [c for c, r in cells if layout_data.overlap(r, zone)]
         if cell_hits or (row_hits and not covered):
-            keepout_faults.append(f"{name}: {row_hits} rows and {len(cell_hits)} cells within {halo:g} um")
+            keepout_faults.append(f"{label}: {row_hits} rows and {len(cell_hits)} cells within {halo:g} um")
 
-        # orientation
-        rotated = component.orient in layout_data.ROTATED
-        wanted = component.master == STRIP_MASTER
-        if rotated != wanted:
-            orientation_faults.append(f"{name} orientation {component.orient}")
+        orientation = ORIENTATIONS.get(component.orient, component.orient)
+        if group and orientation not in group.orientations:
+            orientation_faults.append(f"{label} at {orientation}, planned {' or '.join(group.orientations)}")
+
+        # place: on each core edge of its group, with no more than the keep-out between
+        gaps = {"west": rect[0] - core[0], "south": rect[1] - core[1],
+                "east": core[2] - rect[2], "north": core[3] - rect[3]}
+        touching = [edge for edge in CORE_EDGES if gaps[edge] <= halo_dbu]
+        for edge in group.edges if group else []:
+            if edge not in touching:
+                place_faults.append(f"{label} {gaps[edge] / dbu:.1f} um from the {edge} core edge")
 
         # pin edge faces a channel
         slab, direction = facing_slab(rect, master, component, pin_edge(master), round(channel * dbu), dbu)
         inside = core[0] <= slab[0] and core[1] <= slab[1] and slab[2] <= core[2] and slab[3] <= core[3]
         blocked = [other for other, r in macros.items() if other != name and layout_data.overlap(r, slab)]
         free = free_depth(rect, direction, core, macros, name) / dbu
-        rows_summary.append([layout_data.unescape(name), component.orient, direction, f"{free:.0f}"])
+        rows_summary.append([label, orientation, "/".join(touching) or "-", direction, f"{free:.0f}"])
         if not inside or blocked:
-            channel_faults.append(f"{name} pins face {direction} with {free:.0f} um free")
-    report.table(["macro", "orient", "pins face", "free um"], rows_summary)
+            channel_faults.append(f"{label} pins face {direction} with {free:.0f} um free")
+    report.table(["macro", "orient", "core edges", "pins face", "free um"], rows_summary)
     report.check(not keepout_faults, "keep-out around every macro" +
                  (": " + "; ".join(keepout_faults[:4]) if keepout_faults else ""), key="floorplan_keepout",
                  figure=f"{len(keepout_faults)} macros with cells or rows in the keep-out")
-    report.check(not orientation_faults, "1024x64 RAMs rotated into strips, 256x32 unrotated" +
+    report.check(not orientation_faults, "every macro in an orientation of its group" +
                  (": " + "; ".join(orientation_faults[:4]) if orientation_faults else ""),
-                 key="floorplan_orientation", figure=f"{len(orientation_faults)} macros in the wrong orientation")
+                 key="floorplan_orientation", figure=f"{len(orientation_faults)} macros in the wrong orientation, first: "
+                 + (orientation_faults[0] if orientation_faults else ""))
+    report.check(not place_faults, "every macro on the core edges of its group" +
+                 (": " + "; ".join(place_faults[:4]) if place_faults else ""),
+                 key="floorplan_places", figure=f"{len(place_faults)} macros off their core edges")
     report.check(not channel_faults, f"every pin edge faces at least {channel:g} um of free core" +
                  (": " + "; ".join(channel_faults[:4]) if channel_faults else ""), key="floorplan_channels",
                  figure=f"{len(channel_faults)} macro pin edges face less than {channel:g} um of free core")
@@ -408,14 +598,16 @@ def check_scan(report, design, tracer):
                  figure=f"clk_sys chains {min(lengths)} to {max(lengths)}, {100 * spread:.1f}% apart, limit 10%")
 
 
-def check_layers(report, settings_path, flow_dir, settings):
+def check_layers(report, flow_dirs, settings):
     report.say()
     report.say("routing layers")
     tops = []
     for name, value in settings.items():
         if re.search(r"(max|top).*(routing|signal).*layer", name, re.I) and value in LAYERS:
             tops.append((f"settings {name}", value))
-    for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
+    scripts = [(path, os.path.relpath(path, flow_dirs[0]))
+               for folder in flow_dirs for path in sorted(glob.glob(os.path.join(folder, "*.tcl")))]
+    for path, where in scripts:
         for line in open(path):
             if line.lstrip().startswith("#"):
                 continue
@@ -424,7 +616,7 @@ def check_layers(report, settings_path, flow_dir, settings):
                 value = match.group(2)
                 if value.startswith("$"):
                     value = settings.get(value.lstrip("$:"), value)
-                tops.append((os.path.basename(path), value))
+                tops.append((where, value))
     if not tops:
         report.check(False, "no top signal layer is set in the flow settings or scripts", key="floorplan_layers",
                      figure="no top signal layer set in the flow")
@@ -435,19 +627,30 @@ def check_layers(report, settings_path, flow_dir, settings):
 
 
 def main(report, args):
-    def_path = args.def_path or newest_placed_def()
-    report.require(def_path, "placed DEF under build/tpsmon")
     report.require(args.settings, "flow settings")
+    paths = [args.settings]
+    if args.level_settings:
+        paths.append(report.require(args.level_settings, "level settings"))
     report.require(args.pads, "pad table")
-    report.say(f"layout {def_path}")
-    report.say(f"settings {args.settings}")
 
-    names = ["macro_halo", "scan_clocks", "scan_pairs"]
-    for line in open(args.settings):
-        match = re.match(r"\s*set\s+(\w+)", line)
-        if match:
-            names.append(match.group(1))
-    settings = layout_data.read_settings(args.settings, sorted(set(names)))
+    names = {"macro_halo", "scan_clocks", "scan_pairs", "build_dir"}
+    for path in paths:
+        names |= set_names(path)
+    # the release's settings read the level's after their own, as in the layout scripts
+    os.environ["FLOW_LEVEL_SETTINGS"] = args.level_settings or ""
+    settings = layout_data.read_settings(args.settings, sorted(names))
+    if args.level_settings:
+        unread = sorted(set_names(args.level_settings) - set(settings))
+        if unread:
+            raise CheckFailed(f"{args.settings} did not read {args.level_settings}: {', '.join(unread[:4])} undefined")
+
+    build_dir = settings.get("build_dir", "build/tpsmon")
+    def_path = args.def_path or newest_placed_def(build_dir)
+    report.require(def_path, f"placed DEF under {build_dir}")
+    report.say(f"layout {def_path}")
+    report.say(f"settings {', then '.join(paths)}")
+    level = read_level(report, settings, paths)
+
     masters = layout_data.read_lef(layout_data.kit_lefs())
     design = layout_data.read_def(def_path)
     unknown = sorted({c.master for c in design.components.values() if c.master not in masters})
@@ -459,11 +662,14 @@ def main(report, args):
     netlist = layout_data.Netlist(design, masters)
     tracer = scan_chains.Tracer(netlist)
 
-    core, rows, macros = check_utilization(report, design, masters, routed=args.routed)
-    check_macros(report, design, masters, settings, core, rows, macros)
+    core, rows, macros = check_utilization(report, design, masters, routed=args.routed, level=level)
+    check_macros(report, design, masters, settings, core, rows, macros, level.groups)
     check_pads(report, design, masters, netlist, tracer, pad_table(args.pads))
     check_scan(report, design, tracer)
-    check_layers(report, args.settings, args.flow_dir, settings)
+    flow_dirs = [args.flow_dir]
+    if args.level_settings and os.path.abspath(os.path.dirname(args.level_settings)) != os.path.abspath(args.flow_dir):
+        flow_dirs.append(os.path.dirname(args.level_settings))
+    check_layers(report, flow_dirs, settings)
 
 
 if __name__ == "__main__":
