@@ -14,6 +14,18 @@ set corr_delay_pattern *u_delay*_ram*
 set corr_window_pattern *u_window_ram*
 set pilot_x 1560.0
 
+# macro places for the floorplan check: pattern, master, count, orientations, core edges
+set macro_places [list \
+    [list $corr_delay_pattern $ram_master 2 R90 west] \
+    [list $corr_window_pattern $ram_master 1 R0 {north west}] \
+    [list $fft_pattern $ram_master 8 {R90 R270} {}] \
+    [list * $pilot_master 1 R0 north]]
+
+# starting utilization, a departure from the statement of work's 53%
+set start_utilization 67.6
+# the released 3 points are 0.21 mm2 of standard cells, which is 3.8 points of this core
+set start_utilization_tolerance 3.8
+
 # power grid: Metal5 straps across the RAMs that lie flat
 set flat_strap_pitch 15.12
 set flat_strap_offset 5.0
