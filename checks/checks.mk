@@ -29,7 +29,7 @@ TYPICAL_STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2
 CHECK_NAMES := check_floorplan check_power check_scan_shift check_reset_x check_adc_skew check_utilization check_tm2 check_bist_netlist check_clock_slew \
     check_layers equivalence_routed
 
-.PHONY: checks checks_eco1 $(CHECK_NAMES)
+.PHONY: checks checks_eco1 compact_check_floorplan $(CHECK_NAMES)
 
 # every check runs even when one before it fails
 checks:
@@ -55,7 +55,16 @@ $(CELL_MODELS): $(TYPICAL_STDCELL_LIB)
 	$(YOSYS) -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
 check_floorplan:
-	$(CHECKS_PYTHON) checks/floorplan.py $(CHECK_REPORT) $(if $(PLACED_DEF),--def $(PLACED_DEF)) $(FLOORPLAN_ARGS)
+	$(CHECKS_PYTHON) checks/floorplan.py $(CHECK_REPORT) $(if $(PLACED_DEF),--def $(PLACED_DEF)) \
+	    $(if $(FLOW_LEVEL_SETTINGS),--level-settings $(FLOW_LEVEL_SETTINGS)) $(FLOORPLAN_ARGS)
+
+# the floorplan check on the compact level's detailed placement, with the settings that its flow reads
+COMPACT_PLACED_DEF ?= $(COMPACT)/6_detail_place.def
+COMPACT_CHECKS_OUT ?= build/checks_compact
+compact_check_floorplan:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_floorplan \
+	    FLOW_LEVEL_SETTINGS=flow/compact/settings.tcl PLACED_DEF=$(COMPACT_PLACED_DEF) \
+	    CHECKS_OUT=$(COMPACT_CHECKS_OUT) PENDING_PREFIX=tpsmon_compact_
 
 check_power: $(CELL_MODELS)
 	$(CHECKS_PYTHON) checks/power.py $(CHECK_REPORT) --work $(CHECKS_OUT)/power --design $(CHECK_DESIGN) \
