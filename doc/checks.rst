@@ -163,19 +163,57 @@ Gate-level simulations take the standard cells from the typical Liberty, read as
 floorplan
 ---------
 
-The floorplan check reads a placed DEF and the LEF views of the PDK with its own parser, sources the flow settings (``flow/settings.tcl``) in tclsh and reads the pad order table of the specification (Specification, Pads, pass-through and clock control). CI runs it on the DEF of detailed placement, and ``make checks`` on the newest placed checkpoint of the build. It takes a few seconds.
+The floorplan check reads a placed DEF and the LEF views of the PDK with its own parser, sources the flow settings in tclsh and reads the pad order table of the specification (Specification, Pads, pass-through and clock control). The settings are read as the layout scripts read them: ``flow/settings.tcl``, which sources the settings of a level with a floorplan of its own after its own lines where FLOW_LEVEL_SETTINGS names them. make passes FLOW_LEVEL_SETTINGS on to the check (``--level-settings``), and the check fails where a variable of the level's file is still undefined afterwards. Without PLACED_DEF the check takes the newest placed checkpoint in the ``build_dir`` of those settings. CI runs it on the release's DEF of detailed placement, and ``make checks`` on the newest placed checkpoint of the build. It takes a few seconds.
 
-Utilization is the area of the standard cells (fill and decap cells left out) and the macros over the core, which is the bounding box of the rows. It must lie within 3 points of the planned 53%. The macros take about 2.95 mm2 of the 7 mm2 core, so 3 points correspond to about 0.2 mm2 of standard cells, roughly a quarter of them.
+Level settings
+~~~~~~~~~~~~~~
 
-Every macro must lie inside the core and keep the keep-out of the flow settings (``macro_halo``, which must be positive) free of rows and cells, unless a halo or placement blockage in the DEF covers it. The eleven 1024x64 RAMs must be rotated (E, W, FE or FW) and the 256x32 RAM unrotated. The pin edge of every RAM, found from the signal pins of its LEF, must face free core at least two keep-outs plus 20 um deep.
+The starting utilization, the macro places and orientations, and the keep-out are settings of the level. Releases 1.0.1 and 1.1 set only the keep-out, since their settings must stay as they are, and the check then holds them to the statement of work's 53% and to the release's macro plan.
 
-Every pad of the pad order table must be placed on its edge, and the table must agree with the plan (adc_* west, demod_* east, clocks, reset, SPI, wake_n and test pins north, only supply pads south). A signal pad is matched to its port through its net, a supply pad by its name. adc_clk and demod_clk must lie within one pad pitch of the middle of their edges.
+.. list-table::
+   :header-rows: 1
 
-Every flip-flop must be a scan flip-flop. The chains are traced from the adc_i and adc_q pads through SCD pins, buffers, inverters and the multiplexers whose select comes from test_mode, to the demod_i and demod_q pads. Every scan flip-flop must be on a chain, each chain on one clock, with falling-edge flip-flops only ahead of rising-edge ones. There must be one adc_clk chain and one spi_sclk chain, and the longest clk_sys chain may be at most 10% longer than the shortest. No chain may end on the first stage of a synchronizer, which is recognised by its name (stage1 in sync_2ff). The top signal layer, set in the flow settings (a variable named like ``max_routing_layer``) or by ``set_routing_layers -signal`` in a flow script, must be Metal5.
+   * - Setting
+     - Meaning
+     - Releases 1.0.1 and 1.1 (``flow/settings.tcl``)
+     - Release 1.2 (``flow/compact/settings.tcl``)
+   * - ``start_utilization``, ``start_utilization_tolerance``
+     - planned utilization of the placed core and the points either way
+     - not set: the statement of work's 53%, 3 points either way
+     - 67.6%, 3.8 points either way
+   * - ``macro_places``
+     - one entry a group of macros: instance pattern (Tcl ``string match`` on the DEF name), master, count, orientations, the core edges that each macro lies on
+     - not set: the correlator's three RAMs (``corr_pattern``) at R90 on the west edge, the eight FFT RAMs (``fft_pattern``) at R90 or R270, the pilot RAM at R0 on the north edge
+     - the two delay RAMs at R90 on the west edge, the window RAM at R0 on the north and west edges, the eight FFT RAMs at R90 or R270, the pilot RAM at R0 on the north edge
+   * - ``macro_halo``
+     - keep-out around every macro, which must be positive
+     - 10 um
+     - 10 um, the release's
 
-Its pending keys are floorplan_placed, floorplan_utilization, floorplan_macros, floorplan_keepout, floorplan_orientation, floorplan_channels, floorplan_pads, floorplan_clock_pads, floorplan_scan_flops, floorplan_scan_chains, floorplan_scan_balance and floorplan_layers. A pad count per edge that differs from the table, and a table entry on another edge than the plan's, fail the check without a row. No run of the check on a bad input is recorded.
+``make compact_check_floorplan`` runs the check on the compact level (tpsmon_compact) with ``FLOW_LEVEL_SETTINGS=flow/compact/settings.tcl``, on ``build/tpsmon_compact/6_detail_place.def`` (COMPACT_PLACED_DEF), into ``build/checks_compact`` (COMPACT_CHECKS_OUT) and with pending keys that begin with ``tpsmon_compact_``. It is meant to follow ``make compact_detail_place``.
 
-The check does not judge placement legality, congestion or the order of the pads along an edge. With ``FLOORPLAN_ARGS=--routed`` it reads a routed DEF and reports utilization there without judging it (Checks of the ECO level).
+Utilization
+~~~~~~~~~~~
+
+Utilization is the area of the standard cells (fill and decap cells left out) and the macros over the core, which is the bounding box of the rows. The report gives the level's planned figure and the statement of work's 53% side by side, and judges the level by its own figure. The compact die departs from 53% by design (Floorplan, Compact die (release 1.2), and Design review, C1), so a check against 53% would fail its placement (70.5% in run 139), and a check against its own figure alone would hide the departure. On the released core the macros take about 2.95 mm2 of 6.98 mm2, so 3 points correspond to about 0.21 mm2 of standard cells, roughly a quarter of them. The compact level keeps that area of standard cells as its tolerance, which is 3.8 points of its 5.474 mm2 core. A routed DEF (``FLOORPLAN_ARGS=--routed``) has its utilization reported beside both figures and not judged.
+
+Macros, pads, chains and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro must belong to exactly one group of the level's macro plan, and each group must hold its count. Every macro must lie inside the core, in one of its group's orientations, and on each core edge that its group names, with no more than the keep-out between them. The report gives orientations by OpenROAD's names (R0, R90, R180 and R270 for the DEF's N, W, S and E). Every macro must keep the keep-out free of rows and cells, unless a halo or placement blockage in the DEF covers it. The pin edge of every RAM, found from the signal pins of its LEF, must face free core at least two keep-outs plus 20 um deep.
+
+Every pad of the pad order table must be placed on its edge, and the table must agree with the plan (adc_* west, demod_* east, clocks, reset, SPI, wake_n and test pins north, only supply pads south). A signal pad is matched to its port through its net, a supply pad by its name. adc_clk and demod_clk must lie within one pad pitch of the middle of their edges. The compact level keeps the release's pad table.
+
+Every flip-flop must be a scan flip-flop. The chains are traced from the adc_i and adc_q pads through SCD pins, buffers, inverters and the multiplexers whose select comes from test_mode, to the demod_i and demod_q pads. Every scan flip-flop must be on a chain, each chain on one clock, with falling-edge flip-flops only ahead of rising-edge ones. There must be one adc_clk chain and one spi_sclk chain, and the longest clk_sys chain may be at most 10% longer than the shortest. No chain may end on the first stage of a synchronizer, which is recognised by its name (stage1 in sync_2ff). The top signal layer, set in the flow settings (a variable named like ``max_routing_layer``) or by ``set_routing_layers -signal`` in a flow script or a script beside the level's settings, must be Metal5.
+
+Its pending keys are floorplan_placed, floorplan_utilization, floorplan_macros, floorplan_keepout, floorplan_orientation, floorplan_places, floorplan_channels, floorplan_pads, floorplan_clock_pads, floorplan_scan_flops, floorplan_scan_chains, floorplan_scan_balance and floorplan_layers. A pad count per edge that differs from the table, and a table entry on another edge than the plan's, fail the check without a row.
+
+Runs on bad inputs
+~~~~~~~~~~~~~~~~~~
+
+``python3 tests/floorplan_turned_ram.py`` writes two copies of the compact level's placed DEF, each with one RAM turned in place (the window RAM at R180, delay RAM 1 at R270), into ``build/tests/floorplan_turned_ram``. It runs ``make compact_check_floorplan`` on each and passes only when the check fails on that RAM's orientation and pin edge while utilization, core edges and keep-outs pass. Both copies failed the check in that way, and the compact level's own placed DEF passed it (run 139). The check also failed on the compact DEF read with the release's settings alone (70.5% against 53% +- 3, the window RAM at R0), on the released DEF read with the compact settings (55.3% against 67.6% +- 3.8, the window RAM at R90 and 68.8 um from the north core edge), on a macro_places entry with an unknown core edge, and on release settings that do not read the level's file. Neither CI nor ``make checks`` runs the turned copies.
+
+The check does not judge placement legality, congestion, the exact coordinates of a macro or the order of the pads along an edge. The FFT strips of the two buffers are one group, so the check does not tell buffer A from buffer B. With ``FLOORPLAN_ARGS=--routed`` it reads a routed DEF and reports utilization there without judging it (Checks of the ECO level).
 
 power
 -----
