@@ -64,6 +64,8 @@ step released_layouts bash tests/released_layouts.sh
 # only the level's own lock, design, flow and early sign-off run here.
 step signoff_compact_sources signoff run signoff/tpsmon_compact.toml --only lock,design --out build/signoff/ci_compact_sources
 step compact_flow make compact_detail_place
+step compact_floorplan make compact_check_floorplan
+step compact_floorplan_turned python3 tests/floorplan_turned_ram.py
 step compact_signoff_early signoff run signoff/tpsmon_compact.toml --early build/tpsmon_compact/6_detail_place.def --out build/signoff/ci_compact_early
 
 echo
