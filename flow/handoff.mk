@@ -10,7 +10,7 @@ STA ?= sta
 HANDOFF_PYTHON ?= python3
 
 HANDOFF_TOP := tpsmon_chip
-HANDOFF_COMMON := flow/settings.tcl flow/load.tcl
+HANDOFF_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_LEVEL_SETTINGS)
 PHYSICAL_ONLY := sg13g2_fill_* sg13g2_decap_* sg13g2_Filler* sg13g2_Corner bondpad_*
 spef_of = $(subst {corner},$(firstword $(subst _, ,$(1))),$(HANDOFF_SPEF))
 
@@ -115,13 +115,23 @@ $(HANDOFF_OUT)/check.txt: $(HANDOFF_OUT)/check.hash
 	} > $@
 	@cat $@
 
-# pad table of the routed chip
-PINOUT_INPUTS := flow/pinout.py flow/settings.tcl doc/units/io.rst doc/interface.rst
+# Pad table of the routed chip. The release's page also lists the compact die's bond pads, from its own layout
+# and settings.
+COMPACT_LAYOUT_COMMIT ?= $(LAYOUT_COMMIT)
+COMPACT_SETTINGS := flow/compact/settings.tcl
+PINOUT_COMPACT_DEF ?= build/tpsmon_compact/final.def
+PINOUT_ARGS ?=
+PINOUT_COMPACT = $(if $(PINOUT_COMPACT_DEF),--compact-def $(PINOUT_COMPACT_DEF) --compact-settings $(COMPACT_SETTINGS) \
+    --compact-layout $(COMPACT_LAYOUT_COMMIT))
+PINOUT_INPUTS := flow/pinout.py flow/settings.tcl $(FLOW_LEVEL_SETTINGS) doc/units/io.rst doc/interface.rst \
+    $(if $(PINOUT_COMPACT_DEF),$(COMPACT_SETTINGS))
 $(HANDOFF_OUT)/pinout.hash: $(PINOUT_INPUTS) FORCE
-	$(call nonempty,$(HANDOFF_BUILD)/final.def)
-	$(call stamp,$(HANDOFF_BUILD)/final.def $(PINOUT_INPUTS),$(HANDOFF_PYTHON) $(LAYOUT_COMMIT))
+	$(call nonempty,$(HANDOFF_BUILD)/final.def $(PINOUT_COMPACT_DEF))
+	$(call stamp,$(HANDOFF_BUILD)/final.def $(PINOUT_COMPACT_DEF) $(PINOUT_INPUTS),$(HANDOFF_PYTHON) $(LAYOUT_COMMIT) \
+	    $(PINOUT_ARGS) $(PINOUT_COMPACT))
 $(HANDOFF_PINOUT): $(HANDOFF_OUT)/pinout.hash
-	$(HANDOFF_PYTHON) flow/pinout.py --def $(HANDOFF_BUILD)/final.def --layout $(LAYOUT_COMMIT) --output $@
+	$(HANDOFF_PYTHON) flow/pinout.py --def $(HANDOFF_BUILD)/final.def --layout $(LAYOUT_COMMIT) $(PINOUT_ARGS) \
+	    $(PINOUT_COMPACT) --output $@
 pinout: doc/pinout.rst
 
 # the views of one part
@@ -132,14 +142,22 @@ handoff_part: $(HANDOFF_FILES) $(HANDOFF_OUT)/check.txt $(HANDOFF_PINOUT)
 	@ls -l $(HANDOFF_FILES)
 
 # The revised part's views come from the ECO's routed chip and the parasitics of its own sign-off, with its pinout
-# in the build folder. Both parts must keep one board, so their abstracts and pinouts are compared last.
+# in the build folder. The compact part's come from its own layout and sign-off parasitics, read with its level's
+# settings, which give its die. Its clock pads are held to one pad pitch of the middle, since its floorplan gives no
+# closer figure. Releases 1.0.1 and 1.1 must keep one board, so their abstracts and pinouts are compared last.
 ECO1_HANDOFF_OUT := build/handoff_eco1
 ECO1_LAYOUT_COMMIT ?= $(LAYOUT_COMMIT)
 ECO1_HANDOFF = HANDOFF_BUILD=$(ECO1) HANDOFF_OUT=$(ECO1_HANDOFF_OUT) HANDOFF_CONFIG=signoff/tpsmon_eco1.toml \
-    HANDOFF_PINOUT=$(ECO1_HANDOFF_OUT)/pinout.rst LAYOUT_COMMIT=$(ECO1_LAYOUT_COMMIT)
+    HANDOFF_PINOUT=$(ECO1_HANDOFF_OUT)/pinout.rst LAYOUT_COMMIT=$(ECO1_LAYOUT_COMMIT) PINOUT_COMPACT_DEF=
+COMPACT_HANDOFF_OUT := build/handoff_compact
+COMPACT_HANDOFF = HANDOFF_BUILD=$(COMPACT) HANDOFF_OUT=$(COMPACT_HANDOFF_OUT) \
+    HANDOFF_CONFIG=signoff/tpsmon_compact.toml HANDOFF_PINOUT=$(COMPACT_HANDOFF_OUT)/pinout.rst \
+    LAYOUT_COMMIT=$(COMPACT_LAYOUT_COMMIT) FLOW_LEVEL_SETTINGS=$(COMPACT_SETTINGS) PINOUT_COMPACT_DEF= \
+    PINOUT_ARGS="--clock-offset pitch"
 handoff:
 	@$(MAKE) --no-print-directory handoff_part
 	@$(MAKE) --no-print-directory handoff_part $(ECO1_HANDOFF)
+	@$(MAKE) --no-print-directory handoff_part $(COMPACT_HANDOFF)
 	@$(MAKE) --no-print-directory handoff_compare
 
 handoff_compare:

@@ -1,6 +1,8 @@
 import argparse
 import fnmatch
+import os
 import re
+import statistics
 import subprocess
 import sys
 
@@ -10,18 +12,32 @@ parser.add_argument("--layout", required=True, help="commit that built the layou
 parser.add_argument("--pads", default="doc/units/io.rst", help="the specification's pad order")
 parser.add_argument("--ports", default="doc/interface.rst", help="the interface's port table")
 parser.add_argument("--output", required=True)
+parser.add_argument("--clock-offset", default="10",
+                    help="largest offset of a clock pad from the middle of its edge, in um, or 'pitch' for one pad pitch")
+parser.add_argument("--compact-def", help="routed database of the compact die, whose bond pads the page also lists")
+parser.add_argument("--compact-settings", default="flow/compact/settings.tcl", help="the compact level's settings")
+parser.add_argument("--compact-layout", help="commit that built the compact layout")
 args = parser.parse_args()
+if args.compact_def and not args.compact_layout:
+    parser.error("--compact-def needs --compact-layout")
+if args.clock_offset != "pitch" and not re.fullmatch(r"\d+(\.\d*)?", args.clock_offset):
+    parser.error("--clock-offset takes a length in um or 'pitch'")
 
-# flow settings: views and the floorplan's pad order
-query = ('source flow/settings.tcl; puts [join [concat [list $tech_lef] $cell_lefs] " "]; puts $die_side; '
-         'foreach edge {west east north south} { puts "$edge [regsub -all {\\s+} [set pads_$edge] { }]" }')
-settings = subprocess.run(["tclsh"], input=query, capture_output=True, text=True, check=True).stdout.splitlines()
-lef_files = settings[0].split()
-die_side = float(settings[1])
-settings_order = {}
-for line in settings[2:]:
-    edge, patterns = line.split(" ", 1)
-    settings_order[edge] = patterns
+
+# flow settings: views, die and the floorplan's pad order, with a level's settings read after the release's
+def read_settings(level_settings=None):
+    query = ('source flow/settings.tcl; puts [join [concat [list $tech_lef] $cell_lefs] " "]; puts $die_side; '
+             'foreach edge {west east north south} { puts "$edge [regsub -all {\\s+} [set pads_$edge] { }]" }')
+    environment = dict(os.environ)
+    if level_settings is not None:
+        environment["FLOW_LEVEL_SETTINGS"] = level_settings
+    lines = subprocess.run(["tclsh"], input=query, capture_output=True, text=True, check=True,
+                           env=environment).stdout.splitlines()
+    patterns = dict(line.split(" ", 1) for line in lines[2:])
+    return lines[0].split(), float(lines[1]), patterns
+
+
+lef_files, die_side, settings_order = read_settings()
 
 
 # cell views: size and pin directions
@@ -47,54 +63,60 @@ for path in lef_files:
             elif words[1] == macro:
                 macro = None
 
+
 # routed database: units, cells, ports and net connections; the bond pads' nets are special nets
-units = 1000.0
-cells = {}
-ports = {}
-nets = {}
-pin_nets = {}
-section = None
-statement = []
-routing = False
-with open(args.def_file) as layout:
-    for line in layout:
-        if section is None:
-            words = line.split()
-            if words[:2] == ["UNITS", "DISTANCE"]:
-                units = float(words[3])
-            elif words and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
-                section = "NETS" if words[0] == "SPECIALNETS" else words[0]
-            continue
-        if line.startswith("END "):
-            section = None
-            continue
-        # a net's wiring follows its first "+" and is not kept
-        if not routing:
-            statement.append(line)
-            routing = section == "NETS" and "+" in line
-        if not line.rstrip().endswith(";"):
-            continue
-        text = "".join(statement)
-        statement = []
-        routing = False
-        head = text.split("+", 1)[0].split()
-        if section == "COMPONENTS":
-            placed = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", text)
-            if placed:
-                cells[head[1]] = (head[2], float(placed.group(1)) / units, float(placed.group(2)) / units,
-                                  placed.group(3))
-        elif section == "PINS":
-            direction = re.search(r"\+ DIRECTION (\w+)", text)
-            use = re.search(r"\+ USE (\w+)", text)
-            ports[head[1]] = (direction.group(1).lower() if direction else "", use.group(1) if use else "SIGNAL")
-        elif section == "NETS":
-            name = head[1]
-            members = re.findall(r"\( (\S+) (\S+) \)", text.split("+", 1)[0])
-            nets[name] = members
-            for instance, pin in members:
-                pin_nets[(instance, pin)] = name
-if not cells or not nets:
-    sys.exit(f"{args.def_file}: no components or no nets")
+def read_layout(path):
+    units = 1000.0
+    cells = {}
+    ports = {}
+    nets = {}
+    pin_nets = {}
+    section = None
+    statement = []
+    routing = False
+    with open(path) as layout:
+        for line in layout:
+            if section is None:
+                words = line.split()
+                if words[:2] == ["UNITS", "DISTANCE"]:
+                    units = float(words[3])
+                elif words and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                    section = "NETS" if words[0] == "SPECIALNETS" else words[0]
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            # a net's wiring follows its first "+" and is not kept
+            if not routing:
+                statement.append(line)
+                routing = section == "NETS" and "+" in line
+            if not line.rstrip().endswith(";"):
+                continue
+            text = "".join(statement)
+            statement = []
+            routing = False
+            head = text.split("+", 1)[0].split()
+            if section == "COMPONENTS":
+                placed = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", text)
+                if placed:
+                    cells[head[1]] = (head[2], float(placed.group(1)) / units, float(placed.group(2)) / units,
+                                      placed.group(3))
+            elif section == "PINS":
+                direction = re.search(r"\+ DIRECTION (\w+)", text)
+                use = re.search(r"\+ USE (\w+)", text)
+                ports[head[1]] = (direction.group(1).lower() if direction else "", use.group(1) if use else "SIGNAL")
+            elif section == "NETS":
+                name = head[1]
+                members = re.findall(r"\( (\S+) (\S+) \)", text.split("+", 1)[0])
+                nets[name] = members
+                for instance, pin in members:
+                    pin_nets[(instance, pin)] = name
+    if not cells or not nets:
+        sys.exit(f"{path}: no components or no nets")
+    return cells, ports, nets, pin_nets
+
+
+cells, ports, nets, pin_nets = read_layout(args.def_file)
 
 
 def unescape(name):
@@ -193,53 +215,65 @@ def describe_driver(net):
     return text
 
 
-# bond pads and their I/O cells
-die = die_side
-rows = []
-for bond, (master, x, y, orient) in cells.items():
-    if not master.startswith("bondpad_"):
-        continue
-    io_cell = bond.replace("IO_BOND_", "", 1)
-    if io_cell not in cells:
-        sys.exit(f"bond pad {bond} has no I/O cell {io_cell}")
-    width, height = masters[master]["size"]
-    if orient in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    cx, cy = x + width / 2, y + height / 2
-    edge = min((cx, "west"), (die - cx, "east"), (cy, "south"), (die - cy, "north"))[1]
-    io_master = cells[io_cell][0]
-    pad_net = pin_nets.get((bond, "pad"))
-    if pad_net and pad_net in ports and ports[pad_net][1] == "SIGNAL":
-        name = pad_net
-        port_direction = ports[pad_net][0]
-        if io_master == "sg13g2_IOPadIn":
-            kind = "input"
-            connection = describe_loads(loads(pin_nets.get((io_cell, "p2c"))))
-        else:
-            kind = "output, three-state" if "Tri" in io_master else "output"
-            connection = describe_driver(pin_nets.get((io_cell, "c2p")))
-            if "Tri" in io_master:
-                connection += "; enable " + describe_driver(pin_nets.get((io_cell, "c2p_en")))
-    else:
-        name = io_cell.replace("u_pad_", "", 1)
-        port_direction = ""
-        supply = re.match(r"(io)?(vdd|vss)", name)
-        kind = "supply"
-        connection = f"{(supply.group(1) or '').upper()}{supply.group(2).upper()} ring" if supply else "?"
-        connection = {"VDD ring": "core supply VDD", "VSS ring": "core ground VSS",
-                      "IOVDD ring": "I/O supply IOVDD", "IOVSS ring": "I/O ground IOVSS"}.get(connection, connection)
-    rows.append({"name": name, "edge": edge, "x": cx, "y": cy, "cell": io_master, "io": io_cell,
-                 "kind": kind, "port": port_direction, "connection": connection})
+# bond pads with their I/O cells, names and centres; a signal pad is named after its port
+def bond_pads(cells, ports, pin_nets, die):
+    pads = []
+    for bond, (master, x, y, orient) in cells.items():
+        if not master.startswith("bondpad_"):
+            continue
+        io_cell = bond.replace("IO_BOND_", "", 1)
+        if io_cell not in cells:
+            sys.exit(f"bond pad {bond} has no I/O cell {io_cell}")
+        width, height = masters[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        cx, cy = x + width / 2, y + height / 2
+        edge = min((cx, "west"), (die - cx, "east"), (cy, "south"), (die - cy, "north"))[1]
+        pad_net = pin_nets.get((bond, "pad"))
+        signal = pad_net is not None and pad_net in ports and ports[pad_net][1] == "SIGNAL"
+        pads.append({"name": pad_net if signal else io_cell.replace("u_pad_", "", 1), "edge": edge, "x": cx, "y": cy,
+                     "cell": cells[io_cell][0], "io": io_cell, "port": ports[pad_net][0] if signal else "",
+                     "signal": signal})
+    return pads
+
 
 # order along each edge: west and east from north to south, north and south from west to east
 edges = ["west", "east", "north", "south"]
-order = {}
-for edge in edges:
-    pads = [row for row in rows if row["edge"] == edge]
-    pads.sort(key=lambda row: -row["y"] if edge in ("west", "east") else row["x"])
-    for position, row in enumerate(pads, 1):
-        row["position"] = position
-    order[edge] = [row["name"] for row in pads]
+
+
+def number_edges(pads):
+    order = {}
+    for edge in edges:
+        found = [pad for pad in pads if pad["edge"] == edge]
+        found.sort(key=lambda pad: -pad["y"] if edge in ("west", "east") else pad["x"])
+        for position, pad in enumerate(found, 1):
+            pad["position"] = position
+        order[edge] = [pad["name"] for pad in found]
+    return order
+
+
+die = die_side
+rows = bond_pads(cells, ports, pin_nets, die)
+for row in rows:
+    io_cell = row["io"]
+    if row["signal"]:
+        if row["cell"] == "sg13g2_IOPadIn":
+            row["kind"] = "input"
+            row["connection"] = describe_loads(loads(pin_nets.get((io_cell, "p2c"))))
+        else:
+            three_state = "Tri" in row["cell"]
+            row["kind"] = "output, three-state" if three_state else "output"
+            row["connection"] = describe_driver(pin_nets.get((io_cell, "c2p")))
+            if three_state:
+                row["connection"] += "; enable " + describe_driver(pin_nets.get((io_cell, "c2p_en")))
+    else:
+        supply = re.match(r"(io)?(vdd|vss)", row["name"])
+        row["kind"] = "supply"
+        connection = f"{(supply.group(1) or '').upper()}{supply.group(2).upper()} ring" if supply else "?"
+        row["connection"] = {"VDD ring": "core supply VDD", "VSS ring": "core ground VSS",
+                             "IOVDD ring": "I/O supply IOVDD", "IOVSS ring": "I/O ground IOVSS"}.get(connection,
+                                                                                                   connection)
+order = number_edges(rows)
 if len(rows) != 71:
     sys.exit(f"{len(rows)} bond pads, not 71")
 
@@ -302,14 +336,38 @@ for row in rows:
     if wanted is None or wanted != row["kind"].split(",")[0] or wanted != row["port"]:
         disagreements.append(f"{row['name']} is an {row['kind']} pad on a port of direction {row['port']}, "
                              f"and the interface gives {wanted}")
-middle = die / 2
+
+
+# steps between neighbouring bond pad centres of an edge, and the pitch of each edge as their median
+def steps(pads, edge):
+    along = sorted(pad["y"] if edge in ("west", "east") else pad["x"] for pad in pads if pad["edge"] == edge)
+    return [b - a for a, b in zip(along, along[1:])]
+
+
+def pitches(pads):
+    return {edge: statistics.median(steps(pads, edge)) if steps(pads, edge) else 0.0 for edge in edges}
+
+
+# The released floorplan puts the clock pads within 10 um of the middle of their edges. A die whose floorplan
+# gives no such figure is held to one pad pitch, the floorplan check's limit.
+def clock_offsets(pads, die):
+    middle = die / 2
+    pitch = pitches(pads)
+    found = []
+    for name, edge in (("adc_clk", "west"), ("demod_clk", "east"), ("clk_sys", "north")):
+        pad = next(pad for pad in pads if pad["name"] == name)
+        offset = (pad["y"] if edge in ("west", "east") else pad["x"]) - middle
+        limit = pitch[edge] if args.clock_offset == "pitch" else float(args.clock_offset)
+        found.append((name, edge, offset, limit))
+    return found
+
+
 offsets = []
-for name, edge in (("adc_clk", "west"), ("demod_clk", "east"), ("clk_sys", "north")):
-    row = next(row for row in rows if row["name"] == name)
-    offset = (row["y"] if edge in ("west", "east") else row["x"]) - middle
+for name, edge, offset, limit in clock_offsets(rows, die):
     offsets.append(f"{name} {offset:+.1f} um")
-    if abs(offset) > 10.0:
-        disagreements.append(f"{name} lies {offset:+.1f} um from the middle of the {edge} edge, more than 10 um")
+    if abs(offset) > limit:
+        bound = f"one pad pitch ({limit:.1f} um)" if args.clock_offset == "pitch" else f"{limit:g} um"
+        disagreements.append(f"{name} lies {offset:+.1f} um from the middle of the {edge} edge, more than {bound}")
 
 # document
 lines = [
@@ -368,17 +426,106 @@ else:
 lines += [
     "",
     f"The clock pads lie this far from the middle of their edges: {', '.join(offsets)}.",
+]
+if args.clock_offset == "pitch":
+    lines[-1] += " The limit is one pad pitch of the edge, as in the floorplan check (Project checks, floorplan)."
+
+
+def spread(values, unit=" um"):
+    low, high = min(values), max(values)
+    return f"{low:.1f}{unit}" if round(low, 1) == round(high, 1) else f"{low:.1f} to {high:.1f}{unit}"
+
+
+def edge_depth(pad, die):
+    return {"west": pad["x"], "east": die - pad["x"], "south": pad["y"], "north": die - pad["y"]}[pad["edge"]]
+
+
+# The compact die keeps this table's pads, so its section lists only where their bond pads lie. A pad that
+# moved to another edge, place or cell stops the page, since the section would no longer be true.
+if args.compact_def:
+    compact_lefs, compact_die, _ = read_settings(args.compact_settings)
+    compact_cells, compact_ports, _, compact_pin_nets = read_layout(args.compact_def)
+    compact = bond_pads(compact_cells, compact_ports, compact_pin_nets, compact_die)
+    number_edges(compact)
+    released = {row["name"]: row for row in rows}
+    moved = [pad["name"] for pad in compact if pad["name"] not in released or
+             any(pad[key] != released[pad["name"]][key] for key in ("edge", "position", "cell"))]
+    if moved or len(compact) != len(rows):
+        sys.exit(f"{args.compact_def}: {len(compact)} bond pads, and these differ from the release in edge, "
+                 f"position or cell: {', '.join(moved) or 'none'}")
+    depth = spread([edge_depth(row, die) for row in rows])
+    compact_depth = spread([edge_depth(pad, compact_die) for pad in compact])
+    compact_offsets = ", ".join(f"{name} {offset:+.1f} um" for name, edge, offset, limit in
+                                clock_offsets(compact, compact_die))
+    lines += [
+        "",
+        "Compact die (release 1.2)",
+        "-------------------------",
+        "",
+        f"Release 1.2 keeps every pad of the table above on its edge and in its place, with the same cell, on a die "
+        f"of {compact_die:,.0f} um square. Its bond pads therefore lie elsewhere, at the centres below, in um from "
+        f"the lower left corner of its own die. Every bond pad centre lies {compact_depth} inside the die edge, "
+        + ("as on the" if compact_depth == depth else f"against {depth} on the") +
+        f" {die:,.0f} um die. The clock pads lie this far from the middle of their edges: {compact_offsets}. The "
+        f"bond pads are spaced as follows.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Edge",
+        "     - Pads",
+        f"     - Bond pad pitch, {die:,.0f} um die (um)",
+        f"     - Bond pad pitch, {compact_die:,.0f} um die (um)",
+    ]
+    for edge in edges:
+        lines += [
+            f"   * - {edge}",
+            f"     - {len(order[edge])}",
+            f"     - {spread(steps(rows, edge), '')}",
+            f"     - {spread(steps(compact, edge), '')}",
+        ]
+    lines += [
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Pad",
+        "     - Edge",
+        "     - Position",
+        "     - Bond pad centre (um)",
+    ]
+    for edge in edges:
+        for pad in sorted((pad for pad in compact if pad["edge"] == edge), key=lambda pad: pad["position"]):
+            lines += [
+                f"   * - {pad['name']}",
+                f"     - {edge}",
+                f"     - {pad['position']}",
+                f"     - {pad['x']:.1f}, {pad['y']:.1f}",
+            ]
+
+level = os.environ.get("FLOW_LEVEL_SETTINGS", "")
+options = f" --clock-offset {args.clock_offset}" if args.clock_offset != "10" else ""
+if args.output != "doc/pinout.rst":
+    source = (f"This page is generated by ``make handoff`` from the routed database {args.def_file} of the layout of "
+              f"commit {args.layout}, with ``{f'FLOW_LEVEL_SETTINGS={level} ' if level else ''}python3 flow/pinout.py "
+              f"--def {args.def_file} --layout {args.layout}{options} --output {args.output}``.")
+elif args.compact_def:
+    source = (f"This page is generated from the routed database of the layout of commit {args.layout} by "
+              f"``make pinout LAYOUT_COMMIT={args.layout} COMPACT_LAYOUT_COMMIT={args.compact_layout}``, which runs "
+              f"``python3 flow/pinout.py --def BUILD/final.def --layout {args.layout}{options} --compact-def "
+              f"COMPACT/final.def --compact-layout {args.compact_layout} --output doc/pinout.rst``. The section "
+              f"Compact die (release 1.2) comes from the routed database of the compact layout of commit "
+              f"{args.compact_layout}. ``make handoff`` writes it too.")
+else:
+    source = (f"This page is generated from the routed database of the layout of commit {args.layout} by "
+              f"``make pinout LAYOUT_COMMIT={args.layout}``, which runs ``python3 flow/pinout.py --def BUILD/final.def "
+              f"--layout {args.layout} --output doc/pinout.rst``. ``make handoff`` writes it too.")
+lines += [
     "",
     "Source",
     "------",
     "",
-    f"This page is generated from the routed database of the layout of commit {args.layout} by "
-    f"``make pinout LAYOUT_COMMIT={args.layout}``, which runs ``python3 flow/pinout.py --def BUILD/final.def "
-    f"--layout {args.layout} --output doc/pinout.rst``. ``make handoff`` writes it too."
-    if args.output == "doc/pinout.rst" else
-    f"This page is generated by ``make handoff`` from the routed database {args.def_file} of the layout of commit "
-    f"{args.layout}, with ``python3 flow/pinout.py --def {args.def_file} --layout {args.layout} --output "
-    f"{args.output}``.",
+    source,
 ]
 open(args.output, "w").write("\n".join(lines) + "\n")
 
