@@ -144,7 +144,8 @@ handoff_part: $(HANDOFF_FILES) $(HANDOFF_OUT)/check.txt $(HANDOFF_PINOUT)
 # The revised part's views come from the ECO's routed chip and the parasitics of its own sign-off, with its pinout
 # in the build folder. The compact part's come from its own layout and sign-off parasitics, read with its level's
 # settings, which give its die. Its clock pads are held to one pad pitch of the middle, since its floorplan gives no
-# closer figure. Releases 1.0.1 and 1.1 must keep one board, so their abstracts and pinouts are compared last.
+# closer figure. Release 1.2 is a drop-in for release 1.1 on a smaller die, so the abstracts and pinouts of the
+# parts are compared last.
 ECO1_HANDOFF_OUT := build/handoff_eco1
 ECO1_LAYOUT_COMMIT ?= $(LAYOUT_COMMIT)
 ECO1_HANDOFF = HANDOFF_BUILD=$(ECO1) HANDOFF_OUT=$(ECO1_HANDOFF_OUT) HANDOFF_CONFIG=signoff/tpsmon_eco1.toml \
@@ -160,10 +161,18 @@ handoff:
 	@$(MAKE) --no-print-directory handoff_part $(COMPACT_HANDOFF)
 	@$(MAKE) --no-print-directory handoff_compare
 
+# Releases 1.0.1 and 1.1 share one die, so their abstracts and pinouts must be equal. Release 1.2 must keep release
+# 1.1's pads, in the same order with the same cells and directions, and its die and bond pad centres are reported.
 handoff_compare:
 	$(call nonempty,$(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(ECO1_HANDOFF_OUT)/$(HANDOFF_TOP).lef doc/pinout.rst \
-	    $(ECO1_HANDOFF_OUT)/pinout.rst)
+	    $(ECO1_HANDOFF_OUT)/pinout.rst $(COMPACT_HANDOFF_OUT)/$(HANDOFF_TOP).lef $(COMPACT_HANDOFF_OUT)/pinout.rst)
+	@status=0; \
 	$(HANDOFF_PYTHON) flow/handoff_compare.py --lef $(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(ECO1_HANDOFF_OUT)/$(HANDOFF_TOP).lef \
 	    --pinout doc/pinout.rst $(ECO1_HANDOFF_OUT)/pinout.rst --labels "release 1.0.1" "release 1.1" \
-	    > $(ECO1_HANDOFF_OUT)/compare.txt || { cat $(ECO1_HANDOFF_OUT)/compare.txt; exit 1; }
-	@cat $(ECO1_HANDOFF_OUT)/compare.txt
+	    > $(ECO1_HANDOFF_OUT)/compare.txt || status=1; \
+	$(HANDOFF_PYTHON) flow/handoff_compare.py --mode other-die \
+	    --lef $(ECO1_HANDOFF_OUT)/$(HANDOFF_TOP).lef $(COMPACT_HANDOFF_OUT)/$(HANDOFF_TOP).lef \
+	    --pinout $(ECO1_HANDOFF_OUT)/pinout.rst $(COMPACT_HANDOFF_OUT)/pinout.rst --labels "release 1.1" "release 1.2" \
+	    > $(COMPACT_HANDOFF_OUT)/compare.txt || status=1; \
+	cat $(ECO1_HANDOFF_OUT)/compare.txt $(COMPACT_HANDOFF_OUT)/compare.txt; \
+	exit $$status
