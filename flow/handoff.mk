@@ -21,7 +21,7 @@ HANDOFF_VIEWS := $(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(HANDOFF_OUT)/$(HANDOFF_TOP)
 HANDOFF_FILES := $(HANDOFF_OUT)/$(HANDOFF_TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_OUT)/$(HANDOFF_TOP)_physical.v \
     $(HANDOFF_LIBERTY) $(HANDOFF_SPEFS)
 
-.PHONY: handoff handoff_part handoff_compare pinout
+.PHONY: handoff handoff_part handoff_compare handoff_compare_bad_inputs pinout
 
 # The routed chip is read as it stands. Its files are hashed but are no prerequisites, so that the hand-off never
 # starts the layout or writes into its folder.
@@ -176,3 +176,7 @@ handoff_compare:
 	    > $(COMPACT_HANDOFF_OUT)/compare.txt || status=1; \
 	cat $(ECO1_HANDOFF_OUT)/compare.txt $(COMPACT_HANDOFF_OUT)/compare.txt; \
 	exit $$status
+
+# the compact part's comparison on copies of its views with one fault each, after make handoff
+handoff_compare_bad_inputs:
+	$(HANDOFF_PYTHON) tests/handoff_compare_bad_inputs.py
