@@ -166,6 +166,13 @@ if other_die:
         reports.append(f"bond pads, {edge}: {count} and {revised_count} pads, centres {depth} and {revised_depth} um "
                        f"inside the die edge, {step:.1f} and {revised_step:.1f} um apart")
     reports.append(f"bond pad centres: {moved_centres} of {len(release_pads)} differ")
+    # how far each bond pad moves when both dies sit centred in one cavity, which bounds the change of a bond wire
+    shifts = sorted((((centre(second)[0] - revised_die / 2) - (centre(first)[0] - release_die / 2)) ** 2 +
+                     ((centre(second)[1] - revised_die / 2) - (centre(first)[1] - release_die / 2)) ** 2) ** 0.5
+                    for first, second in ((release_pads[pad], revised_pads[pad])
+                                          for pad in release_pads if pad in revised_pads))
+    if shifts:
+        reports.append(f"bond pad shift with the dies centred on each other: {shifts[0]:.1f} to {shifts[-1]:.1f} um")
 
 if other_die:
     print(f"LEF: {args.lef[0]} and {args.lef[1]}, {pins} pins by direction, use, antenna figures, layers and shape "
