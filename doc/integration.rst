@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The TPS monitor is a 3,352 um square die in IHP SG13G2 with a ring of 71 pads. The tuner's ADC drives the 21 pads of the west edge, the demodulator takes the 21 outputs of the east edge, and the host connects to the north edge through the core clock, the reset, the SPI slave, wake_n and the two test pins. The south edge carries only core supplies. Every pad, its bond pad centre and the cell behind it are listed in the pinout (Pinout), and the ports and registers are given in the interface manual (Interface).
+The TPS monitor is a 3,352 um square die in IHP SG13G2 with a ring of 71 pads. The tuner's ADC drives the 21 pads of the west edge, the demodulator takes the 21 outputs of the east edge, and the host connects to the north edge through the core clock, the reset, the SPI slave, wake_n and the two test pins. The south edge carries only core supplies. Every pad, its bond pad centre and the cell behind it are listed in the pinout (Pinout), and the ports and registers are given in the interface manual (Interface). Release 1.2 is the same part on a die of 3,050 um square (Compact die (release 1.2)).
 
 Supplies and power-up
 ---------------------
@@ -147,7 +147,49 @@ Release 1.1 can also wake the host when tracking loses lock, if the host sets CO
 Revisions
 ---------
 
-Release 1.0.1 and release 1.1 have the same die, pads, pinout, port timing and hand-off LEF, so one board serves both. Software tells them apart by CHIP_ID, which reads 0x5450 on release 1.0.1 and 0x5451 on release 1.1, and it should read CHIP_ID before it sets CONTROL[6]. Software written for release 1.0.1 must write the reserved bits of CONTROL as 0, or it turns WAKE_ON_LOSS on in release 1.1. On release 1.0.1 that bit and EVENTS[6] are reserved and read 0, so a driver written for release 1.1 runs on the older part without the lock-lost event. ``make handoff`` builds the views of both parts (Hand-off views).
+Release 1.0.1 and release 1.1 have the same die, pads, pinout, port timing and hand-off LEF, so one board serves both. Software tells them apart by CHIP_ID, which reads 0x5450 on release 1.0.1 and 0x5451 on release 1.1, and it should read CHIP_ID before it sets CONTROL[6]. Software written for release 1.0.1 must write the reserved bits of CONTROL as 0, or it turns WAKE_ON_LOSS on in release 1.1. On release 1.0.1 that bit and EVENTS[6] are reserved and read 0, so a driver written for release 1.1 runs on the older part without the lock-lost event. ``make handoff`` builds the views of all three parts (Hand-off views).
+
+Release 1.2 is a drop-in for release 1.1 on a smaller die. It has release 1.1's function, register map and CHIP_ID 0x5451, so software cannot tell the two apart and need not.
+
+Compact die (release 1.2)
+-------------------------
+
+Release 1.2 (level tpsmon_compact) keeps release 1.1's 71 pads in the same order on every edge, with the same I/O cells and directions. The supply pads, the board loads, the port budgets of the functional constraints, the register map and CHIP_ID 0x5451 are those of release 1.1. ``make handoff`` holds its pinout and abstract to release 1.1's by edge, position, cell and direction (Comparison of the parts).
+
+The die is 3,050 um square (9.30 mm2) against 3,352 um (11.24 mm2), so a package cavity and die attach area sized for release 1.1 are 151 um too large on each side. Every bond pad centre still lies 105 um inside the die edge, but the pads stand closer together. The east edge has the tightest pitch, 88 um, which leaves 18 um between its 70 um bond pads against 29 um on release 1.1. The pinout gives the pitch of each edge and every bond pad centre (Pinout, Compact die (release 1.2)). On a die centred where release 1.1's was, every bond pad lies 151 to 212 um nearer the die centre, the middle pads of each edge least and the corner pads most, as the comparison of the parts reports (run 140). A bond wire from a finger placed for release 1.1 can therefore be up to 212 um longer. The cavity, the bond finger pitch and the wire lengths must be checked against the package's rules before a package of release 1.1 is reused.
+
+The timing models, netlists, SPEF and SDC of release 1.2 come from its own layout, so a board flow must use them and not those of release 1.1. Its port slacks below were timed by ``make handoff`` as for Port timing, on the compact layout of commit e5196c8 with the parasitics of its partial sign-off run (run 140). rst_n and wake_n were not timed with ``make path_report`` on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup or recovery slack, slow, releases 1.0.1 and 1.1
+     - Release 1.2
+     - Hold or removal slack, fast, releases 1.0.1 and 1.1
+     - Release 1.2
+   * - adc_i, adc_q
+     - 52.64 ns
+     - 52.03 ns
+     - 2.67 ns
+     - 2.70 ns
+   * - demod_i, demod_q
+     - 56.58 ns
+     - 56.60 ns
+     - 0.32 ns
+     - 0.28 ns
+   * - spi_mosi, spi_cs_n
+     - 53.62 ns
+     - 54.06 ns
+     - 0.18 ns
+     - 0.23 ns
+   * - spi_miso
+     - 50.03 ns
+     - 50.50 ns
+     - 1.37 ns
+     - 1.42 ns
+
+The scan chains of release 1.2 are stitched on its own placement. They start and end at the same pads, but hold their flip-flops in another order, so shift patterns of release 1.1 do not fit it.
 
 SPI
 ---
@@ -192,7 +234,7 @@ During the test every register can be read and written. RUN and SOFT_RESET take 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both parts, each from its routed chip as it stands and the sign-off parasitics that ``make signoff`` links beside it. Those of release 1.0.1 go into ``build/handoff`` from ``build/tpsmon``, and those of release 1.1 into ``build/handoff_eco1`` from the ECO level's ``build/tpsmon_eco1``, with the ECO level's sign-off configuration for the pads' Liberty and its pinout in ``build/handoff_eco1/pinout.rst``. Each part is read back as below, and the two are then compared (The two parts). It does not rebuild the layout, so ``make gds`` and ``make signoff`` come first. ``make handoff_part`` builds the views of one part, the release's unless the variables below name the other. A single view can be made by its path, for example ``make build/handoff/tpsmon_chip.lef``. Every rule hashes its inputs as the flow does and fails when an input or an output is missing or empty. ``HANDOFF_BUILD`` sets the routed chip (by default ``BUILD``, which is ``build/tpsmon``), ``HANDOFF_OUT`` the output folder, ``HANDOFF_SPEF`` the parasitics (with ``{corner}`` standing for slow, typ and fast), ``HANDOFF_CONFIG`` the sign-off configuration, ``HANDOFF_PINOUT`` the pinout file and ``LAYOUT_COMMIT`` the commit that the pinout names (``ECO1_LAYOUT_COMMIT`` for release 1.1, the same by default). The views of release 1.0.1 described here were made from the clean checkout of release 1.0.1 (commit aea1a3f) after its make signoff, with ``make handoff`` (run 121). The bad inputs of the checks below were made from a test run of ``make handoff`` on the layout of release 1.0 (commit 9eb648a).
+``make handoff`` writes the views of the three parts, each from its routed chip as it stands and the sign-off parasitics that ``make signoff`` links beside it. Those of release 1.0.1 go into ``build/handoff`` from ``build/tpsmon``, and those of release 1.1 into ``build/handoff_eco1`` from the ECO level's ``build/tpsmon_eco1``, with the ECO level's sign-off configuration for the pads' Liberty and its pinout in ``build/handoff_eco1/pinout.rst``. Those of release 1.2 go into ``build/handoff_compact`` from ``build/tpsmon_compact``, with the compact level's sign-off configuration and its settings (``FLOW_LEVEL_SETTINGS``), which give the die that the abstract and the pinout are checked against, and its pinout in ``build/handoff_compact/pinout.rst``. Each part is read back as below, and the parts are then compared (Comparison of the parts). It does not rebuild the layout, so ``make gds``, ``make compact_gds`` and ``make signoff`` come first. ``make handoff_part`` builds the views of one part, the release's unless the variables below name another. A single view can be made by its path, for example ``make build/handoff/tpsmon_chip.lef``. Every rule hashes its inputs as the flow does and fails when an input or an output is missing or empty. ``HANDOFF_BUILD`` sets the routed chip (by default ``BUILD``, which is ``build/tpsmon``), ``HANDOFF_OUT`` the output folder, ``HANDOFF_SPEF`` the parasitics (with ``{corner}`` standing for slow, typ and fast), ``HANDOFF_CONFIG`` the sign-off configuration, ``HANDOFF_PINOUT`` the pinout file and ``LAYOUT_COMMIT`` the commit that the pinout names (``ECO1_LAYOUT_COMMIT`` for release 1.1 and ``COMPACT_LAYOUT_COMMIT`` for release 1.2, the same by default). The views of release 1.0.1 described here were made from the clean checkout of release 1.0.1 (commit aea1a3f) after its make signoff, with ``make handoff`` (run 121). The bad inputs of the checks below were made from a test run of ``make handoff`` on the layout of release 1.0 (commit 9eb648a).
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +392,8 @@ Each view is read back by ``make handoff`` itself. The rows below come from its 
      - compared with the sign-off's GDS
      - identical
 
+The views of release 1.2 were read back the same way in run 140, with the compact level's settings: an abstract of 3,050 by 3,050 um with 51 signal pins and 20 supply pad shapes on TopMetal2, 59,303 cells in the logical netlist and 183,075 in the physical one (123,772 physical-only), 94 of 94 port slacks agreeing with the flat chip at each corner, the supplies and voltages of the table above, and a GDS identical to the layout's.
+
 A model slack agrees when it is at most 0.05 ns more optimistic and at most 0.15 ns more pessimistic than the flat chip's, with the same check. The model is pessimistic by up to 0.14 ns on the demod outputs, because it cannot remove the pessimism of the clock path that the launch registers and demod_clk share. Each check was seen to fail once on a bad input: the slow model checked as the fast one (86 of 86 port slacks apart), the parasitics of the routed stage before the ECO (rejected for nets without their pins), the abstract before its bond pads were opened (71 pads covered), the physical netlist given as the logical one, a functional SDC with a port that the netlist lacks, an empty GDS, and a copy of the specification's pad table with test_mode and scan_en swapped (one disagreement in the pinout).
 
 The checks and stops of this section were seen to fail on bad inputs made from the test run's files, most of them copies of its slow model:
@@ -382,10 +426,12 @@ The checks and stops of this section were seen to fail on bad inputs made from t
    * - a check list in which rst_n meets a setup check of clk_sys besides its recovery
      - ``flow/handoff_models.py`` stops on rst_n against clk_sys
 
-The two parts
-~~~~~~~~~~~~~
+Comparison of the parts
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Both parts serve one board, so ``make handoff`` ends with ``make handoff_compare``, which compares the revised part's abstract and pinout with the release's (``flow/handoff_compare.py``) and writes ``build/handoff_eco1/compare.txt``. The abstracts must be equal statement by statement, comments aside: the outline, every pin with its direction, use, antenna figures and shapes, and the obstructions. The pinouts must be equal in the edge, position, cell, bond pad centre and direction of all 71 pads, and neither may disagree with the specification. The connection column names cells inside the chip, which the ECO may change, so a difference there is listed as a note and does not fail the comparison.
+``make handoff`` ends with ``make handoff_compare``, which compares the abstracts and pinouts of the parts (``flow/handoff_compare.py``). Releases 1.0.1 and 1.1 serve one board, so release 1.1 is compared with release 1.0.1 strictly, into ``build/handoff_eco1/compare.txt``. Release 1.2 is compared with release 1.1 on another die, into ``build/handoff_compact/compare.txt``. Both comparisons run, and the target fails if either fails.
+
+In the strict comparison the abstracts must be equal statement by statement, comments aside: the outline, every pin with its direction, use, antenna figures and shapes, and the obstructions. The pinouts must be equal in the edge, position, cell, bond pad centre and direction of all 71 pads, and neither may disagree with the specification. The connection column names cells inside the chip, which the ECO may change, so a difference there is listed as a note and does not fail the comparison.
 
 The ECO layout of run 123 (the ECO scripts of commit 9596390) was handed off at commit 9779311 with parasitics extracted by sign-off's parasitics check alone. Both parts were read back as above, with the same figures but for the cells (58,589 in the revised logical netlist, 286,667 in its physical one), and the comparison found them equal:
 
@@ -413,11 +459,52 @@ The comparison failed on each of these copies of the revised part's files:
    * - the pinout with a disagreement with the specification
      - FAIL, the pinout of release 1.1 disagrees with the specification in 1 place
 
+On another die the pinouts must be equal in the edge, position, cell and direction of all 71 pads, and neither may disagree with the specification. The abstracts must have the same header, the same macro statements but SIZE, the same obstruction layers, and the same pins with the same direction, use, antenna figures, layers and shape sizes. The die size, the outline, the pin positions and the bond pad centres are reported and do not fail the comparison. The connection column is listed as notes, as above. Release 1.2 passed it on the views of run 140, with 44 notes on connections, because its scan chains run in another order:
+
+.. code-block:: text
+
+    LEF: build/handoff_eco1/tpsmon_chip.lef and build/handoff_compact/tpsmon_chip.lef, 55 pins by direction, use, antenna figures, layers and shape sizes, the header, the macro's statements but SIZE, and the obstructions' layers compared
+    pinout: build/handoff_eco1/pinout.rst and build/handoff_compact/pinout.rst, 71 pads by edge, position, cell and direction
+    report: LEF outline: 3352 by 3352 um in release 1.1, 3050 by 3050 um in release 1.2
+    report: LEF pin shapes: 55 of 55 pins lie elsewhere in release 1.2
+    report: die: 3,352 um square in release 1.1, 3,050 um square in release 1.2
+    report: bond pads, west: 25 and 25 pads, centres 105 and 105 um inside the die edge, 107.0 and 95.0 um apart
+    report: bond pads, east: 27 and 27 pads, centres 105 and 105 um inside the die edge, 99.0 and 88.0 um apart
+    report: bond pads, north: 13 and 13 pads, centres 105 and 105 um inside the die edge, 199.0 and 177.0 um apart
+    report: bond pads, south: 6 and 6 pads, centres 105 and 105 um inside the die edge, 398.0 and 355.0 um apart
+    report: bond pad centres: 71 of 71 differ
+    report: bond pad shift with the dies centred on each other: 151.0 to 212.1 um
+    parts: the two parts have the same pads, in the same order on each edge, with the same cells and directions, on dies of 3,352 and 3,050 um
+
+``make handoff_compare_bad_inputs`` (``tests/handoff_compare_bad_inputs.py``) runs the comparison on copies of release 1.2's views with one fault each. It passes only where each copy fails the comparison on its own fault and on nothing else, where release 1.2 as built passes, and where release 1.2 as built fails the strict comparison. In run 140 every copy failed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - the pinout with adc_i[9] and adc_i[8] swapped
+     - FAIL, adc_i[8] at position 3 and adc_i[9] at position 4 against 4 and 3
+   * - the pinout with an sg13g2_IOPadOut4mA cell on demod_q[9]
+     - FAIL, demod_q[9] differs in its cell
+   * - the pinout with wake_n as an input
+     - FAIL, wake_n differs in its direction
+   * - the pinout with test_mode on the south edge
+     - FAIL, test_mode differs in its edge
+   * - the LEF with spi_miso given as INOUT
+     - FAIL, pin spi_miso differs in its DIRECTION
+   * - the LEF with wake_n's bond pad 10 um narrower
+     - FAIL, pin wake_n has a shape of 60 by 70 um against 70 by 70 um
+   * - release 1.2 as built, in the strict comparison
+     - FAIL, 128 differences, every pin's RECT and every bond pad centre among them
+
 Estimated, unchecked and not signed off
 ---------------------------------------
 
 * Release 1.0.1 (commit aea1a3f) is signed off: its make signoff run (run 119) and its release run (run 120) both ended SIGNOFF PASS, and every project check passed. The views and figures of this manual are of that layout (run 121), and a later layout needs ``make handoff`` again.
-* Release 1.1 (commit 3fe6d4a) is signed off: its make signoff run (run 129) and its release run (runs 127 and 131) ended SIGNOFF PASS, and every project check passed. Its views (The two parts) come from that layout and run 129's parasitics (run 130).
+* Release 1.1 (commit 3fe6d4a) is signed off: its make signoff run (run 129) and its release run (runs 127 and 131) ended SIGNOFF PASS, and every project check passed. Its views (Comparison of the parts) come from that layout and run 129's parasitics (run 130).
+* Release 1.2 (level tpsmon_compact) is not signed off. Its views (run 140) come from the compact layout of commit e5196c8 and the parasitics of a sign-off run of its eleven layout and timing checks alone, which passed. Function, power, static IR drop, DRC and LVS of the compact die have not been checked by sign-off, and its views must be made again from the layout that its whole sign-off passes.
+* demod_clk lies 13 um from the middle of the east edge of release 1.2, beyond the 10 um of the released floorplan (Floorplan, Die and pad ring). The compact floorplan gives no such figure, so its pinout holds the clock pads to one pad pitch, as the floorplan check does.
 * The models cannot hold the functional bounds of rst_n and wake_n, which ignore clock latency. They time both ports against their clocks at the pads instead (Timing models), and the flat figures of Port timing govern them.
 * Only func mode has timing models. scan_en and test_mode have no arcs, and shift mode is covered by the SDC and the flat timing of the sign-off.
 * The models hold no derate, no power or current data, no input or output voltage levels of the pads and no noise data. A board flow applies its own derates, and the models agree with the flat chip only with the 5% derates of the functional constraints applied.
