@@ -443,7 +443,7 @@ def edge_depth(pad, die):
 # The compact die keeps this table's pads, so its section lists only where their bond pads lie. A pad that
 # moved to another edge, place or cell stops the page, since the section would no longer be true.
 if args.compact_def:
-    compact_lefs, compact_die, _ = read_settings(args.compact_settings)
+    _, compact_die, _ = read_settings(args.compact_settings)
     compact_cells, compact_ports, _, compact_pin_nets = read_layout(args.compact_def)
     compact = bond_pads(compact_cells, compact_ports, compact_pin_nets, compact_die)
     number_edges(compact)
