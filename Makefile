@@ -124,34 +124,54 @@ check_place: $(BUILD)/4_place.def
 	$(PNR) flow/check_place.tcl > $(BUILD)/check_place.log 2>&1 || { grep -E '^FAIL|check:' $(BUILD)/check_place.log; exit 1; }
 	@grep -E 'check:' $(BUILD)/check_place.log
 
-# The whole sign-off from a clean checkout: both levels to GDS, the ECO from the release's routed database, then
-# for each level the sign-off command and the project's own checks on the same layout, with the parasitics that
-# the command extracted. The levels run one after the other, eight threads each: a sign-off run holds up to 21 GB
-# and its DRC decks up to 9 GB more, so two side by side overran the machine's 47 GB. The second level runs even
-# when the first fails, and make signoff fails when either level fails.
-SIGNOFF_OUT := build/signoff/tpsmon
-ECO1_SIGNOFF_OUT := build/signoff/tpsmon_eco1
+# The whole sign-off from a clean checkout: the three levels to GDS (the ECO from the release's routed database),
+# then for each level the sign-off command and the project's own checks on the same layout, with the parasitics
+# that the command extracted. One sign-off run at a time, eight threads each: a run holds up to 21 GB and its DRC
+# decks up to 9 GB more, so two side by side overran the machine's 47 GB. A level's project checks (up to about
+# 8 GB) run beside the next level's sign-off, which keeps the whole run near four hours. Every level runs even
+# when one before it fails, and make signoff fails when any level fails.
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 8
+SIGNOFF_LEVELS := tpsmon tpsmon_eco1 tpsmon_compact
+SIGNOFF_LOGS := build/signoff/logs
+level_build = $(if $(filter tpsmon,$(1)),$(BUILD),$(if $(filter tpsmon_eco1,$(1)),$(ECO1),$(COMPACT)))
+level_checks = $(if $(filter tpsmon,$(1)),checks,$(if $(filter tpsmon_eco1,$(1)),checks_eco1,checks_compact))
 link_parasitics = for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
     ln -sf $(abspath $(1))/parasitics/$$corner.spef $(2)/final_$${corner%%_*}.spef; done
-.PHONY: signoff_tpsmon signoff_tpsmon_eco1
-signoff: $(BUILD)/final.gds $(ECO1)/final.gds
-	@status=0; $(MAKE) --no-print-directory signoff_tpsmon || status=1; \
-	$(MAKE) --no-print-directory signoff_tpsmon_eco1 || status=1; \
+# the project's checks of a level in the background, with their exit status in a file of their own
+checks_in_background = { $(MAKE) --no-print-directory signoff_checks_$(1) > $(SIGNOFF_LOGS)/checks_$(1).log 2>&1; \
+    echo $$? > $(SIGNOFF_LOGS)/checks_$(1).status; } &
+checks_result = wait; cat $(SIGNOFF_LOGS)/checks_$(1).log; test "$$(cat $(SIGNOFF_LOGS)/checks_$(1).status)" = 0 || status=1
+.PHONY: signoff_layouts $(foreach level,$(SIGNOFF_LEVELS),signoff_$(level) signoff_run_$(level) signoff_checks_$(level))
+signoff: signoff_layouts
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; status=0; \
+	$(MAKE) --no-print-directory signoff_run_tpsmon || status=1; \
+	$(call checks_in_background,tpsmon) \
+	$(MAKE) --no-print-directory signoff_run_tpsmon_eco1 || status=1; \
+	$(call checks_result,tpsmon); \
+	$(call checks_in_background,tpsmon_eco1) \
+	$(MAKE) --no-print-directory signoff_run_tpsmon_compact || status=1; \
+	$(call checks_result,tpsmon_eco1); \
+	$(MAKE) --no-print-directory signoff_checks_tpsmon_compact || status=1; \
 	exit $$status
 
-signoff_tpsmon:
-	@status=0; signoff run signoff/tpsmon.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(call link_parasitics,$(SIGNOFF_OUT),$(BUILD)); \
-	$(MAKE) --no-print-directory checks FINAL_SPEF=$(BUILD)/final_{corner}.spef POWER_SPEF=$(BUILD)/final_typ.spef || status=1; \
+signoff_layouts: $(BUILD)/final.gds $(ECO1)/final.gds
+	@$(MAKE) --no-print-directory compact_gds
+
+# one level alone: its sign-off, then its project checks
+$(foreach level,$(SIGNOFF_LEVELS),signoff_$(level)): signoff_%:
+	@status=0; $(MAKE) --no-print-directory signoff_run_$* || status=1; \
+	$(MAKE) --no-print-directory signoff_checks_$* || status=1; \
 	exit $$status
 
-signoff_tpsmon_eco1:
-	@status=0; signoff run signoff/tpsmon_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
-	$(call link_parasitics,$(ECO1_SIGNOFF_OUT),$(ECO1)); \
-	$(MAKE) --no-print-directory checks_eco1 || status=1; \
+$(foreach level,$(SIGNOFF_LEVELS),signoff_run_$(level)): signoff_run_%:
+	@status=0; signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$* || status=1; \
+	$(call link_parasitics,build/signoff/$*,$(call level_build,$*)); \
 	exit $$status
+
+$(foreach level,$(SIGNOFF_LEVELS),signoff_checks_$(level)): signoff_checks_%:
+	@$(MAKE) --no-print-directory $(call level_checks,$*) FINAL_SPEF=$(call level_build,$*)/final_{corner}.spef \
+	    POWER_SPEF=$(call level_build,$*)/final_typ.spef
 
 # everything that CI runs
 test:

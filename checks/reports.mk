@@ -6,7 +6,7 @@ REPORT_THREADS ?= 4
 # the typical parasitics that make signoff links beside the routed chip
 REPORT_SPEF ?= $(dir $(FINAL_NETLIST))final_typ.spef
 
-.PHONY: reports reports_eco1 power_report ir_maps bist_report
+.PHONY: reports reports_eco1 reports_compact power_report ir_maps bist_report
 
 reports:
 	@status=0; for report in power_report ir_maps bist_report; do \
@@ -32,3 +32,9 @@ reports_eco1:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1_src
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reports $(ECO1_CHECKS) REPORTS_OUT=build/reports_eco1 \
 	    SIGNOFF_IR=build/signoff/tpsmon_eco1/ir
+
+# the same reports of release 1.2, from the compact die, release 1.1's sources and the compact level's sign-off run
+reports_compact:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1_src
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reports $(COMPACT_CHECKS) REPORTS_OUT=build/reports_compact \
+	    SIGNOFF_IR=build/signoff/tpsmon_compact/ir

@@ -194,7 +194,7 @@ Each pad row is 2,410 um long between the corner cells. The pads keep the releas
      - about 275.7
      - about 285.7
 
-adc_clk, demod_clk and clk_sys stay near the middle of their edges, as on the released die.
+adc_clk, demod_clk and clk_sys lie within 13 um of the middle of their edges (demod_clk is the farthest), where the released die has them within 10 um. The whole micrometres of the gaps decide it, and the floorplan check allows one pad pitch.
 
 Macro placement
 ~~~~~~~~~~~~~~~
