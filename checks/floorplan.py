@@ -162,7 +162,7 @@ def check_pads(report, design, masters, netlist, tracer, table):
                      figure=f"{clock} {offset / dbu:.0f} um from the middle of its edge, limit {pitch / dbu:.0f} um")
 
 
-def check_utilization(report, design, masters, key="floorplan_utilization", routed=False):
+def check_utilization(report, design, masters, key="floorplan_utilization", macros_key="floorplan_macros", routed=False):
     report.say()
     report.say("utilization")
     dbu = design.dbu
@@ -180,7 +180,7 @@ def check_utilization(report, design, masters, key="floorplan_utilization", rout
     outside = [name for name, r in macros.items()
                if r[0] < core[0] or r[1] < core[1] or r[2] > core[2] or r[3] > core[3]]
     report.check(not outside, "every macro inside the core" + (f": {', '.join(outside[:3])}" if outside else ""),
-                 key=key.replace("utilization", "macros"), figure=f"{len(outside)} macros outside the core")
+                 key=macros_key, figure=f"{len(outside)} macros outside the core")
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
     cell_area = 0.0
     cells = 0

@@ -21,7 +21,7 @@ def main(report, args):
     unknown = sorted({c.master for c in design.components.values() if c.master not in masters})
     if unknown:
         raise check_report.CheckFailed(f"no LEF view of {', '.join(unknown[:5])}")
-    floorplan.check_utilization(report, design, masters, key="utilization_start")
+    floorplan.check_utilization(report, design, masters, key="utilization_start", macros_key="utilization_macros")
 
 
 if __name__ == "__main__":
