@@ -13,6 +13,7 @@ FINAL_DEF ?= build/tpsmon/final.def
 FLOORPLAN_DEF ?= build/tpsmon/1_floorplan.def
 FINAL_GDS ?= build/tpsmon/final.gds
 FINAL_SPEF ?= build/tpsmon/final.spef
+CONSTRAINTS_DIR ?= constraints
 POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_SPEF ?= $(if $(filter $(FINAL_NETLIST),$(POWER_NETLIST)),$(FINAL_SPEF),)
 
@@ -86,7 +87,7 @@ check_bist_netlist: $(CELL_MODELS)
 
 check_clock_slew:
 	$(CHECKS_PYTHON) checks/clock_slew.py $(CHECK_REPORT) --work $(CHECKS_OUT)/clock_slew --netlist $(FINAL_NETLIST) \
-	    --spef "$(FINAL_SPEF)" --sta "$(STA)"
+	    --spef "$(FINAL_SPEF)" --constraints $(CONSTRAINTS_DIR) --sta "$(STA)"
 
 # twice the planned strap pitch of each layer
 LAYERS_GAP_LIMITS := --gap-limit Metal5=75.6 --gap-limit TopMetal1=151.2 --gap-limit TopMetal2=151.2
