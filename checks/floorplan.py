@@ -162,7 +162,8 @@ def check_pads(report, design, masters, netlist, tracer, table):
                      figure=f"{clock} {offset / dbu:.0f} um from the middle of its edge, limit {pitch / dbu:.0f} um")
 
 
-def check_utilization(report, design, masters, key="floorplan_utilization", macros_key="floorplan_macros", routed=False):
+def check_utilization(report, design, masters, key="floorplan_utilization", macros_key="floorplan_macros",
+                      routed=False):
     report.say()
     report.say("utilization")
     dbu = design.dbu
