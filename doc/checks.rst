@@ -76,7 +76,7 @@ A failed item also writes a row under its key into ``build/checks/pending.txt``,
      - routed netlist, bench
    * - clock_slew
      - ``check_clock_slew``
-     - clock-pin slew, where a constraint limits it
+     - slew at every pin of the clock network, where a constraint limits it
      - the constraint's own
      - constraints, routed netlist, parasitics of each corner
    * - layers
@@ -140,6 +140,9 @@ The checks read the build outputs through make variables, which can be set on th
    * - FINAL_SPEF
      - ``build/tpsmon/final.spef``, or one file a corner where the name holds ``{corner}`` (slow, typ, fast)
      - adc_skew, clock_slew
+   * - CONSTRAINTS_DIR
+     - ``constraints``
+     - clock_slew
    * - POWER_NETLIST
      - FINAL_NETLIST
      - power
@@ -191,7 +194,7 @@ Without parasitics the figures rest on pin loads alone. Glitches are not counted
 scan_shift
 ----------
 
-The chains are traced from the netlist as in the floorplan check, and a testbench is generated that holds scan_en and test_mode high and rst_n inactive, runs the three clocks together at 40 ns, and shifts a random pattern into every chain at once. spi_cs_n is held low, because spi_cs_n high resets the SPI frame logic even in test mode. Each chain output is compared in every cycle after the chain's latency, which follows from the number of flip-flops and their clock edges. The simulation runs in Icarus Verilog. The check fails when a flip-flop is on no chain, a chain loses its pattern, or the run ends without a count for every chain. Its pending keys are scan_shift_trace and scan_shift_chains. No run of the check on a bad input is recorded.
+The chains are traced from the netlist as in the floorplan check, and a testbench is generated that holds scan_en and test_mode high and rst_n inactive, runs the three clocks together at 40 ns, and shifts a random pattern into every chain at once. spi_cs_n is held low, because spi_cs_n high resets the SPI frame logic even in test mode. Each chain output is compared in every cycle after the chain's latency, which follows from the number of flip-flops and their clock edges. The simulation runs in Icarus Verilog. The check fails when a flip-flop is on no chain, a chain loses its pattern, or the run ends without a count for every chain. Its pending keys are scan_shift_trace and scan_shift_chains. The check fails on a routed netlist with the SCD pin of one flip-flop tied low, where the trace of that chain stops, and on one with the SCE pin of one flip-flop tied low, where the simulation loses the pattern of that chain (Bad inputs, run 135).
 
 Capture, the clock gates' functional enables and the RAMs are not tested.
 
@@ -200,7 +203,7 @@ reset_x
 
 The four-state simulator (FOUR_STATE_SIM) runs a testbench of the check (``checks/reset_x_tb.sv``) twice, on the RTL and on the final netlist. The RTL run also reads a model of the kit multiplexer that the reset bypass instantiates (``tests/models/sg13g2_mux2_1.v``). Every register starts unknown. With clk_sys and adc_clk running, rst_n is held low for 20 ns, the specification's minimum. From the end of that pulse, wake_n, demod_i and demod_q must be 0 or 1 at every clk_sys edge for 2 us, spi_miso must be high impedance outside a frame and 0 or 1 inside a read frame, and the enable of every clock gate must be 0 or 1 at each rising edge of its clock. The clock-gate models report that when the macro RESET_X_WATCH is defined. spi_cs_n starts unknown and then rises, since in simulation only that edge clears the SPI frame logic.
 
-Errors and assertion failures before the reset has acted are reported but not counted, because the RTL's assertions see the unknown start. One after it fails the check. The check also fails when a run ends without its summary line, when no clock-gate enable was seen, and when FOUR_STATE_SIM is empty. Its pending keys are reset_x_rtl and reset_x_netlist for unknown values, and reset_x_rtl_errors and reset_x_netlist_errors for errors. No run of the check on a bad input is recorded.
+Errors and assertion failures before the reset has acted are reported but not counted, because the RTL's assertions see the unknown start. One after it fails the check. The check also fails when a run ends without its summary line, when no clock-gate enable was seen, and when FOUR_STATE_SIM is empty. Its pending keys are reset_x_rtl and reset_x_netlist for unknown values, and reset_x_rtl_errors and reset_x_netlist_errors for errors. The check fails on a routed netlist whose wake_n register has its reset pin tied high, with wake_n unknown at every output check of the netlist run (Bad inputs, run 135). The testbench then also ends with an error, so both netlist keys are written. No bad RTL has been run.
 
 Soft reset and the reset of one domain alone are covered by the bench, not here. The RTL run takes the files of CHECK_DESIGN.
 
@@ -211,37 +214,39 @@ For each corner (slow, typical, fast) the timer reads that corner's Liberty, the
 
 The pass-through latency is the number of adc_clk registers between each adc pad and the demod pad of the same bit, counted from the netlist structure through combinational cells and the functional input of the scan-out multiplexers. A sample reaches the demodulator that many sample clocks after its capture, and the count must be at most four. A bit with no such path of at most four registers fails.
 
-Its pending keys are adc_skew and adc_skew_latency. No run of the check on a bad input is recorded. Falling-edge latency and the skew of adc_clk against the other clocks are not measured.
+Its pending keys are adc_skew and adc_skew_latency. The skew limit fails on slow parasitics in which one adc_clk leaf net has 500 times its extracted resistance (Bad inputs, run 135). The latency count has not been seen to fail. Falling-edge latency and the skew of adc_clk against the other clocks are not measured.
 
 utilization
 -----------
 
 The target is the starting utilization, so the check reads the floorplan DEF, which holds the synthesized cells before scan, buffering and repair, and holds it to 53% with 3 points either way, measured as in the floorplan check. The final layout is fuller, because scan flip-flops, the clock trees and hold repair come later, and that figure is reported by sign-off's placement check. A master without a LEF view fails the check.
 
-Its pending keys are utilization_start, and macros_start for a macro outside the core. Note that macros_start does not begin with the check's name, so a later run of the check does not replace that row. No run of the check on a bad input is recorded.
+Its pending keys are utilization_start, and utilization_macros for a macro outside the core, with the number of such macros. utilization_macros replaced the key macros_start, which did not begin with the check's name, so that a later run of the check left that row in the pending list (run 135). The check fails on a floorplan DEF with every standard cell placed twice, and on one with the pilot RAM above the core, whose row a run on the good DEF then removes (Bad inputs, run 135).
 
 tm2
 ---
 
 KLayout reads the final GDS and merges every shape on TopMetal2 (134/0 in the PDK's layer table), power straps and rings included. Lines wider than 5 um are those that survive an opening by 2.5 um, so straps of exactly 5 um are not wide. Every place where such a line lies closer than 5 um to another TopMetal2 shape over a projected run of more than 50 um is a fault (TM2.bR of the PDK's rules). A GDS with more than one top cell or without the layer fails the check. Its pending key is tm2_spacing.
 
-No run of this check on a bad input is recorded. The placement report's own measurement of the rule on the grid's TopMetal2 shapes found six pairs in run 007.
+The check fails on a copy of the GDS with a TopMetal2 line 10 um wide and 100 um long placed 2 um from a strap (Bad inputs, run 135). The placement report's own measurement of the rule on the grid's TopMetal2 shapes found six pairs in run 007.
 
 Inductor areas are not excluded, since the design has none, and no other TopMetal2 rule is looked at.
 
 bist_netlist
 ------------
 
-The bench is built in Verilator around the final netlist, with the cell models above, and run with ``+test=bist``, which starts BIST twice over the SPI. The run must end with BENCH PASS and no error within 1,800 s. The check fails when the bench has no bist run. Its pending key is bist_netlist. No run of the check on a bad input is recorded.
+The bench is built in Verilator around the final netlist, with the cell models above, and run with ``+test=bist``, which starts BIST twice over the SPI. The run must end with BENCH PASS and no error within 1,800 s. The check fails when the bench has no bist run. Its pending key is bist_netlist. It fails on a copy of the routed netlist in which bit 5 of the pilot RAM's read data is left open at the RAM and tied high, where both BIST runs end with BIST_FAIL reading 0x0800 (Bad inputs, run 135).
 
-The RAMs are the PDK's behavioural models without a fault, so the check sees only the passing path, and the figures of the run are estimates for the memories. The fail path is shown by the BIST fault run and by the unit test ``tests/unit/bist``. The bench is that of CHECK_DESIGN, run in the folder of that file as in the power check.
+The RAMs are the PDK's behavioural models without a fault, so on the routed netlist the check sees only the passing path, and the figures of the run are estimates for the memories. The fail path is shown by the BIST fault run and by the unit test ``tests/unit/bist``. The bench is that of CHECK_DESIGN, run in the folder of that file as in the power check.
 
 clock_slew
 ----------
 
-The check reads every constraint file under ``constraints/``. Where one sets ``set_max_transition -clock_path``, that mode is timed at each corner on the final netlist with its parasitics and propagated clocks, and every pin over a slew limit fails the check. Its pending key is clock_slew.
+The check reads every constraint file in CONSTRAINTS_DIR. Where one sets ``set_max_transition -clock_path``, that mode is timed at each corner on the final netlist with its parasitics and propagated clocks. The rising and falling slew at every pin of the clock network is compared with the limit of its clock. These pins are the clock pins of the flip-flops and RAMs and both sides of every buffer, inverter, clock gate and pad on the way. The pads' board pins are left out, because their slew follows the board load, which sign-off judges apart. A pin over its limit fails the check. So do a limit that the timer takes on no clock or that covers no pin, and a clock pin without a slew. Its pending key is clock_slew.
 
-No constraint file of the project sets such a limit, so the check measures nothing, passes and says so in its report. Clock slew is held by sign-off's own checks. No run of the check on a bad input is recorded.
+The timer itself checks a clock-path limit on no pin, since it skips ideal clock pins and takes a propagated clock network for data. The check therefore records each limit as the constraints set it, by clock and edge, and compares the slews itself. Counting the pins that the timer reports over a limit, as the check did before, finds the output pads' board pins at their Liberty limit and no clock pin (run 135).
+
+No constraint file of the project sets such a limit, so the check measures nothing, passes and says so in its report. Clock slew is held by sign-off's own checks. With a copy of the constraints that sets 0.3 ns on every clock in both modes, the routed chip passes, and a netlist in which the buffer driving the clock net of largest capacitance is changed to sg13g2_buf_1 fails (Bad inputs, run 135).
 
 layers
 ------
@@ -300,6 +305,55 @@ CI runs ``make equivalence`` after detailed placement. It proves the placed netl
 ``make equivalence_routed`` runs the same job on the routed netlist of the sign-off (FINAL_NETLIST, by default ``build/tpsmon/final.v``) against the RTL of CHECK_DESIGN, and ``make checks`` runs it after the sign-off command, so that every ``make signoff`` proves the netlist that it signs off. It prints the equivalence tool's verdict line, which names the mode, the free registers and the constants on scan_en and test_mode, and passes only on a proof, with the netlist's name and the start of its SHA-256. Antenna diodes, which only load a net, are left out of the comparison. A copy of a routed netlist with one inverter turned into a buffer got no answer within the budget and failed the target (run 119).
 
 Sign-off's rtl check compares the final netlist with the RTL register by register, and it leaves the next states of the butterfly's complex-multiplier registers from ``u_core.u_fft.u_transform.single.u_single.im_im_high[10]`` on to random runs. The latest count of those compare points stands in the record of run 119. No job of the project proves those registers one by one either, because the project's job leaves registers free. What it proves on the routed netlist is every output port and every RAM pin, into which those registers feed through the butterfly's results. A difference in those registers that no output or RAM pin can see is not covered, and neither is scan mode.
+
+Bad inputs
+----------
+
+``python3 tests/check_faults.py`` writes a bad copy of one input of each of these checks under ``build/check_faults/CASE/`` and runs the check on it through its make target, with the make variable of that input pointed at the copy and CHECKS_OUT at the case's folder. The copies are made from the routed chip that ``make signoff`` leaves in ``build/tpsmon`` (netlist, floorplan DEF, GDS and the parasitics of the three corners), and the script then runs the check on those files as they are, with the same constraints copy for clock_slew. The good run has a folder of its own, because a bench build there is reused while it is newer than its netlist. For utilization the good input is also run in the bad case's folder, where it must remove the bad rows from the pending list. The script fails when a check passes on its bad input, when it fails without exactly the expected pending keys or report lines or could not run, and when it fails on the good input. ``--only CASE`` runs one case. Neither CI nor ``make checks`` runs it, since it needs a routed chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+     - Bad input
+     - Expected failure
+   * - scan_data_tied
+     - scan_shift
+     - netlist with the SCD pin of the middle flip-flop of the chain from adc_i[2] tied low
+     - scan_shift_trace and scan_shift_chains, the chain stops and its flip-flops are on no chain
+   * - scan_enable_low
+     - scan_shift
+     - netlist with the SCE pin of the middle flip-flop of the chain from adc_i[0] tied low
+     - scan_shift_chains, that chain loses its pattern
+   * - wake_without_reset
+     - reset_x
+     - netlist with the reset pin of the wake_n register tied high
+     - reset_x_netlist and reset_x_netlist_errors, wake_n unknown after reset
+   * - slowed_adc_leaf
+     - adc_skew
+     - slow parasitics with 500 times the resistance on the adc_clk leaf net of the first adc_clk register by name
+     - adc_skew
+   * - overfull_core
+     - utilization
+     - floorplan DEF with every standard cell placed twice
+     - utilization_start
+   * - macro_outside
+     - utilization
+     - floorplan DEF with the pilot RAM moved to start at the top of the core
+     - utilization_macros
+   * - close_topmetal2_line
+     - tm2
+     - GDS with a TopMetal2 line 10 um wide and 100 um long 2 um below the horizontal strap nearest the middle of the die
+     - tm2_spacing
+   * - ram_bit_stuck
+     - bist_netlist
+     - netlist with bit 5 of the pilot RAM's A_DOUT left open and its net driven by a tie-high cell
+     - bist_netlist, with BIST_FAIL reading 0x0800 in the bench log
+   * - weak_clock_driver
+     - clock_slew
+     - constraints with ``set_max_transition -clock_path 0.3`` on every clock in both modes, and a netlist whose buffer driving the clock net of largest capacitance at slow is changed to sg13g2_buf_1
+     - clock_slew
 
 Checks of the ECO level
 -----------------------
