@@ -14,9 +14,9 @@ from check_report import CheckFailed
 
 LIMIT = re.compile(r"^\s*set_max_transition\b.*-clock_path", re.M)
 
-# The timer checks a -clock_path limit on no pin, since it skips ideal clock pins and takes a propagated clock
-# network for data. The limits are therefore recorded as the constraints set them, and every pin of the clock
-# network is measured against them here.
+# The timer checks a -clock_path limit on no pin, because it takes a propagated clock network for data. The limits
+# are therefore recorded as the constraints set them, and every pin of the clock network is measured against them
+# here.
 MEASURE = r"""
 rename ::set_max_transition {}
 proc ::set_max_transition {args} {

@@ -244,7 +244,7 @@ clock_slew
 
 The check reads every constraint file in CONSTRAINTS_DIR. Where one sets ``set_max_transition -clock_path``, that mode is timed at each corner on the final netlist with its parasitics and propagated clocks. The rising and falling slew at every pin of the clock network is compared with the limit of its clock. These pins are the clock pins of the flip-flops and RAMs and both sides of every buffer, inverter, clock gate and pad on the way. The pads' board pins are left out, because their slew follows the board load, which sign-off judges apart. A pin over its limit fails the check. So do a limit that the timer takes on no clock or that covers no pin, and a clock pin without a slew. Its pending key is clock_slew.
 
-The timer itself checks a clock-path limit on no pin, since it skips ideal clock pins and takes a propagated clock network for data. The check therefore records each limit as the constraints set it, by clock and edge, and compares the slews itself. Counting the pins that the timer reports over a limit, as the check did before, finds the output pads' board pins at their Liberty limit and no clock pin (run 135).
+The timer itself checks a clock-path limit on no pin, because it takes a propagated clock network for data. The check therefore records each limit as the constraints set it, by clock and edge, and compares the slews itself. Counting the pins that the timer reports over a limit, as the check did before, finds the output pads' board pins at their Liberty limit and no clock pin (run 135).
 
 No constraint file of the project sets such a limit, so the check measures nothing, passes and says so in its report. Clock slew is held by sign-off's own checks. With a copy of the constraints that sets 0.3 ns on every clock in both modes, the routed chip passes, and a netlist in which the buffer driving the clock net of largest capacitance is changed to sg13g2_buf_1 fails (Bad inputs, run 135).
 

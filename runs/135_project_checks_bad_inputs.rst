@@ -94,9 +94,9 @@ The weak buffer slows the inputs of the four buffers that it drives and its own 
 clock_slew could not see a clock pin
 ------------------------------------
 
-With the project's constraints the check measures nothing and passes, as before. Given a copy of the constraints with a clock-path limit, the check of commit 12738ee failed on the released netlist and on the netlist with the weak buffer alike, with the same 23 pins each time. These were the board pins of the 23 output pads over their Liberty limit of 1.2 ns at 10 pF (3.749 ns on the east outputs and wake_n, 3.160 ns on spi_miso), which sign-off judges apart. The slew of 1.151 ns at the weak buffer's loads was not among them. In a timer session of its own at slow in func mode, a limit of 0.03 ns on every clock, far below every clock slew, gave the same 23 pins. The same limit given with ``-data_path`` reported 193,422 pins, 8,657 of them CLK pins of flip-flops and clock gates, so the timer takes a propagated clock network for data and checks a clock-path limit on no pin. It skips ideal clock pins altogether.
+With the project's constraints the check measures nothing and passes, as before. Given a copy of the constraints with a clock-path limit, the check of commit 12738ee failed on the released netlist and on the netlist with the weak buffer alike, with the same 23 pins each time. These were the board pins of the 23 output pads over their Liberty limit of 1.2 ns at 10 pF (3.749 ns on the east outputs and wake_n, 3.160 ns on spi_miso), which sign-off judges apart. The slew of 1.151 ns at the weak buffer's loads was not among them. In a timer run of its own at slow in func mode, a limit of 0.03 ns on every clock, far below every clock slew, gave the same 23 pins. The same limit given with ``-data_path`` reported 193,422 pins, 8,657 of them CLK pins of flip-flops and clock gates, so the timer takes a propagated clock network for data and checks a clock-path limit on no pin. The timer's slew-limit code skips ideal clock pins as well, which was read in its source and not run.
 
-The check now records each ``set_max_transition -clock_path`` limit by clock and edge as the constraints set it, and reads, in its timer session, the rising and falling slew at every pin of the clock network (16,854 pins in both modes, the clock pins of 7,384 flip-flops and 12 RAMs and both sides of every buffer, inverter, clock gate and pad on the way). The 8 board pins of the clock pads and bond pads are left out. A limit that covers no pin, or a pin without a slew, fails the check. CONSTRAINTS_DIR names the constraints folder, since the make target had no way to take another one, and defaults to ``constraints``.
+The check now records each ``set_max_transition -clock_path`` limit by clock and edge as the constraints set it, and reads, in its timer run, the rising and falling slew at every pin of the clock network (16,854 pins in both modes, the clock pins of 7,384 flip-flops and 12 RAMs and both sides of every buffer, inverter, clock gate and pad on the way). The 8 board pins of the four clock pads and their bond pads are left out. A limit that covers no pin, or a pin without a slew, fails the check. CONSTRAINTS_DIR names the constraints folder, since the make target had no way to take another one, and defaults to ``constraints``.
 
 .. list-table::
    :header-rows: 1
