@@ -96,7 +96,8 @@ check_adc_skew:
 	    --spef "$(FINAL_SPEF)" --sta "$(STA)"
 
 check_utilization:
-	$(CHECKS_PYTHON) checks/utilization.py $(CHECK_REPORT) --def $(FLOORPLAN_DEF)
+	$(CHECKS_PYTHON) checks/utilization.py $(CHECK_REPORT) --def $(FLOORPLAN_DEF) \
+	    $(if $(FLOW_LEVEL_SETTINGS),--level-settings $(FLOW_LEVEL_SETTINGS))
 
 check_tm2:
 	$(KLAYOUT_PYTHON) checks/tm2.py $(CHECK_REPORT) --gds $(FINAL_GDS)

@@ -257,7 +257,7 @@ Its pending keys are adc_skew and adc_skew_latency. The skew limit fails on slow
 utilization
 -----------
 
-The target is the starting utilization, so the check reads the floorplan DEF, which holds the synthesized cells before scan, buffering and repair, and holds it to 53% with 3 points either way, measured as in the floorplan check. The final layout is fuller, because scan flip-flops, the clock trees and hold repair come later, and that figure is reported by sign-off's placement check. A master without a LEF view fails the check.
+The target is the starting utilization, so the check reads the floorplan DEF, which holds the synthesized cells before scan, buffering and repair, and holds it to the level's planned figure, measured and reported as in the floorplan check: 53% with 3 points either way on releases 1.0.1 and 1.1 (53.1%), and on the compact level, with ``--level-settings flow/compact/settings.tcl``, 67.7% with 3.8 points either way (67.7%, 752,248 um2 of standard cells), each beside the statement of work's 53%. The final layout is fuller, because scan flip-flops, the clock trees and hold repair come later, and that figure is reported by sign-off's placement check. A master without a LEF view fails the check.
 
 Its pending keys are utilization_start, and utilization_macros for a macro outside the core, with the number of such macros. utilization_macros replaced the key macros_start, which did not begin with the check's name, so that a later run of the check left that row in the pending list (run 135). The check fails on a floorplan DEF with every standard cell placed twice, and on one with the pilot RAM above the core, whose row a run on the good DEF then removes (Bad inputs, run 135).
 

@@ -155,7 +155,7 @@ The plan was reviewed twice before design work by reviewers who had only the req
    * - C1
      - The 3.703 mm2 of RAM and cells need a 6.99 mm2 core at 53%, which is a 3,354 um die. No die within the compact outline starts at the statement of work's 53%, and a floorplan check with the level's own figure would hide the difference.
      - high
-     - No change to the target: releases 1.0.1 and 1.1 keep 53% and stay signed off at it, and release 1.2 departs from it by design. The specification, the floorplan document and the README give both figures (53.06% and 67.6%), and the floorplan check reports both.
+     - No change to the target: releases 1.0.1 and 1.1 keep 53% and stay signed off at it, and release 1.2 departs from it by design. The specification, the floorplan document and the README give both figures (53.06% and 67.7%), and the floorplan check reports both.
      - floorplan check on each level; sign-off's die_area goal on tpsmon_compact
    * - C2
      - At 3,000 um about 0.70 mm2 of cells outside the FFT bank had about 1.0 mm2 of rows, and every net between the west region and the north band crossed 84 um between the flat window RAM and FFT buffer A.
@@ -193,7 +193,7 @@ The plan was reviewed twice before design work by reviewers who had only the req
      - The window RAM's pin edge is on a gcell edge (die y 2,354.4). The passage becomes 130.1 um with 110.1 um of rows.
      - run 136: no gcell of the passage above 64.7% in the routing heat map
    * - C9
-     - The statement of work fixes the outline at RTL freeze at 53% starting utilization, and the compact die starts at 67.6% with an outline set after freeze.
+     - The statement of work fixes the outline at RTL freeze at 53% starting utilization, and the compact die starts at 67.7% with an outline set after freeze.
      - low
      - As C1: the README and the specification list release 1.2 as a departure with both figures.
      - README, release 1.2 row

@@ -142,7 +142,7 @@ The clk_sys bands are assigned to the pairs in the order of their west pads from
 Compact die (release 1.2)
 -------------------------
 
-Release 1.2 (level tpsmon_compact) is release 1.1 on a smaller die, with the same pad order, pad cells and port timing. It departs from the statement of work's 53% starting utilization by design: releases 1.0.1 and 1.1 keep 53.06%, and the compact core starts at 67.6%. The area that the released core leaves free between the macros is what the compact die gives up. Its floorplan and grid scripts are its own (``flow/compact/``), and the other stage scripts are the release's, run with the settings of ``flow/compact/settings.tcl`` read after the release's.
+Release 1.2 (level tpsmon_compact) is release 1.1 on a smaller die, with the same pad order, pad cells and port timing. It departs from the statement of work's 53% starting utilization by design: releases 1.0.1 and 1.1 keep 53.06%, and the compact core starts at 67.7%. The area that the released core leaves free between the macros is what the compact die gives up. Its floorplan and grid scripts are its own (``flow/compact/``), and the other stage scripts are the release's, run with the settings of ``flow/compact/settings.tcl`` read after the release's.
 
 .. list-table::
    :header-rows: 1
@@ -158,10 +158,10 @@ Release 1.2 (level tpsmon_compact) is release 1.1 on a smaller die, with the sam
      - 2,339.52 x 2,339.82 um, 5.474 mm2
    * - RAM and synthesized standard cells
      - 3.703 mm2
-     - 3.702 mm2 (release 1.1's netlist)
+     - 3.705 mm2 (release 1.1's netlist)
    * - starting utilization
      - 53.06%
-     - 67.6%
+     - 67.7%
 
 The die follows from the 355.2 um between core edge and die edge, which holds the same core ring, pads, bond pads and seal ring as the released die. The core is 4,874 sites by 619 rows. The core ring needs 29 um of the 34.9 um left on the north side, the narrowest.
 
