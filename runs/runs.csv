@@ -42,3 +42,6 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 136,tpsmon_compact trial 1,global_route,4,52763,908809,70.5,0.94,0.00,0.10,0,,"compact die, first arrangement (delay RAMs standing west, window RAM flat north-west on a gcell edge): every trial criterion met; passage at most 64.7% in the heat map, peak density 71.3%, west region 45.2%, setup +0.90 ns after detailed placement"
 136,tpsmon_compact trial 1,final,4,59220,980718,71.9,0.55,0.00,0.08,,0,"routed with no router or antenna violation; signoff --only placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,structure passed 11 of 11 (setup +0.553 ns, hold +0.083 ns)"
 137,tpsmon and tpsmon_eco1,final,8,58506,977310,56.3,,,,,,"tests/released_layouts.sh: both final DEFs equal run 129's after the layout scripts learned level settings; failed on copies with place_density 0.63 (ECO edit stopped) and tm2_pitch 79.38 (both DEFs differ)"
+135,tpsmon,checks,3,58485,976995,56.3,,,,,,"tests/check_faults.py at 3049697 on the routed chip of release 1.0.1 (final DEF 13a5766cf4b9, netlist fd65bca3b710): nine bad inputs of scan_shift, reset_x, adc_skew, utilization, tm2, bist_netlist and clock_slew each fail with their expected pending keys and every good input passes (20 of 20); clock_slew now measures every clock-network pin itself, since the timer checks no -clock_path limit; utilization's macro key is utilization_macros"
+139,tpsmon_compact,detail_place,4,52763,908809,70.5,,,,,,"floorplan check on each level's settings: the compact placed DEF passes at 70.5% against its own 67.6% +- 3.8 (statement of work 53% reported beside it), the released placed DEF passes as before (55.3% against 53% +- 3), and compact copies with the window RAM at R180 and delay RAM 1 at R270 fail on orientation and pin edge"
+140,tpsmon tpsmon_eco1 and tpsmon_compact,final,1,59220,980718,71.9,,,,,,"make handoff: views of the three parts built and read back (compact 3,050 um, 59,303 logical cells, 94 of 94 model slacks agree at each corner); releases 1.0.1 and 1.1 equal in LEF and pinout; release 1.2 keeps release 1.1's pads by edge, position, cell and direction, bond pads 151 to 212 um nearer the centre; 7 of 7 bad inputs fail the comparison"
