@@ -183,7 +183,7 @@ The starting utilization, the macro places and orientations, and the keep-out ar
    * - ``start_utilization``, ``start_utilization_tolerance``
      - planned utilization of the placed core and the points either way
      - not set: the statement of work's 53%, 3 points either way
-     - 67.6%, 3.8 points either way
+     - 67.7%, 3.8 points either way
    * - ``macro_places``
      - one entry a group of macros: instance pattern (Tcl ``string match`` on the DEF name), master, count, orientations, the core edges that each macro lies on
      - not set: the correlator's three RAMs (``corr_pattern``) at R90 on the west edge, the eight FFT RAMs (``fft_pattern``) at R90 or R270, the pilot RAM at R0 on the north edge

@@ -22,7 +22,7 @@ set macro_places [list \
     [list * $pilot_master 1 R0 north]]
 
 # starting utilization, a departure from the statement of work's 53%
-set start_utilization 67.6
+set start_utilization 67.7
 # the released 3 points are 0.21 mm2 of standard cells, which is 3.8 points of this core
 set start_utilization_tolerance 3.8
 
