@@ -6,7 +6,7 @@ A DVB-T standby receiver front end in IHP SG13G2, one flat level named `tpsmon`.
 
 The routed chip: the pad ring, the correlator's three RAM strips along the west core edge, the FFT's two rows of four strips with the butterfly band between them, and the pilot RAM in the north band.
 
-There are two releases of the part, with the same die, pinout and port timing. Release 1.0.1 (level `tpsmon`) is the frozen design. Release 1.1 (level `tpsmon_eco1`) is ECO 1 on its routed layout: it reports loss of lock in EVENTS[6], can wake the host on it (CONTROL[6] WAKE_ON_LOSS), and reads CHIP_ID 0x5451 (doc/interface.rst, Loss of lock and Revisions).
+There are three releases of the part, with the same pinout, pad order and port timing. Release 1.0.1 (level `tpsmon`) is the frozen design. Release 1.1 (level `tpsmon_eco1`) is ECO 1 on its routed layout: it reports loss of lock in EVENTS[6], can wake the host on it (CONTROL[6] WAKE_ON_LOSS), and reads CHIP_ID 0x5451 (doc/interface.rst, Loss of lock and Revisions). Release 1.2 (level `tpsmon_compact`) is release 1.1 on a compact die of 3,050 um, laid out from synthesis on a floorplan of its own; it is not yet signed off. Each release's status below stands by its own commit.
 
 ## Release 1.1
 
@@ -106,16 +106,19 @@ Open, each with its record:
 
 ## Using it
 
-The tools that the project needs are the sign-off command `signoff` (the project's sign-off; only its SIGNOFF PASS is signed off; configured in signoff/tpsmon.toml with the locked limits signoff/tpsmon.limits.toml), the synthesis, layout, simulation and equivalence tools named in tools/README.rst, OpenROAD, Verilator, Icarus Verilog, Yosys with SymbiYosys and z3 (the mutant proofs), KLayout, Python 3 with NumPy, and ImageMagick's convert. tools/README.rst says which tool runs each step.
+The tools that the project needs are the sign-off command `signoff` (the project's sign-off; only its SIGNOFF PASS is signed off; configured in signoff/tpsmon.toml, signoff/tpsmon_eco1.toml and signoff/tpsmon_compact.toml with the locked limits of each level), the synthesis, layout, simulation and equivalence tools named in tools/README.rst, OpenROAD, Verilator, Icarus Verilog, Yosys with SymbiYosys and z3 (the mutant proofs), KLayout, Python 3 with NumPy, and ImageMagick's convert. tools/README.rst says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make test` | everything that CI runs: the model check, the unit tests (the proofs of two mutants among them), the layer check's test layouts, sign-off of lock, design, bench, mutants and coverage, the ECO's patch on a fresh copy of the sources and sign-off of its lock, design and bench, its resets, spi, bist_fault and lockloss runs from nine start states, the 8K acquisition to a decoded TPS block (tb/run_test.sh lock8k), the resets, spi, bist_fault and lockloss runs from nine start states, the flow through detailed placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and the placed-design and floorplan checks |
+| `make test` | everything that CI runs: the model check, the unit tests (the proofs of two mutants among them), the layer check's test layouts, sign-off of lock, design, bench, mutants and coverage, the ECO's patch on a fresh copy of the sources and sign-off of its lock, design and bench, its resets, spi, bist_fault and lockloss runs from nine start states, the 8K acquisition to a decoded TPS block (tb/run_test.sh lock8k), the resets, spi, bist_fault and lockloss runs from nine start states, the flow through detailed placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, the placed-design and floorplan checks, both released final DEFs rebuilt and compared with the signed-off ones, and on the compact level sign-off's lock and design, the flow through detailed placement, sign-off's early check and the floorplan check, which must fail on two copies with a RAM turned |
 | `make gds` | the chip from synthesis to build/tpsmon/final.gds, each stage rerun only when the content of its inputs changed |
-| `make signoff` | the GDS of both levels, then for each in turn the whole sign-off run and the project's own checks on it (about three hours; two sign-off runs side by side do not fit in 47 GB); `SIGNOFF_ARGS=--record` records the runs' figures in runs/signoff.csv |
-| `make checks`, `make checks_eco1` | the project's own checks (doc/checks.rst), with the equivalence of the routed netlist, on the release or on the ECO level |
-| `make handoff`, `make pinout` | the hand-off views of both parts in build/handoff and build/handoff_eco1, the pad table doc/pinout.rst, and the check that both parts have the same LEF and pinout, from the routed chips after `make signoff` (doc/integration.rst) |
-| `make reports` | the power of the three workloads, the IR maps and the BIST run on the routed netlist (doc/checks.rst, Reports) |
+| `make compact_STAGE` | the compact die of release 1.2 up to a stage (compact_detail_place, compact_global_route, compact_final, compact_gds and the others of the release) in build/tpsmon_compact, with flow/compact/ and the release's other stage scripts; `make compact_congestion`, `make compact_density_6_detail_place` and `make compact_pictures` give its congestion map, cell density by region and pictures |
+| `make signoff` | the GDS of the three levels, then one level's sign-off run at a time, each level's project checks beside the next level's sign-off (about four hours; two sign-off runs side by side do not fit in 47 GB); `SIGNOFF_ARGS=--record` records the runs' figures in runs/signoff.csv; `make signoff_tpsmon_compact` (or another level) runs one level and its checks alone |
+| `make checks`, `make checks_eco1`, `make checks_compact` | the project's own checks (doc/checks.rst), with the equivalence of the routed netlist, on release 1.0.1, 1.1 or 1.2 |
+| `make handoff`, `make pinout` | the hand-off views of the three parts in build/handoff, build/handoff_eco1 and build/handoff_compact, the pad table doc/pinout.rst, the check that releases 1.0.1 and 1.1 have the same LEF and pinout, and that release 1.2 keeps release 1.1's pads by edge, order, cell and direction, from the routed chips after `make signoff` (doc/integration.rst); `make handoff_compare_bad_inputs` shows that comparison failing on seven bad copies |
+| `make reports`, `make reports_eco1`, `make reports_compact` | the power of the three workloads, the IR maps and the BIST run on the routed netlist of each release (doc/checks.rst, Reports) |
+| `bash tests/released_layouts.sh` | rebuilds the final DEFs of releases 1.0.1 and 1.1 and compares their SHA-256 with the signed-off ones (in CI) |
+| `python3 tests/check_faults.py` | runs seven project checks on bad inputs of their own kind, which must fail, and on the good inputs beside them |
 | `make path_report`, `make congestion` | the worst path of each timing class, and the congestion map of the channel mouths |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
 
@@ -126,7 +129,7 @@ build/ may be a link to a folder elsewhere, and every result is rebuilt from the
 - doc/specification.rst: the design, with its clocks, resets, unit interfaces, the RTL freeze and one chapter per unit (doc/units/)
 - doc/interface.rst: ports, SPI frames and registers
 - doc/design_review.rst: the review findings and what covers each
-- doc/floorplan.rst: die, core, pads, macros and power grid
+- doc/floorplan.rst: die, core, pads, macros and power grid, of the released die and of the compact die
 - doc/model.rst: the reference model and the test cases
 - doc/checks.rst: the project's own checks
 - doc/integration.rst: supplies, resets, clocks, port timing, scan, BIST and the hand-off views (`make handoff`)
