@@ -8,6 +8,34 @@ The routed chip: the pad ring, the correlator's three RAM strips along the west 
 
 There are three releases of the part, with the same pinout, pad order and port timing. Release 1.0.1 (level `tpsmon`) is the frozen design. Release 1.1 (level `tpsmon_eco1`) is ECO 1 on its routed layout: it reports loss of lock in EVENTS[6], can wake the host on it (CONTROL[6] WAKE_ON_LOSS), and reads CHIP_ID 0x5451 (doc/interface.rst, Loss of lock and Revisions). Release 1.2 (level `tpsmon_compact`) is release 1.1 on a compact die of 3,050 um, laid out from synthesis on a floorplan of its own; it is not yet signed off. Each release's status below stands by its own commit.
 
+## Release 1.2
+
+**Status: not signed off.** Release 1.2 is release 1.1 on a compact die of 3,050 um square (9.30 mm2, 17% less than 3,352 um), for a cheaper package-compatible part: release 1.1's sources as make writes them, laid out from synthesis on a floorplan and grid of its own (flow/compact/, doc/floorplan.rst, Compact die (release 1.2)). Its starting utilization is 67.7%, a departure by design from the statement of work's 53%, which releases 1.0.1 and 1.1 keep (design review C1). No RTL change was needed. The first arrangement met every trial criterion set before it ran and routed without a violation (run 136), and every project check passes on it (run 138), but the level's whole sign-off run has not yet been made, so function, DRC, LVS, power, IR and the die-area goal are not yet judged by sign-off. The figures below come from the layout that commit 504da00 builds (final DEF 2cb710a1d0fa).
+
+![routed compact die](doc/images/compact_routed.png)
+
+The compact die: the two correlator delay RAMs stand on the west core edge, the window RAM lies flat in the north-west corner above them, and the FFT bank keeps its inner geometry in the south-east, with a 130 um passage between the window RAM and the bank. The placed die is doc/images/compact_placed.png.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| die area | at most 9,302,500 um2 | 9,302,500 um2 (3,050 um square) | sign-off figures, runs/136 | met by the layout, goal not yet judged |
+| starting utilization | the level's 67.7% +- 3.8, beside the statement of work's 53% | 67.7% (floorplan), 70.5% (detailed placement) | checks utilization and floorplan, runs/138, runs/139 | met, a departure from 53% |
+| trial criteria: global-route overflow, passage and channels, peak density, west region, slack | set before the first trial | no overflow; passage at most 64.7%, channels at most 97.1%; peak 71.3%; west region 45.2%; setup +0.90 ns after detailed placement | runs/136 | met |
+| setup, hold | 0 ns, every mode and corner | +0.553 ns, +0.083 ns | sign-off slack (partial run), runs/136 | met |
+| layout checks of sign-off | placement, macros, grid, routing, antenna, parasitics, corners, slack, clocks, electrical, structure | 11 of 11 pass | sign-off --only, runs/136 | met |
+| early check of the placed DEF | lock, exceptions, constrained, sdc | 4 of 4 pass | sign-off --early, runs/136 | met |
+| tracking / acquisition, idle / acquisition standard-cell power | at most 65%, 15% | 58.1%, 4.3% | checks power, runs/138 | met |
+| scan, four-state reset, adc_clk skew, TM2.bR, BIST on the final netlist, layers, equivalence | as release 1.1 | all pass (adc_clk skew 0.378 ns) | checks, runs/138 | met |
+| pinout | release 1.1's pads by edge, order, cell and direction | equal; bond pads 151 to 212 um nearer the centre in one cavity | make handoff, runs/140 | met |
+| bench, coverage, mutants, gate-level runs, equivalence, crossings, DRC, LVS, power, IR | sign-off bars | not yet run on this level | | open |
+| gate-level margin | the longest run within two thirds of its time-out | patience 2 (40-minute time-out); not yet timed on this level's netlists | | open |
+
+Open for release 1.2:
+
+- The level's whole sign-off run, its release run, the power, IR and BIST reports of its final netlist, and the clean-checkout `make signoff` of the three levels (about four hours, design review C4) have not been made.
+- The project checks and the hand-off views read the parasitics of a sign-off run with eleven checks (run 136), not of a whole one.
+- demod_clk lies 13 um from the middle of the east edge, against 10 um on the released die, within the floorplan check's one pad pitch.
+
 ## Release 1.1
 
 **Status: signed off.** Release 1.1 is commit 3fe6d4a, built by its scripts on the rebuilt database of release 1.0.1. From a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record` ran the two levels one after the other (run 129): release 1.0.1 ended SIGNOFF PASS with 29 checks passed and release 1.1 SIGNOFF PASS with 30 (each level's record check has nothing to compare in a run that writes the record, and both wrote the figures that runs/signoff.csv already held), and every project check passed on both layouts. The final DEFs are those of every rebuild since run 124 (release 1.0.1 sha256 13a5766cf4b9, release 1.1 53d451056ef8). `signoff run signoff/tpsmon_eco1.toml --release`, from a second clean checkout of the same commit with its run records (3d77250), ended SIGNOFF PASS with 31 checks passed (run 131), as it had at 06c17ba (run 127). `make handoff` then built and read back the views of both parts in the checkout of run 129, with equal LEF and pinout (run 130). The first attempts ran the levels side by side, and the ECO level's run was killed for memory each time (runs 124 and 128).
