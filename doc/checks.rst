@@ -422,6 +422,8 @@ Each of these checks was seen to fail on a bad input on the ECO level: equivalen
 
 CI applies the patch to a fresh copy of the released sources (step eco1_src) and fails on a hunk that lands only with an offset or with fuzz, since the patch must fit the released files exactly. The step failed on copies of the patch with a hunk header three lines off, with one context line changed and with a removed line that the released files lack. CI then runs sign-off's lock, design and bench on the level (step signoff_eco1_sources), the model check of the copy (model_eco1) and the copy's unit test of the control units (unit_control_eco1). Sign-off's mutants and coverage of the level are left out of CI, because they take about 11 minutes on four cores and would bring CI past its aim of 20 minutes. They run in every whole sign-off run of the level.
 
+CI rebuilds both released final DEFs at every commit (step released_layouts, ``tests/released_layouts.sh``) and compares their SHA-256 with those of the signed-off layouts in ``tests/released_layouts.sha256`` (run 129), because the compact level shares the release's stage scripts. The step failed on copies with another placement density and another TopMetal2 strap pitch in the release's settings (run 137). For the compact level, whose sources are release 1.1's, CI adds only what differs: sign-off's lock and design on its configuration (step signoff_compact_sources), its flow through detailed placement (compact_flow), the floorplan check with its settings (compact_floorplan), the same check on two copies with a RAM turned, which must fail (compact_floorplan_turned), and sign-off's early check of its placed DEF (compact_signoff_early). Its bench, model and unit tests are release 1.1's and run once, in the ECO level's steps.
+
 Reports
 -------
 
