@@ -45,3 +45,5 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 135,tpsmon,checks,3,58485,976995,56.3,,,,,,"tests/check_faults.py at 3049697 on the routed chip of release 1.0.1 (final DEF 13a5766cf4b9, netlist fd65bca3b710): nine bad inputs of scan_shift, reset_x, adc_skew, utilization, tm2, bist_netlist and clock_slew each fail with their expected pending keys and every good input passes (20 of 20); clock_slew now measures every clock-network pin itself, since the timer checks no -clock_path limit; utilization's macro key is utilization_macros"
 139,tpsmon_compact,detail_place,4,52763,908809,70.5,,,,,,"floorplan check on each level's settings: the compact placed DEF passes at 70.5% against its own 67.6% +- 3.8 (statement of work 53% reported beside it), the released placed DEF passes as before (55.3% against 53% +- 3), and compact copies with the window RAM at R180 and delay RAM 1 at R270 fail on orientation and pin edge"
 140,tpsmon tpsmon_eco1 and tpsmon_compact,final,1,59220,980718,71.9,,,,,,"make handoff: views of the three parts built and read back (compact 3,050 um, 59,303 logical cells, 94 of 94 model slacks agree at each corner); releases 1.0.1 and 1.1 equal in LEF and pinout; release 1.2 keeps release 1.1's pads by edge, position, cell and direction, bond pads 151 to 212 um nearer the centre; 7 of 7 bad inputs fail the comparison"
+132,tpsmon and tpsmon_eco1,signoff,8,58506,977310,56.3,1.09,0.00,0.08,,0,"make signoff SIGNOFF_ARGS=--record from a clean clone of 12738ee with an empty build folder, patience 2: tpsmon SIGNOFF PASS (29 passed) and tpsmon_eco1 SIGNOFF PASS (30 passed), every project check passes on both layouts, final DEFs 13a5766cf4b9 and 53d451056ef8, runs/signoff.csv unchanged; 216 minutes, peak 32.4 GiB of make's processes"
+134,tpsmon and tpsmon_eco1,signoff,1,,,,,,,,,"gate-level runs timed: longest release 1.1 final lockloss 1,073 s alone on one core (44.7% of the 2,400 s time-out with patience 2), 1,275 s in run 132 (53.1%); release 1.0.1 866 s alone, 961 s in run 132"
