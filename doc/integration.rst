@@ -501,10 +501,10 @@ On another die the pinouts must be equal in the edge, position, cell and directi
 Estimated, unchecked and not signed off
 ---------------------------------------
 
-* Release 1.0.1 (commit aea1a3f) is signed off: its make signoff run (run 119) and its release run (run 120) both ended SIGNOFF PASS, and every project check passed. The views and figures of this manual are of that layout (run 121), and a later layout needs ``make handoff`` again.
-* Release 1.1 (commit 3fe6d4a) is signed off: its make signoff run (run 129) and its release run (runs 127 and 131) ended SIGNOFF PASS, and every project check passed. Its views (Comparison of the parts) come from that layout and run 129's parasitics (run 130).
+* Release 1.0.1 (commit aea1a3f) is signed off: its make signoff run (run 119) and its release run (run 120) both ended SIGNOFF PASS, and every project check passed. Its sign-off configuration now doubles every time-out (commit b68929f), and make signoff at commit 12738ee passed again with the same layout (run 132). The views and figures of this manual are of that layout (run 121), and a later layout needs ``make handoff`` again.
+* Release 1.1 is signed off at commit 12738ee: its make signoff run from an empty build folder (run 132) and its release run from a second clean checkout (run 133) ended SIGNOFF PASS, and every project check passed. Commit 3fe6d4a, whose runs 127, 129 and 131 passed on this machine, is no longer counted as signed off, because its sign-off failed on another machine of the same kind: release 1.1's gate-level lockloss run on the final netlist gave no verdict within the 20-minute time-out from any of its four starts, and alone it took 1,227 s there. Commit b68929f doubles the time-out, which the longest run now fills to 44.7% alone on one core (run 134). The layout is unchanged, so its views (Comparison of the parts, run 130) stand.
 * Release 1.2 (level tpsmon_compact) is not signed off. Its views (run 140) come from the compact layout of commit e5196c8 and the parasitics of a sign-off run of its eleven layout and timing checks alone, which passed. Function, power, static IR drop, DRC and LVS of the compact die have not been checked by sign-off, and its views must be made again from the layout that its whole sign-off passes.
-* demod_clk lies 13 um from the middle of the east edge of release 1.2, beyond the 10 um of the released floorplan (Floorplan, Die and pad ring). The compact floorplan gives no such figure, so its pinout holds the clock pads to one pad pitch, as the floorplan check does.
+* demod_clk lies 13 um from the middle of the east edge of release 1.2, beyond the 10 um of the released floorplan (Floorplan, Die and pad ring). The compact floorplan states the 13 um, and its pinout holds the clock pads to one pad pitch, as the floorplan check does.
 * The models cannot hold the functional bounds of rst_n and wake_n, which ignore clock latency. They time both ports against their clocks at the pads instead (Timing models), and the flat figures of Port timing govern them.
 * Only func mode has timing models. scan_en and test_mode have no arcs, and shift mode is covered by the SDC and the flat timing of the sign-off.
 * The models hold no derate, no power or current data, no input or output voltage levels of the pads and no noise data. A board flow applies its own derates, and the models agree with the flat chip only with the 5% derates of the functional constraints applied.

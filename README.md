@@ -38,7 +38,7 @@ Open for release 1.2:
 
 ## Release 1.1
 
-**Status: signed off.** Release 1.1 is commit 3fe6d4a, built by its scripts on the rebuilt database of release 1.0.1. From a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record` ran the two levels one after the other (run 129): release 1.0.1 ended SIGNOFF PASS with 29 checks passed and release 1.1 SIGNOFF PASS with 30 (each level's record check has nothing to compare in a run that writes the record, and both wrote the figures that runs/signoff.csv already held), and every project check passed on both layouts. The final DEFs are those of every rebuild since run 124 (release 1.0.1 sha256 13a5766cf4b9, release 1.1 53d451056ef8). `signoff run signoff/tpsmon_eco1.toml --release`, from a second clean checkout of the same commit with its run records (3d77250), ended SIGNOFF PASS with 31 checks passed (run 131), as it had at 06c17ba (run 127). `make handoff` then built and read back the views of both parts in the checkout of run 129, with equal LEF and pinout (run 130). The first attempts ran the levels side by side, and the ECO level's run was killed for memory each time (runs 124 and 128).
+**Status: signed off at commit 12738ee.** The sign-off of commit 3fe6d4a did not repeat on another machine of the same kind. There, `make signoff SIGNOFF_ARGS=--record` from an empty build folder in a clean checkout of 799092d took 4 h 24 min with a peak of 22.5 GB. Release 1.0.1 passed, but release 1.1 ended SIGNOFF FAIL with 29 checks passed, on its gate-level check (23 of 24 items): final/test=lockloss gave no verdict within the 20-minute time-out from seed1, seed2, seed3 and all ones. Every project check passed on the ECO layout, both final DEFs kept their hashes and runs/signoff.csv came out unchanged. That run from seed1 alone afterwards passed in 1,227 s of one core (2,276,495 clk_sys cycles, 22.1 ms simulated). Runs 127, 129 and 131 had passed here with about 1,160 s, so commit 3fe6d4a rested on one machine's speed and is no longer counted as signed off. Commit b68929f doubles every sign-off time-out of both levels (`patience = 2`, with its reason in each configuration), so a gate-level run now has 40 minutes, and the chip bench keeps all twelve runs. The longest run, lockloss on the final netlist, takes 1,073 s alone on one core here, 44.7% of the time-out, and 1,251 to 1,275 s inside a loaded sign-off run (run 134). From a clean checkout of 12738ee with an empty build folder, `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS for release 1.0.1 (29 passed) and release 1.1 (30 passed), every project check passed on both layouts, the final DEFs kept their hashes (13a5766cf4b9 and 53d451056ef8) and runs/signoff.csv came out unchanged, in 216 minutes with a peak of 32.4 GiB (run 132). From a second clean checkout of 12738ee, after make had built both layouts, `signoff run signoff/tpsmon_eco1.toml --release` ended SIGNOFF PASS with 31 checks passed and every figure within the record (run 133, 67 minutes, peak 24.7 GiB). The hand-off views of run 130 come from the same layouts and stand.
 
 ![the ECO's cells](doc/images/eco1_cells.png)
 
@@ -46,7 +46,7 @@ The 21 cells of ECO 1 (highlighted) among the register file and mode control, in
 
 The patch in eco/ changes three RTL files, the reference model, the testbench and the unit test of the control units, and make applies it to a copy of the released sources under build/tpsmon_eco1/src. The ECO script (flow/eco1_edit.tcl, flow/eco1_route.tcl, flow/eco1_final.tcl) edits the routed database of release 1.0.1 as make rebuilds it, moves and removes no cell but fill, and routes only the nets it touches. Its own bounds stand in signoff/tpsmon_eco1.toml, set from the difference of the resynthesized netlist (runs/123).
 
-The figures below come from the layout that commit 3fe6d4a builds and from runs 122 to 131, each named in its row. runs/signoff.csv holds the figures of release 1.0.1 as run 119 recorded them and those of release 1.1 as run 125 recorded them; run 129 wrote both again unchanged.
+The figures below come from the layout that commits 3fe6d4a and 12738ee build (the same final DEF) and from runs 122 to 134, each named in its row. Run 132 repeated every figure of run 129 but the run times. runs/signoff.csv holds the figures of release 1.0.1 as run 119 recorded them and those of release 1.1 as run 125 recorded them, and runs 129 and 132 wrote both again unchanged.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -59,8 +59,9 @@ The figures below come from the layout that commit 3fe6d4a builds and from runs 
 | ECO bounds | cells added at most 32, none removed or moved, nets rerouted at most 100 | 21 added, 0 removed, 0 moved, 0 resized, 63 nets rerouted | sign-off frozen and goals, runs/129 | met |
 | frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.0.1 | no change but the two new sinks on existing leaves | sign-off frozen, runs/129 | met |
 | standard-cell size | about 32,000 placed instances | 46,116 synthesized (synthesis log), 58,506 routed (final report) | runs/123, runs/129 | 83% over the plan with FFT_BUTTERFLIES = 1, as release 1.0.1 |
-| bench, coverage, gate-level simulation | sign-off bars | all pass; 98.6% of lines and 97.9% of branches | sign-off, runs/129 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 | sign-off mutants, runs/129 | met, survivors 31 and 108 as in release 1.0.1 |
+| bench, coverage, gate-level simulation | sign-off bars | all pass; 98.6% of lines and 97.9% of branches | sign-off, runs/129, runs/132 | met |
+| gate-level margin | the longest run within two thirds of its time-out, alone on one core | final lockloss 1,073 s of 2,400 s (44.7%); 1,275 s (53.1%) inside the loaded run 132 | runs/134 | met with patience 2 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 | sign-off mutants, runs/129, runs/132 | met, survivors 31 and 108 as in release 1.0.1 |
 | equivalence | proof | sign-off equiv (against the resynthesized patched RTL) and rtl (against the patched RTL) pass; the project's job proves the routed netlist equal to the patched RTL | sign-off, runs/129; checks equivalence_routed, runs/129 | met |
 | release 1.0.1 behaviour with WAKE_ON_LOSS at 0 | equal at the ports in function mode but CHIP_ID and EVENTS[6] | proved for the register file and mode control with their new bits held or hidden, and the core adds only the lock_loss wire | unit test release_equivalence, runs/123 | met |
 | tracking / acquisition standard-cell power | at most 65% | 56.9% (17.47 of 30.69 mW, routed netlist, sign-off parasitics) | checks power, runs/129 | met |
@@ -76,20 +77,20 @@ The figures below come from the layout that commit 3fe6d4a builds and from runs 
 | four-state reset | no control output unknown | none on the patched RTL and the routed netlist | checks reset_x, runs/129 | met |
 | BIST on the final netlist | passes, and fails on a faulty RAM | passes; the bench run bist_fault on both netlists | checks bist_netlist, runs/129; bist_fault in runs/126 | met |
 | hand-off LEF and pinout | equal to release 1.0.1 | equal | make handoff, runs/130 | met |
-| release run of the level | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, figures within the record | signoff --release, runs/127 and runs/131 | met |
+| release run of the level | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, figures within the record | signoff --release, runs/133 (at 12738ee); runs/127 and runs/131 at 3fe6d4a | met |
 
 Open for release 1.1, each with its record. Each open item of both releases also stands in tb/pending as a row of the project's own, with its figure and cause; no row names a sign-off check.
 
 - A warm start into a wrong window is not certain to be reported by either loss route, in both releases, because the continual pilots can stay coherent in a window that is off by a fixed amount (review row E1). The interface manual no longer claims it and tells the host to check TPS sync after a warm start. No bench case covers it, since it takes about 600 symbols.
 - The chip testbench runs the pilot route with WAKE_ON_LOSS alone and with AUTO_REACQUIRE alone, not at all four settings, to keep the twelve runs near 40 s. The sync route runs at all four, and the unit test of the control units runs both routes at both settings of AUTO_REACQUIRE cycle by cycle (runs/122). An FFT_HOLD in tracking, which can make the decoder lose sync (review row E8), is not run.
-- The bench sum of the twelve runs is 31.8 s when each runs alone; sign-off's own figure, with four runs at a time, read 29.2 to 40.0 s in six runs on the loaded machine (runs/122), and 33.2 s and 29.9 s with nothing else running (runs/127, runs/129).
+- The bench sum of the twelve runs is 31.8 s when each runs alone. Sign-off's own figure, with four runs at a time, read 29.2 to 40.0 s in six runs on the loaded machine (runs/122), 33.2 s and 29.9 s with nothing else running (runs/127, runs/129), 36.8 s in run 132 and 45.1 s in release run 133, both beside other work. Sign-off notes a sum over 40 s, since it slows the gate-level runs and mutants, and passes the bench.
 - The ECO level's mutants and coverage are left out of CI for their run time (about 11 minutes); they run in every whole sign-off run of the level. CI now makes release 1.1's random-start runs of resets, spi, bist_fault and lockloss as it does for release 1.0.1.
 - The equivalence checker gave no answer on the synthesized netlist of release 1.1 with its new bits held or hidden, so that promise rests on the unit test release_equivalence, which proves the register file and mode control module by module and checks that the core only adds the lock_loss wire (runs/123).
 - The open items of release 1.0.1 below hold for release 1.1 as well, survivors 31 and 108 among them.
 
 ## Release 1.0.1
 
-**Status: signed off.** Release 1.0.1 is commit aea1a3f. Run 124 rebuilt it from a clean checkout of commit 8f89369 with the same final DEF (sha256 13a5766cf4b9), and its sign-off ended SIGNOFF PASS again with the recorded figures unchanged and every project check passed. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS with 29 checks passed (its record check has nothing to compare in the run that writes the record), and every project check passed (run 119). `signoff run signoff/tpsmon.toml --release`, from a second clean checkout of the same commit, ended SIGNOFF PASS with all 30 checks passed (run 120). The locked limits now give spi_miso its 8 pF load in scan shift as well, so the one open item of release 1.0 is closed with no change to the layout flow. The RTL is frozen with FFT_BUTTERFLIES set to 1 (the specification, section RTL freeze), with two later changes that failing testbench runs called for: mode control's frequency estimate (run 110) and assertions held off in reset (run 118, no change to the netlist). Every figure below comes from the layout of commit aea1a3f and runs 119 to 121, and runs/signoff.csv holds what run 119 recorded.
+**Status: signed off.** Release 1.0.1 is commit aea1a3f. Since then only its sign-off configuration has changed: signoff/tpsmon.toml sets `patience = 2` (commit b68929f), because its longest gate-level run, lockloss on the final netlist, took 866 s alone on one core here and about 1,000 s on another machine, against the default 20-minute time-out. With it, `make signoff` at commit 12738ee ended SIGNOFF PASS with 29 checks passed, the same final DEF and figures, and every project check passed (run 132). Run 124 rebuilt it from a clean checkout of commit 8f89369 with the same final DEF (sha256 13a5766cf4b9), and its sign-off ended SIGNOFF PASS again with the recorded figures unchanged and every project check passed. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS with 29 checks passed (its record check has nothing to compare in the run that writes the record), and every project check passed (run 119). `signoff run signoff/tpsmon.toml --release`, from a second clean checkout of the same commit, ended SIGNOFF PASS with all 30 checks passed (run 120). The locked limits now give spi_miso its 8 pF load in scan shift as well, so the one open item of release 1.0 is closed with no change to the layout flow. The RTL is frozen with FFT_BUTTERFLIES set to 1 (the specification, section RTL freeze), with two later changes that failing testbench runs called for: mode control's frequency estimate (run 110) and assertions held off in reset (run 118, no change to the netlist). Every figure below comes from the layout of commit aea1a3f and runs 119 to 121, and runs/signoff.csv holds what run 119 recorded.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
