@@ -10,7 +10,7 @@ There are three releases of the part, with the same pinout, pad order and port t
 
 ## Release 1.2
 
-**Status: not signed off.** Release 1.2 is release 1.1 on a compact die of 3,050 um square (9.30 mm2, 17% less than 3,352 um), for a cheaper package-compatible part: release 1.1's sources as make writes them, laid out from synthesis on a floorplan and grid of its own (flow/compact/, doc/floorplan.rst, Compact die (release 1.2)). Its starting utilization is 67.7%, a departure by design from the statement of work's 53%, which releases 1.0.1 and 1.1 keep (design review C1). No RTL change was needed. The first arrangement met every trial criterion set before it ran and routed without a violation (run 136), and every project check passes on it (run 138), but the level's whole sign-off run has not yet been made, so function, DRC, LVS, power, IR and the die-area goal are not yet judged by sign-off. The figures below come from the layout that commit 504da00 builds (final DEF 2cb710a1d0fa).
+**Status: not signed off.** Release 1.2 is release 1.1 on a compact die of 3,050 um square (9.30 mm2, 17% less than 3,352 um), for a cheaper package-compatible part: release 1.1's sources as make writes them, laid out from synthesis on a floorplan and grid of its own (flow/compact/, doc/floorplan.rst, Compact die (release 1.2)). Its starting utilization is 67.7%, a departure by design from the statement of work's 53%, which releases 1.0.1 and 1.1 keep (design review C1). No RTL change was needed. The first arrangement met every trial criterion set before it ran and routed without a violation (run 136), and every project check passes on it (run 138), but its first whole sign-off run was cut short with 25 checks passed and DRC, the mutants and the die-area goal unfinished (run 141), so it has no verdict. The figures below come from the layout that commit 504da00 builds (final DEF 2cb710a1d0fa).
 
 ![routed compact die](doc/images/compact_routed.png)
 
@@ -27,12 +27,15 @@ The compact die: the two correlator delay RAMs stand on the west core edge, the 
 | tracking / acquisition, idle / acquisition standard-cell power | at most 65%, 15% | 58.1%, 4.3% | checks power, runs/138 | met |
 | scan, four-state reset, adc_clk skew, TM2.bR, BIST on the final netlist, layers, equivalence | as release 1.1 | all pass (adc_clk skew 0.378 ns) | checks, runs/138 | met |
 | pinout | release 1.1's pads by edge, order, cell and direction | equal; bond pads 151 to 212 um nearer the centre in one cavity | make handoff, runs/140 | met |
-| bench, coverage, mutants, gate-level runs, equivalence, crossings, DRC, LVS, power, IR | sign-off bars | not yet run on this level | | open |
-| gate-level margin | the longest run within two thirds of its time-out | patience 2 (40-minute time-out); not yet timed on this level's netlists | | open |
+| bench, coverage, equivalence, crossings, LVS, power, static IR drop | sign-off bars, IR at most 1.6% | pass; LVS 26 of 26 items, IR 0.33% on VDD and 0.50% on VSS | first whole sign-off run, runs/141 (no verdict) | passed in a run cut short |
+| gate-level runs | pass on both netlists from four starts | 24 of 24 | partial sign-off run, runs/141 | met |
+| gate-level margin | the longest run within two thirds of its time-out, alone on one core | final lockloss 1,169 s of 2,400 s (48.7%) | runs/141 | met with patience 2 |
+| DRC, mutants, die-area goal, whole verdict | SIGNOFF PASS | the first whole run was cut by the session's stop before they ended | runs/141 | open |
 
 Open for release 1.2:
 
-- The level's whole sign-off run, its release run, the power, IR and BIST reports of its final netlist, and the clean-checkout `make signoff` of the three levels (about four hours, design review C4) have not been made.
+- The level's first whole sign-off run passed 25 checks and failed none, but was cut by the session's stop before DRC, the mutants and the die-area goal ended (run 141), so there is no verdict. Its release run, the power, IR and BIST reports of its final netlist, and the clean-checkout `make signoff` of the three levels (about four hours, design review C4; one level's sign-off peaked at 32.4 GiB in run 132) have not been made.
+- CI takes about 23 minutes beside a sign-off run (1,354 s at 53a02f7), over its aim of 20.
 - The project checks and the hand-off views read the parasitics of a sign-off run with eleven checks (run 136), not of a whole one.
 - demod_clk lies 13 um from the middle of the east edge, against 10 um on the released die, within the floorplan check's one pad pitch.
 
