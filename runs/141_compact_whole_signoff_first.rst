@@ -3,7 +3,7 @@
 
 ``make signoff_tpsmon_compact`` started at 02:44 in the main checkout at commit e8c9884, on the layout of runs 136 and 138 (final DEF 2cb710a1d0fa, GDS rebuilt with the level's final settings), eight threads, after release 1.1's release run (run 133) had ended. CI ran beside it on about four threads.
 
-At 03:40, 57 minutes in, 25 checks had passed and none had failed::
+At 03:36, 52 minutes in, 25 checks had passed and none had failed::
 
     PASS  lock, design, size, structure, placement, bench, antenna, crossings, equiv, grid, parasitics,
           electrical, corners, slack, constrained, clocks, exceptions, sdc, coverage, macros, routing,
