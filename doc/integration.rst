@@ -79,7 +79,7 @@ Clocks
      - adc_clk, forwarded through the core without a register
      - as adc_clk
 
-The three input clocks are asynchronous to each other. Setup uncertainty is 3% of each period and hold uncertainty 50 ps. clk_sys must run whenever the SPI is used, because every register access crosses into clk_sys and a read is answered within 39 clk_sys cycles. adc_clk skew at the pass-through registers is held to 0.8 ns, and the measured skew stands in the record of the latest whole sign-off run. In shift mode all three clocks run at 25 MHz.
+The three input clocks are asynchronous to each other. Setup uncertainty is 3% of each period and hold uncertainty 50 ps. clk_sys may stop only while the chip is idle and no SPI frame is in progress, because every register access crosses into clk_sys. Samples that arrive while it is stopped are not handed over, and when it starts again the latest one can be handed over twice, so SAMPLE_COUNT may count it twice. adc_clk skew at the pass-through registers is held to 0.8 ns, and the measured skew stands in the record of the latest whole sign-off run. In shift mode all three clocks run at 25 MHz.
 
 Board loads
 -----------

@@ -24,7 +24,7 @@ Ports
    * - adc_i[9:0], adc_q[9:0]
      - in
      - west
-     - ADC samples, two's complement, sampled on the rising edge of adc_clk
+     - ADC samples, two's complement, sampled on the rising edge of adc_clk. Acquisition is specified for an input rms of 45 to 200 LSB in each of I and Q.
      - scan inputs
    * - demod_clk
      - out
@@ -150,7 +150,7 @@ CONTROL.RUN selects the state of the chip. The state is read in STATUS[1:0].
      - pass-through, SPI and register file only
    * - 1
      - acquisition
-     - every unit. The correlator searches the guard peak, each peak sets the symbol window, mode, guard and coarse frequency (DET_MODE, DET_TIMING, DET_FREQ), and the pilot engine searches the integer carrier offset.
+     - every unit. The correlator searches the guard peak, each peak sets the symbol window, mode, guard and coarse frequency (DET_MODE, DET_TIMING, DET_FREQ), and the pilot engine searches the integer carrier offset. Acquisition finds frequency offsets of up to 7.5 carriers either way. With a larger offset it can reach tracking on a wrong integer offset.
    * - 1, after lock
      - tracking
      - every unit but the correlator. Acquisition passes into tracking once STATUS shows peak lock and integer offset found.
@@ -171,7 +171,7 @@ A write of 1 to BIST_CTRL runs the memory BIST if the chip is idle, RUN is 0 or 
 Registers
 ---------
 
-All registers are 16 bits wide. Reserved bits read as 0 and ignore writes, and software must write them as 0, because a later revision can give them a function (CONTROL[6] in release 1.1). Addresses not listed read as 0 and ignore writes.
+All registers are 16 bits wide. Reserved bits read as 0 and ignore writes, and software must write them as 0, because a later revision can give them a function (CONTROL[6] in release 1.1). Addresses not listed read as 0 and ignore writes. Write-only registers read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes, and s
      - DET_INT
      - R
      - 0x0000
-     - [7:0] integer carrier offset in use
+     - [7:0] integer carrier offset in use, 0 in idle and at every entry into acquisition
    * - 0x16
      - FINE_FREQ
      - R
@@ -305,7 +305,7 @@ All registers are 16 bits wide. Reserved bits read as 0 and ignore writes, and s
      - TPS_FIELDS0
      - R
      - 0x0000
-     - TPS bits s17 to s32 of the last valid block, s17 in bit 15
+     - TPS bits s17 to s32 of the last valid block, s17 in bit 15. TPS_FIELDS0 to TPS_FIELDS2 change together at EVENTS[0], at most once a TPS block (68 symbols, at least 15.7 ms). There is no snapshot, so a host that sees EVENTS[0] between its reads reads them again.
    * - 0x19
      - TPS_FIELDS1
      - R

@@ -98,7 +98,7 @@ The fields of WAKE_MASK bits 0 to 7 make a 29-bit compare word. Blocks of frames
    * - the block equals the reference in every selected group
      - the pending word of channel c is dropped
    * - it differs from the reference and equals the pending word in every selected group
-     - wake_event is given, the block becomes the reference of channel c, the groups other than the cell identifier are copied into the reference of the other channel, and both pending words are dropped
+     - wake_event is given, the block becomes the reference of channel c, the groups other than the cell identifier are copied into the reference of the other channel if it has one, and both pending words are dropped
    * - it differs from the reference and from the pending word, or no word is pending
      - the block becomes the pending word of channel c
 
