@@ -1,5 +1,5 @@
 # equivalence of the flow's netlists with the RTL that a design description names
-EQCHECK_DESIGN ?= design.json
+EQCHECK_DESIGN ?= build/tpsmon/src/design.json
 EQCHECK_NETLIST ?= build/tpsmon/6_detail_place.v
 EQCHECK_HINTS ?= $(dir $(EQCHECK_NETLIST))synth.hints
 EQCHECK_WORK ?= build/eqcheck
