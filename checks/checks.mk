@@ -3,7 +3,7 @@ CHECKS_PYTHON ?= python3
 # excerpts and pending rows of each check, with a prefix on the pending keys of a level other than the release
 CHECK_REPORT = --report-dir $(CHECKS_OUT) $(if $(PENDING_PREFIX),--key-prefix $(PENDING_PREFIX))
 # design description of the RTL and bench that the simulations and the equivalence job take
-CHECK_DESIGN ?= design.json
+CHECK_DESIGN ?= $(REPAIR_SRC)/design.json
 
 PLACED_DEF ?=
 FLOORPLAN_ARGS ?=
@@ -28,7 +28,7 @@ CELL_MODELS := $(CHECKS_OUT)/models/sg13g2_stdcell.v
 TYPICAL_STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 CHECK_NAMES := check_floorplan check_power check_scan_shift check_reset_x check_adc_skew check_utilization check_tm2 check_bist_netlist check_clock_slew \
-    check_layers equivalence_routed
+    check_preset_clear check_layers equivalence_routed
 
 .PHONY: checks checks_eco1 checks_compact compact_check_floorplan $(CHECK_NAMES)
 
@@ -108,6 +108,10 @@ check_bist_netlist: $(CELL_MODELS)
 
 check_clock_slew:
 	$(CHECKS_PYTHON) checks/clock_slew.py $(CHECK_REPORT) --work $(CHECKS_OUT)/clock_slew --netlist $(FINAL_NETLIST) \
+	    --spef "$(FINAL_SPEF)" --constraints $(CONSTRAINTS_DIR) --sta "$(STA)"
+
+check_preset_clear:
+	$(CHECKS_PYTHON) checks/preset_clear.py $(CHECK_REPORT) --work $(CHECKS_OUT)/preset_clear --netlist $(FINAL_NETLIST) \
 	    --spef "$(FINAL_SPEF)" --constraints $(CONSTRAINTS_DIR) --sta "$(STA)"
 
 # twice the planned strap pitch of each layer

@@ -14,7 +14,7 @@ A failed item also writes a row under its key into ``build/checks/pending.txt``,
      - Checks
      - On
    * - ``make checks``, inside ``make signoff``
-     - floorplan, power, scan_shift, reset_x, adc_skew, utilization, tm2, bist_netlist, clock_slew, layers, equivalence_routed
+     - floorplan, power, scan_shift, reset_x, adc_skew, utilization, tm2, bist_netlist, clock_slew, preset_clear, layers, equivalence_routed
      - the checkpoints of ``make gds``
    * - ``make checks_eco1``, inside ``make signoff``
      - the same
@@ -79,6 +79,11 @@ A failed item also writes a row under its key into ``build/checks/pending.txt``,
      - slew at every pin of the clock network, where a constraint limits it
      - the constraint's own
      - constraints, routed netlist, parasitics of each corner
+   * - preset_clear
+     - ``check_preset_clear``
+     - setup and hold at three corners with the clear and preset arcs timed, and the paths from spi_cs_n through a clear pin to a data pin
+     - no negative slack, at least one such path at each corner
+     - functional constraints, routed netlist, parasitics of each corner
    * - layers
      - ``check_layers``
      - layers of signal wires, vias and port pins, VDD and VSS straps over the rows
@@ -130,7 +135,7 @@ The checks read the build outputs through make variables, which can be set on th
      - utilization
    * - FINAL_NETLIST
      - ``build/tpsmon/final.v``
-     - scan_shift, reset_x, adc_skew, bist_netlist, clock_slew
+     - scan_shift, reset_x, adc_skew, bist_netlist, clock_slew, preset_clear
    * - FINAL_DEF
      - ``build/tpsmon/final.def``
      - layers
@@ -139,10 +144,10 @@ The checks read the build outputs through make variables, which can be set on th
      - tm2
    * - FINAL_SPEF
      - ``build/tpsmon/final.spef``, or one file a corner where the name holds ``{corner}`` (slow, typ, fast)
-     - adc_skew, clock_slew
+     - adc_skew, clock_slew, preset_clear
    * - CONSTRAINTS_DIR
      - ``constraints``
-     - clock_slew
+     - clock_slew, preset_clear (``func.sdc`` only)
    * - POWER_NETLIST
      - FINAL_NETLIST
      - power
@@ -286,6 +291,48 @@ The timer itself checks a clock-path limit on no pin, because it takes a propaga
 
 No constraint file of the project sets such a limit, so the check measures nothing, passes and says so in its report. Clock slew is held by sign-off's own checks. With a copy of the constraints that sets 0.3 ns on every clock in both modes, the routed chip passes, and a netlist in which the buffer driving the clock net of largest capacitance is changed to sg13g2_buf_1 fails (Bad inputs, run 135).
 
+preset_clear
+------------
+
+spi_cs_n high clears the SPI frame logic (bit counter, shift register, command byte, frame_valid, frame_stale and MISO enable) through asynchronous clears, and the outputs of those registers feed the D pins of the request registers that the last rising edge of a frame loads. spi_cs_n may rise 0 ns after the hold of that edge (Interface, SPI frames), so a write is taken whole only if the path from the spi_cs_n pad through the clear-to-output arcs is slower than the spi_sclk tree plus the hold time. The timer leaves clear-to-output and preset-to-output arcs untimed unless ``sta_preset_clear_arcs_enabled`` is set, and neither the constraints nor sign-off set it. This check sets it and times those paths.
+
+For each corner (slow, typical, fast) the timer reads the Liberty of that corner alone, the final netlist, its parasitics and ``func.sdc`` from CONSTRAINTS_DIR with ``clock_tree_built`` set. Each corner has a run of its own, because with several corners loaded the fast view can get slow delays, and the three runs go side by side. The clear and preset pins are the register pins that start a set or clear arc in the Liberty (RESET_B and SET_B in the kit). The data pins are the register and RAM pins with setup and hold checks, so the removal and recovery checks of the clear pins themselves are not counted as frame paths. The check judges:
+
+* the worst hold path of the whole chip with the arcs timed, which takes in every race through a clear or preset arc.
+* the worst hold and setup path from the spi_cs_n port through any clear or preset pin to a data pin, with its endpoint and the clear pin that it passes.
+
+A negative slack of either at any corner fails the check. So does a corner at which no path from spi_cs_n through a clear or preset pin to a data pin is found, since the check would otherwise pass on paths that it never timed. A missing input, a timer run that ends with an error or after 1,800 s, a missing section of the log, a path report that cannot be read and a worst slack that differs from its worst path fail it as unable to run. Its pending keys are preset_clear_hold and preset_clear_frame.
+
+The setup of the whole chip with the arcs timed is reported and not judged. Its paths through clear arcs start at the assertion of a reset, which the timer takes as a clocked event: rst_n itself, bounded by the constraints to one clk_sys period, the two reset synchronizers' output registers and the soft reset's register dp_released. A chip reset asserts every reset of the chip at once, so the check leaves out its setup paths through clear arcs, and those of the soft reset into the registers that the soft reset clears itself. The soft reset's remaining paths end at the enables of clock gates in the datapath, whose registers it holds in reset, and stay in the reported figure (tb/pending, soft-reset-assertion).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold from spi_cs_n through a clear pin
+     - Setup from spi_cs_n through a clear pin
+     - Hold of the chip
+     - Setup of the chip, not judged
+   * - slow
+     - 1.173 ns
+     - 50.868 ns
+     - 0.218 ns
+     - -2.169 ns (270 endpoints, from dp_released)
+   * - typical
+     - 0.723 ns
+     - 53.219 ns
+     - 0.132 ns
+     - 1.294 ns
+   * - fast
+     - 0.456 ns
+     - 54.541 ns
+     - 0.061 ns
+     - 4.824 ns
+
+The figures are those of the routed layout of release 1.0.1, which meets the interface's 0 ns hold at every corner. The worst hold from spi_cs_n ends at ``u_core.u_spi_slave.command[2]$_DFFE_PP0P_/D`` through the clear of ``shift[1]`` at every corner, and the request register nearest to a race, ``req_addr_q[2]``, has 0.477 ns at fast. The check fails on constraints in which spi_cs_n may rise 2 ns before the rising edge, with -1.544 ns on that path at fast (the bad-input run of ``tests/check_faults.py``).
+
+Only function mode is timed, because a frame ends only in functional operation and the tester holds spi_cs_n low while shifting. The frame figure is the worst over every data pin, so it can end on a register that spi_cs_n clears as well (the command byte). Paths from spi_cs_n through a clear pin to an output port (spi_miso) are counted in the hold of the whole chip only.
+
 layers
 ------
 
@@ -347,7 +394,7 @@ Sign-off's rtl check compares the final netlist with the RTL register by registe
 Bad inputs
 ----------
 
-``python3 tests/check_faults.py`` writes a bad copy of one input of each of these checks under ``build/check_faults/CASE/`` and runs the check on it through its make target, with the make variable of that input pointed at the copy and CHECKS_OUT at the case's folder. The copies are made from the routed chip that ``make signoff`` leaves in ``build/tpsmon`` (netlist, floorplan DEF, GDS and the parasitics of the three corners), and the script then runs the check on those files as they are, with the same constraints copy for clock_slew. The good run has a folder of its own, because a bench build there is reused while it is newer than its netlist. For utilization the good input is also run in the bad case's folder, where it must remove the bad rows from the pending list. The script fails when a check passes on its bad input, when it fails without exactly the expected pending keys or report lines or could not run, and when it fails on the good input. ``--only CASE`` runs one case. Neither CI nor ``make checks`` runs it, since it needs a routed chip.
+``python3 tests/check_faults.py`` writes a bad copy of one input of each of these checks under ``build/check_faults/CASE/`` and runs the check on it through its make target, with the make variable of that input pointed at the copy and CHECKS_OUT at the case's folder. The copies are made from the routed chip that ``make signoff`` leaves in ``build/tpsmon`` (netlist, floorplan DEF, GDS and the parasitics of the three corners), and the script then runs the check on those files as they are, with the same constraints copy for clock_slew and the project's own constraints for preset_clear. It asks only for the inputs of the checks whose cases it runs. The good run has a folder of its own, because a bench build there is reused while it is newer than its netlist. For utilization the good input is also run in the bad case's folder, where it must remove the bad rows from the pending list. The script fails when a check passes on its bad input, when it fails without exactly the expected pending keys or report lines or could not run, and when it fails on the good input. ``--only CASE`` runs one case. Neither CI nor ``make checks`` runs it, since it needs a routed chip.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +439,10 @@ Bad inputs
      - clock_slew
      - constraints with ``set_max_transition -clock_path 0.3`` on every clock in both modes, and a netlist whose buffer driving the clock net of largest capacitance at slow is changed to sg13g2_buf_1
      - clock_slew
+   * - early_frame_end
+     - preset_clear
+     - functional constraints with a minimum input delay of -2.0 ns on spi_cs_n, so that a frame can end before the hold of its last rising edge
+     - preset_clear_hold and preset_clear_frame, negative hold from spi_cs_n through a clear pin at every corner
 
 Checks of the ECO level
 -----------------------
@@ -413,7 +464,7 @@ The ECO level ``tpsmon_eco1`` (release 1.1) is held to the release's limits. ``m
      - the RTL run takes the patched RTL
    * - equivalence_routed
      - proves the ECO's routed netlist against the patched RTL
-   * - scan_shift, adc_skew, tm2, clock_slew, layers
+   * - scan_shift, adc_skew, tm2, clock_slew, preset_clear, layers
      - as on the release, on the ECO's files. The chains are traced from the netlist, so a new flip-flop is shifted through in the chain that it joins.
 
 Sign-off's bench runs from the project's root, so on the ECO level it reads the test cases of ``tests/cases``, while these checks read those of the patched copy.

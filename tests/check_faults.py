@@ -17,6 +17,9 @@ CORNERS = ("slow", "typ", "fast")
 CLOCK_PATH_LIMIT_NS = 0.3
 # resistance of the slowed adc_clk leaf against the extracted one
 LEAF_RESISTANCE_FACTOR = 500
+# spi_cs_n rising this long before the rising edge that ends its frame, beyond the hold of the frame logic's clear
+# paths at every corner
+EARLY_FRAME_END_NS = 2.0
 TIE_NAME = "check_fault_tie"
 OPEN_NAME = "check_fault_open"
 
@@ -182,6 +185,19 @@ def clock_path_limits(folder):
     return folder
 
 
+def early_frame_end(inputs, folder):
+    for name in sorted(os.listdir(os.path.join(ROOT, "constraints"))):
+        if name.endswith(".sdc"):
+            text = open(os.path.join(ROOT, "constraints", name)).read()
+            if name == "func.sdc":
+                text += f"\n# spi frame end\nset_input_delay -clock spi_sclk -min -{EARLY_FRAME_END_NS} " \
+                    f"[get_ports spi_cs_n]\n"
+            write(os.path.join(folder, "constraints", name), text)
+    return {"CONSTRAINTS_DIR": os.path.join(folder, "constraints")}, \
+        f"functional constraints with a minimum input delay of -{EARLY_FRAME_END_NS} ns on spi_cs_n, so that the end " \
+        f"of a frame may come before the hold of its last rising edge"
+
+
 # parasitics
 
 def slowed_adc_leaf(inputs, folder):
@@ -325,6 +341,11 @@ CASES = {
     "weak_clock_driver": ("clock_slew", weak_clock_driver, {"clock_slew"},
                           [r"^FAIL  [1-9]\d* clock pins over the clock-path slew limit of their clock, "
                            r"in [1-6] of 6 modes"]),
+    "early_frame_end": ("preset_clear", early_frame_end, {"preset_clear_hold", "preset_clear_frame"},
+                        [r"^FAIL  worst hold of the chip with clear and preset arcs -\d+\.\d+ ns",
+                         r"^FAIL  worst hold from spi_cs_n through a clear pin -\d+\.\d+ ns .*, "
+                         r"negative at slow, typ, fast$",
+                         r"^ok    worst setup from spi_cs_n through a clear pin"]),
 }
 
 
@@ -373,7 +394,12 @@ def main():
     parser.add_argument("--only", action="append", choices=sorted(CASES), help="run only these cases")
     args = parser.parse_args()
     os.chdir(ROOT)
-    for path in [args.netlist, args.floorplan_def, args.gds] + [args.spef.replace("{corner}", c) for c in CORNERS]:
+    names = args.only or list(CASES)
+    checks = {CASES[name][0] for name in names}
+    needed = [args.netlist] + [args.spef.replace("{corner}", corner) for corner in CORNERS]
+    needed += [args.floorplan_def] if "utilization" in checks else []
+    needed += [args.gds] if "tm2" in checks else []
+    for path in needed:
         if not os.path.exists(path):
             print(f"FAIL  missing input {path}")
             return 1
@@ -382,7 +408,6 @@ def main():
     models = os.path.join(work, "models", "sg13g2_stdcell.v")
     good = {"FINAL_NETLIST": args.netlist, "FLOORPLAN_DEF": args.floorplan_def, "FINAL_GDS": args.gds,
             "FINAL_SPEF": args.spef, "CELL_MODELS": models}
-    names = args.only or list(CASES)
     results = []
     summary = []
 
@@ -411,7 +436,8 @@ def main():
         results.append(not faults)
         summary.append(f"{name}\t{check}\t{fault}\t{'; '.join(own_rows(check, rows))}")
 
-        kept = {key: value for key, value in variables.items() if key == "CONSTRAINTS_DIR"}
+        # clock_slew measures only where a clock-path limit is set, so its good run keeps the limits
+        kept = {key: value for key, value in variables.items() if key == "CONSTRAINTS_DIR" and check == "clock_slew"}
         folders = [os.path.join(folder, "good")]
         # a later run must replace the rows of the bad one in its pending list
         if check == "utilization":
