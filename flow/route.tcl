@@ -23,17 +23,27 @@ set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -dro
     -output_drc $backend_dir/route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# antennas the router left: diodes need room, so the fillers come out around the repair
+# Antennas the router left. The router's count stays below sign-off's on some nets (177 against 284 of the
+# cumulative limit 200 on a RAM address net), so every net past 60% of a limit by its count gets a diode. Diodes
+# need room, so the fillers come out around the repair.
+set antenna_cell sg13g2_antennanp
+set antenna_margin 40
 set antenna_nets [check_antennas -report_file $backend_dir/route_antenna.rpt]
-if {$antenna_nets > 0} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -ratio_margin 10
+remove_fillers
+set diodes_before [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] $antenna_cell]]
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+set diodes_after [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] $antenna_cell]]
+puts "antenna repair: [expr {$diodes_after - $diodes_before}] diodes at a ratio margin of $antenna_margin%"
+if {$antenna_nets > 0 || $diodes_after > $diodes_before} {
     detailed_placement
     filler_placement $filler_cells
     global_connect
     check_placement -verbose
     detailed_route {*}$route_args
     check_antennas -report_file $backend_dir/route_antenna.rpt
+} else {
+    filler_placement $filler_cells
+    global_connect
 }
 
 save_checkpoint 10_route
