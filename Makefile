@@ -9,7 +9,6 @@ include flow/compact.mk
 
 BUILD := build/tpsmon
 PICTURES := build/flow
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 # a level with a floorplan of its own names its settings here, and the layout scripts read them after the release's
 FLOW_LEVEL_SETTINGS ?=
@@ -33,6 +32,9 @@ define run_stage
 	@start=$$(date +%s); $(PNR) $(or $(3),flow/$(1).tcl) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; exit 1; }; \
 	    echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
+
+# the level's sources: release 1.0.1 with the repair, from flow/repair.mk
+include flow/repair.mk
 
 # synthesis
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/settings.tcl

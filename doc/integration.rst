@@ -149,6 +149,8 @@ Revisions
 
 Release 1.0.1 and release 1.1 have the same die, pads, pinout, port timing and hand-off LEF, so one board serves both. Software tells them apart by CHIP_ID, which reads 0x5450 on release 1.0.1 and 0x5451 on release 1.1, and it should read CHIP_ID before it sets CONTROL[6]. Software written for release 1.0.1 must write the reserved bits of CONTROL as 0, or it turns WAKE_ON_LOSS on in release 1.1. On release 1.0.1 that bit and EVENTS[6] are reserved and read 0, so a driver written for release 1.1 runs on the older part without the lock-lost event. ``make handoff`` builds the views of all three parts (Hand-off views).
 
+Releases 1.0.2 and 1.1.1 repair three defects of releases 1.0.1 and 1.1 (Interface, Revisions) and are drop-ins for them, with the same die, pads, bond pads, pinout, port timing, registers and CHIP_ID, so software cannot tell a repaired part from the one it repairs by its registers.
+
 Release 1.2 is a drop-in for release 1.1 on a smaller die. It has release 1.1's function, register map and CHIP_ID 0x5451, so software cannot tell the two apart and need not.
 
 Compact die (release 1.2)

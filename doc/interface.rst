@@ -442,3 +442,5 @@ Revisions
    * - ports, pinout, port timing, every other register
      - as this manual gives them
      - the same
+
+Releases 1.0.2 and 1.1.1 are releases 1.0.1 and 1.1 with a repair that makes the chip behave as this manual gives it in three places: a frame that overlaps rst_n low is never executed (Resets), a stop during a sample leaves nothing for the next start, and a warm start opens its first window at TIMING_SET after any time in idle (Operation). They keep the registers, CHIP_ID, ports and port timing of releases 1.0.1 and 1.1. Releases 1.0.1 and 1.1 do not behave as this manual gives it in these three places.

@@ -140,9 +140,9 @@ The planned size was about 32,000 placed instances. With FFT_BUTTERFLIES at 1 th
 Revisions
 ---------
 
-Release 1.0.1 is the frozen design. Its RTL, testbench, constraints and design description are locked, and ``make`` rebuilds its layout unchanged as the level ``tpsmon``.
+Release 1.0.1 is the frozen design. Its RTL, testbench, constraints and design description are locked. Release 1.1 is ECO 1 on its routed layout: it adds CONTROL[6] WAKE_ON_LOSS, EVENTS[6] lock lost and CHIP_ID 0x5451 (Interface, Loss of lock and Revisions). The RTL, model, testbench and test-case changes of ECO 1 are one patch in ``eco/``. Its changes to mode control and the register file are given in Mode control and Register file.
 
-Release 1.1 is ECO 1 on that layout, the level ``tpsmon_eco1``. It adds CONTROL[6] WAKE_ON_LOSS, EVENTS[6] lock lost and CHIP_ID 0x5451 (Interface, Loss of lock and Revisions). The RTL, model, testbench and test-case changes are one patch in ``eco/``, which ``make`` applies to a copy of the released sources under ``build/tpsmon_eco1/src``. That copy is synthesized as the reference netlist of the ECO. The layout is not placed again: the ECO script adds the new cells to the routed database of release 1.0.1 in free rows beside the logic they join, moves and removes no cell but the fill cells where new cells go, and routes only the nets it touches. The two new flip-flops are scan flip-flops on the always-on branch, beside the registers of their words, and join the scan chain that passes nearest. Their changes to mode control and the register file are given in Mode control and Register file. The resynthesized copy has 46,116 cells in the synthesis log, 7,386 of them registers, and the revised chip routes with 58,506 standard cells, 21 more than release 1.0.1 (run 123).
+Releases 1.0.2 and 1.1.1 are releases 1.0.1 and 1.1 with one repair of three defects, and are what the levels ``tpsmon`` and ``tpsmon_eco1`` build. A frame that a chip reset overlapped before its first rising edge was executed (SPI slave). A stop during a sample left the CORDIC busy with that sample, which it put out after the next start (Mode control and Rotator). A warm start, or a start after a reset, a soft reset or idle, could open its first window whole periods after TIMING_SET, because the FFT engine compared timing_start with the last sample that had reached it rather than the last one that the chip received (FFT engine, Symbol windows). The repair is a patch in ``eco/`` for each release, which ``make`` applies to a copy of its sources, ``build/tpsmon/src`` and ``build/tpsmon_eco1/src`` (after ECO 1's patch). It adds the chip bench's runs spi_reset_frame, stop_restart and warm_after_idle, changes no register and leaves CHIP_ID as it was. Both levels are synthesized and laid out again with the released floorplan, grid and stage scripts, so the die, pads, bond pads and port timing are those of release 1.0.1. The layout of release 1.1 was an ECO of the routed database of release 1.0.1, whose scripts (``flow/eco1_*.tcl``) are kept but no longer run.
 
 Unit interfaces
 ---------------

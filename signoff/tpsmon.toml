@@ -1,5 +1,6 @@
 include = "signoff/tpsmon.limits.toml"
-design = "design.json"
+# the released sources with the repair, as make tpsmon_src writes them
+design = "build/tpsmon/src/design.json"
 
 # Every tool's time-out at twice its default. The longest gate-level run, lockloss on the final netlist, took
 # about 900 s of one core here and needs about 1,000 s on another machine of the same kind, against the default
@@ -49,11 +50,15 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
-# every output carries the 10 pF board load, above the output pads' Liberty limits (2.1 pF at slow) but inside
-# their delay tables (up to 15 pF), so the pads' outside pins are held to the tables' range
+# the board loads lie above the output pads' Liberty limits (2.1 pF at slow) but inside their delay tables, so
+# the pads' outside pins are held to the tables' range
 [[timing.macro_pin]]
-name = ["u_pad_demod_clk/pad", "u_pad_demod_i_*/pad", "u_pad_demod_q_*/pad", "u_pad_spi_miso/pad", "u_pad_wake_n/pad"]
-reason = "the 10 pF board load lies inside the pad's delay tables, which reach 15 pF"
+name = ["u_pad_demod_clk/pad", "u_pad_demod_i_*/pad", "u_pad_demod_q_*/pad", "u_pad_wake_n/pad"]
+reason = "the 10 pF board load lies inside the output pad's delay tables, which reach 15 pF"
+
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad"]
+reason = "spi_miso carries an 8 pF board load, inside the three-state pad's delay tables, which end at 10 pF"
 
 # clock-domain crossings, by scheme
 [[crossing]]
@@ -61,7 +66,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 modes = ["func"]
-reason = "spi_sclk runs only inside frames, so its registers take rst_n raw; a frame that meets a reset is never executed, because frame_valid is cleared by rst_n and can be set only at a frame's first edge"
+reason = "spi_sclk runs only inside frames, so its registers take rst_n raw; a frame that meets a reset is never executed, because rst_n clears frame_valid, a reset while spi_cs_n is low sets frame_stale until the frame's next rising edge, and frame_valid can be set only at a frame's first edge with frame_stale clear"
 
 [[crossing]]
 scheme = "reset"

@@ -50,11 +50,15 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
-# every output carries the 10 pF board load, above the output pads' Liberty limits (2.1 pF at slow) but inside
-# their delay tables (up to 15 pF), so the pads' outside pins are held to the tables' range
+# the board loads lie above the output pads' Liberty limits (2.1 pF at slow) but inside their delay tables, so
+# the pads' outside pins are held to the tables' range
 [[timing.macro_pin]]
-name = ["u_pad_demod_clk/pad", "u_pad_demod_i_*/pad", "u_pad_demod_q_*/pad", "u_pad_spi_miso/pad", "u_pad_wake_n/pad"]
-reason = "the 10 pF board load lies inside the pad's delay tables, which reach 15 pF"
+name = ["u_pad_demod_clk/pad", "u_pad_demod_i_*/pad", "u_pad_demod_q_*/pad", "u_pad_wake_n/pad"]
+reason = "the 10 pF board load lies inside the output pad's delay tables, which reach 15 pF"
+
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad"]
+reason = "spi_miso carries an 8 pF board load, inside the three-state pad's delay tables, which end at 10 pF"
 
 # clock-domain crossings, by scheme
 [[crossing]]
@@ -62,7 +66,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 modes = ["func"]
-reason = "spi_sclk runs only inside frames, so its registers take rst_n raw; a frame that meets a reset is never executed, because frame_valid is cleared by rst_n and can be set only at a frame's first edge"
+reason = "spi_sclk runs only inside frames, so its registers take rst_n raw; a frame that meets a reset is never executed, because rst_n clears frame_valid, a reset while spi_cs_n is low sets frame_stale until the frame's next rising edge, and frame_valid can be set only at a frame's first edge with frame_stale clear"
 
 [[crossing]]
 scheme = "reset"
@@ -96,32 +100,8 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops, the scan_en tree and the scan-out multiplexers in front of the demod pads are added by the layout flow; test_mode also selects the reset synchronizers, so its test-mode path is covered by the scan shift simulation and not by this comparison"
 
-# ECO 1 on the routed database of release 1.0.1, as make rebuilds it
+# release 1.1 with the repair is laid out from synthesis on the released chip's floorplan, and keeps release
+# 1.0.1's pads, bond pads and outline
 [frozen]
 start = "build/tpsmon/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core.u_register_file.control\\[6\\]$_DFFE_PN0P_", "u_core.u_register_file.events\\[6\\]$_DFFE_PN0P_"]
-reason = "the two new registers are new sinks on existing leaves of the clock tree"
-
-# Bounds of the ECO, from the difference of the resynthesized netlist: two registers more, and new or changed
-# next-state functions of six registers (control[6], events[6], events[4], wake_n_q, rd_data_q[0], rd_data_q[6])
-# that share the new lock_loss term.
-# at most five gates for each of the six functions, and the two registers
-[[goal]]
-figure = "cells_added"
-max = 32
-
-# the new cells go where fill cells were, which the check does not count, so no start cell goes
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# no start cell moves
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# the nets of the new cells' pins, about three for each of at most 32 cells, with the wires the router moves aside
-[[goal]]
-figure = "nets_rerouted"
-max = 100
+keep = ["ports", "pins", "pin_order", "outline"]

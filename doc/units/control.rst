@@ -6,7 +6,9 @@ Three units give the chip its control. ``spi_slave`` runs on spi_sclk and turns 
 SPI slave
 ^^^^^^^^^
 
-The slave counts rising edges of spi_sclk in a five-bit counter that stops at 31. At rising edge 8 the command byte is stored, and a read flips rd_toggle with the address in req_addr. At rising edge 24 a write flips wr_toggle with the address in req_addr and the data in req_wdata. Both toggles need frame_valid, which is set at the first rising edge of a frame when rst_n is high and cleared by rst_n low or spi_cs_n high. A frame that overlaps a chip reset therefore never makes a request. The counter is cleared by spi_cs_n alone and does not wrap, so a frame that outlives a chip reset never meets its first edge again.
+The slave counts rising edges of spi_sclk in a five-bit counter that stops at 31. At rising edge 8 the command byte is stored, and a read flips rd_toggle with the address in req_addr. At rising edge 24 a write flips wr_toggle with the address in req_addr and the data in req_wdata. Both toggles need frame_valid, which is set at the first rising edge of a frame when rst_n is high and frame_stale is clear, and is cleared by rst_n low or spi_cs_n high. frame_stale is set at once by rst_n low while spi_cs_n is low, and cleared by the next rising edge or by spi_cs_n high. A reset between the fall of spi_cs_n and the first edge therefore leaves frame_stale set at that edge, and a reset after the first edge clears frame_valid. The counter is cleared by spi_cs_n alone and does not wrap, so a frame that outlives a chip reset never meets its first edge again. A frame that overlaps a chip reset therefore never makes a request.
+
+frame_stale needs a flip-flop with both an asynchronous set and an asynchronous clear, which only the kit's scan flip-flop sg13g2_sdfbbp_1 has and synthesis does not infer, so the wrapper ``async_flag`` places that cell. Its set needs spi_cs_n low and its clear spi_cs_n high, so the two are never asserted together.
 
 For a read, the shift register takes rd_data at rising edge 16 if the synchronized ack_toggle equals rd_toggle, and 0 otherwise. It then shifts left with 0 coming in. spi_miso is bit 15 of the shift register from rising edge 16 on in read frames and 0 otherwise, so it is launched by the rising edge and the master samples it one edge later. This leaves 57 ns of the 100 ns period for the clock tree, the register, the output pad and the board, where a launch on the falling edge would leave 7 ns. The pad enable ``miso_enable`` is a rising-edge register set at every edge of a frame.
 
@@ -25,6 +27,10 @@ For a read, the shift register takes rd_data at rising edge 16 if the synchroniz
      - 1
      - rising
      - spi_cs_n high or rst_n low
+   * - frame_stale (in u_stale)
+     - 1
+     - rising, to 0
+     - spi_cs_n high; set by rst_n low with spi_cs_n low
    * - wr_toggle_q, rd_toggle_q, req_addr_q, req_wdata_q
      - 1, 1, 7, 16
      - rising
@@ -34,9 +40,9 @@ For a read, the shift register takes rd_data at rising edge 16 if the synchroniz
      - rising
      - rst_n low
 
-Every register of the spi_sclk domain is on the rising edge, so the domain forms one scan chain. The resets of the frame registers come from spi_cs_n, so spi_cs_n must be held low and rst_n high while the chain shifts.
+Every register of the spi_sclk domain is on the rising edge, so the domain forms one scan chain. The resets of the frame registers come from spi_cs_n and the set of frame_stale from rst_n and spi_cs_n, so spi_cs_n must be held low and rst_n high while the chain shifts.
 
-rst_n comes raw from the pad, both in assertion and release. Its release needs no synchronizer here because every register that it clears holds its value at the next edge unless frame_valid is set, and frame_valid can be set only at the first edge of a frame. If rst_n rises next to that edge, frame_valid may settle either way, and the frame is then executed or dropped as a whole.
+rst_n comes raw from the pad, both in assertion and release. Its release needs no synchronizer here because every register that it clears holds its value at the next edge unless frame_valid is set, and frame_valid can be set only at the first edge of a frame, which the interface places at least 100 ns after rst_n rises (Interface, SPI frames). The release of frame_stale's set leaves it at 1, so it cannot upset that flip-flop either.
 
 .. list-table::
    :header-rows: 1
@@ -222,22 +228,22 @@ Mode control is a state machine with three start states beside the four that STA
      - 101
      - 1
      - front, correlator, fft, pilot
-     - none
+     - run_front
    * - acquisition
      - 001
      - 1
      - front, correlator, fft, pilot
-     - run_corr, run_fft, run_pilot, acquire
+     - run_front, run_corr, run_fft, run_pilot, acquire
    * - start tracking
      - 110
      - 2
      - front, fft, pilot
-     - none
+     - run_front
    * - tracking
      - 010
      - 2
      - front, fft, pilot
-     - run_fft, run_pilot
+     - run_front, run_fft, run_pilot
    * - start BIST
      - 111
      - 3
@@ -277,7 +283,7 @@ Mode control is a state machine with three start states beside the four that STA
      - bist_done, outside the first cycle
      - idle
 
-A start state turns the branch clocks on four cycles before the run levels rise, so the units get at least three clock edges with run low, and the datapath reset, which clock_reset releases one cycle after SOFT_RESET falls, is already released. Entering acquisition raises restart for one cycle with the run levels. Leaving a state lowers the run levels at once, and a branch enable stays high for two more cycles, so each unit sees run low on two clock edges before its clock stops and can park its RAM enables. The front enable has no run level and falls at once. Enables and run levels are registers, and an assertion in the RTL checks that no run level is high without its enable.
+A start state turns the branch clocks on four cycles before the run levels of the correlator, the FFT engine and the pilot engine rise, so those units get at least three clock edges with run low, and the datapath reset, which clock_reset releases one cycle after SOFT_RESET falls, is already released. Entering acquisition raises restart for one cycle with the run levels. Leaving a state lowers the run levels at once, and a branch enable stays high for two more cycles, so each unit sees run low on two clock edges before its clock stops and can park its RAM enables or, in the rotator, empty the CORDIC. Enables and run levels are registers, and an assertion in the RTL checks that no run level is high without its enable.
 
 In acquisition every corr_valid loads the window. timing_load is raised one cycle later with timing_start = corr_end + 1 + G, where G is the guard length of the peak's hypothesis (N/32 to N/4 with N = 2048 or 8192). sym_mode_8k and sym_guard take the peak's hypothesis. A peak with a new hypothesis therefore moves the window at once. Peaks in other states are ignored, and coarse_freq holds in tracking.
 
@@ -351,10 +357,10 @@ SOFT_RESET does not reset mode control. It sends the state to idle, so timing_st
      - out
      - 1 each
      - branch clock enables to clock_reset
-   * - run_corr, run_fft, run_pilot
+   * - run_front, run_corr, run_fft, run_pilot
      - out
      - 1 each
-     - run inputs of the correlator, the FFT engine, and the pilot engine and TPS decoder
+     - run inputs of the rotator, the correlator, the FFT engine, and the pilot engine and TPS decoder
    * - bist_launch
      - out
      - 1

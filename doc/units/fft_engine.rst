@@ -37,6 +37,10 @@ Ports
      - in
      - 1, 12, 12, 16
      - rotated samples
+   * - received_count
+     - in
+     - 16
+     - smp_count of the sample handoff, the count of the last sample that the chip received
    * - timing_load, timing_start
      - in
      - 1, 16
@@ -126,7 +130,7 @@ Symbol windows
 
 The engine counts rotated samples in windows of N useful samples, one per symbol. N is 2048 (sym_mode_8k low) or 8192, and the guard G is N/32, N/16, N/8 or N/4 for sym_guard 0 to 3. Mode and guard are sampled in the cycle of timing_load and hold for the windows that start after it. A window that is being collected keeps its own mode.
 
-timing_load sets the grid of windows. The first window after it starts at the first later sample whose rot_count is timing_start plus a whole number of periods N+G, modulo 2^16. The engine takes the rot_count c of the last sample before the load and adds N+G to timing_start, one period per cycle, until (timing_start - c) mod 2^16 lies between 1 and 32767. A timing_start that the correlator reports half a period after the symbol end therefore names the next symbol of the same grid, and one up to nine periods behind is moved on before the next sample arrives. A sample in the cycle of timing_load itself is not compared. From the first window on a window starts every N+G samples. Sample n of a window (n = 0 to N-1) is x[n] of that symbol.
+timing_load sets the grid of windows. The first window after it starts at the first later sample whose rot_count is timing_start plus a whole number of periods N+G, modulo 2^16. The engine takes the count c of the last sample that the chip received, which the sample handoff gives as received_count whether or not the branch ran, and adds N+G to timing_start, one period per cycle, while (timing_start - c) mod 2^16 lies between 32768 and 65535. That sample may still be in the rotator, so a timing_start equal to c waits for it, and moves on by a period with the next sample if it has already passed. A timing_start that the correlator reports half a period after the symbol end therefore names the next symbol of the same grid, and one up to nine periods behind is moved on before the next sample arrives. A sample in the cycle of timing_load itself is not compared. From the first window on a window starts every N+G samples. Sample n of a window (n = 0 to N-1) is x[n] of that symbol.
 
 A window that is being collected when timing_load comes is completed on the old grid. If the new grid starts a window before that one is complete, the incomplete window is dropped and the new one is collected if a buffer is free.
 

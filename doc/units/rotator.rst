@@ -14,6 +14,10 @@ The rotator removes the frequency offset from the sample stream before the corre
      - in
      - 1, 1
      - front branch clock and its reset
+   * - run
+     - in
+     - 1
+     - from mode control, high in acquisition, tracking and their start states
    * - smp_valid
      - in
      - 1
@@ -107,6 +111,8 @@ Timing
 ~~~~~~
 
 rot_valid is asserted exactly 8 cycles after smp_valid, and rot_i, rot_q and rot_count change in that cycle. The CORDIC takes two micro-rotations a cycle and is busy for 8 cycles after each strobe. A strobe may therefore follow the previous one after 8 cycles or more, which covers the shortest sample spacing of 10 cycles. An immediate assertion in the RTL flags a strobe that arrives while the CORDIC is busy. The phase update takes place in the cycle after the strobe, so frequency inputs that change between strobes take effect from the next sample on.
+
+With run low the unit takes no strobe, clears the CORDIC's step count and holds rot_valid low. Mode control keeps the front clock running for two edges after run falls, so a stop at any point of the CORDIC's 8 cycles empties it, no sample from before the stop leaves the rotator after it, and a start finds the rotator empty.
 
 Results
 ~~~~~~~
