@@ -20,11 +20,12 @@ export FLOW_LEVEL_SETTINGS
 all: report
 
 # A stage reruns only when the hash of its inputs changes, so a checkpoint that is rewritten with the same content
-# leaves the later stages alone.
+# leaves the later stages alone. Each make writes its hash to a file of its own first, since makes that run side by
+# side all stamp the copy of the sources.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 define run_stage

@@ -9,17 +9,6 @@ diff -ruN a/design.json b/design.json
      "build/tpsmon_eco1/src/rtl/bch_decoder.v",
      "build/tpsmon_eco1/src/rtl/clock_gate.v",
      "build/tpsmon_eco1/src/rtl/clock_reset.v",
-@@ -89,7 +90,9 @@
-       "+test=resets",
-       "+test=resets +verilator+rand+reset+2 +verilator+seed+3 +seed=3",
-       "+test=lockloss",
--      "+test=modes"
-+      "+test=modes",
-+      "+test=spi_reset_frame",
-+      "+test=warm_after_idle"
-     ]
-   },
-   "spec": "doc/specification.rst",
 diff -ruN a/rtl/async_flag.v b/rtl/async_flag.v
 --- a/rtl/async_flag.v
 +++ b/rtl/async_flag.v
@@ -585,9 +574,19 @@ diff -ruN a/tb/tpsmon_resets.svh b/tb/tpsmon_resets.svh
 diff -ruN a/tb/tpsmon_tb.sv b/tb/tpsmon_tb.sv
 --- a/tb/tpsmon_tb.sv
 +++ b/tb/tpsmon_tb.sv
-@@ -210,6 +210,9 @@
+@@ -202,14 +202,17 @@
+             "idle":        limit_us = 800.0;
+             "fft8k":       limit_us = 2500.0;
+             "tps":         limit_us = 9000.0;
+-            "spi":         limit_us = 1500.0;
++            "spi":         limit_us = 1700.0;
+             "passthrough": limit_us = 800.0;
+             "bist":        limit_us = 1500.0;
+             "bist_fault":  limit_us = 3000.0;
+             "resets":      limit_us = 2500.0;
              "lockloss":    limit_us = 30000.0;
-             "modes":       limit_us = 10000.0;
+-            "modes":       limit_us = 10000.0;
++            "modes":       limit_us = 14500.0;
              "lock8k":      limit_us = 160000.0;
 +            "spi_reset_frame": limit_us = 200.0;
 +            "stop_restart":    limit_us = 400.0;
@@ -595,9 +594,25 @@ diff -ruN a/tb/tpsmon_tb.sv b/tb/tpsmon_tb.sv
              default:       limit_us = 1.0;
          endcase
          $display("test %s, seed %0d, clk_sys period %0.4f ns", test, seed, period_ns);
-@@ -227,6 +230,9 @@
+@@ -219,14 +222,23 @@
+             "idle":        test_idle();
+             "fft8k":       test_fft8k();
+             "tps":         test_tps();
+-            "spi":         test_spi();
++            "spi": begin
++                test_spi();
++                test_spi_reset_frame();
++            end
+             "passthrough": test_passthrough();
+             "bist":        test_bist();
+             "bist_fault":  test_bist_fault();
+             "resets":      test_resets();
              "lockloss":    test_lockloss();
-             "modes":       test_modes();
+-            "modes":       test_modes();
++            "modes": begin
++                test_modes();
++                test_warm_after_idle();
++            end
              "lock8k":      test_lock8k();
 +            "spi_reset_frame": test_spi_reset_frame();
 +            "stop_restart":    test_stop_restart();
