@@ -79,7 +79,8 @@ def main(report, args):
         report.say(f"RTL of {args.design}")
         rtl = [report.require(path, "RTL file") for path in design["files"]]
         # kit cells that the RTL instantiates, beside the clock gate
-        rtl_cells = [os.path.join(os.path.dirname(bench_sim.CHECKS), "tests", "models", "sg13g2_mux2_1.v")]
+        rtl_cells = [os.path.join(os.path.dirname(bench_sim.CHECKS), "tests", "models", name)
+                     for name in ("sg13g2_mux2_1.v", "sg13g2_sdfbbp_1.v")]
         simulate(report, args.simulator, "rtl", [BENCH] + rtl + cell_files() + rtl_cells + bench_sim.kit_models(), args.work)
     if args.only != "rtl":
         report.require(args.netlist, "final netlist")

@@ -597,7 +597,7 @@ The run was seen to fail on benches changed by hand to expect the wrong RAMs, on
 Bench runs beyond sign-off
 --------------------------
 
-The sign-off bench holds twelve runs, which together must stay within 40 seconds. Two of its runs carry checks beyond their names, the drift cases in lockloss and the locator blocks in tps. Other runs are too long for it or need a start state that sign-off gives only to its gate-level runs, and CI runs those on the RTL.
+The sign-off bench holds twelve runs, at most as many as sign-off takes, which together must stay within 40 seconds. Four of its runs carry checks beyond their names: the drift cases in lockloss, the locator blocks in tps, the frame begun before a reset (spi_reset_frame) in spi, and the warm start after idle (warm_after_idle) in modes. Other runs are too long for it or need a start state that sign-off gives only to its gate-level runs, and CI runs those on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -611,6 +611,12 @@ The sign-off bench holds twelve runs, which together must stay within 40 seconds
    * - the locator blocks of the tps case, in ``+test=tps``
      - sign-off's bench, mutants and coverage (step signoff_sources)
      - the same, and the gate-level runs
+   * - spi_reset_frame and warm_after_idle, in ``+test=spi`` and ``+test=modes``
+     - sign-off's bench, mutants and coverage (step signoff_sources), and alone through ``tests/repair_tests.sh`` on the RTL of both levels (steps bench_repair_tpsmon and bench_repair_eco1)
+     - the same, and the gate-level runs on the synthesized and the routed netlist from three random starts and all ones
+   * - ``+test=stop_restart``
+     - ``tests/repair_tests.sh`` on the RTL of both levels (steps bench_repair_tpsmon and bench_repair_eco1)
+     - none; ``tests/repair_tests.sh -n LEVEL`` runs it on the routed netlist
    * - ``+test=lock8k``
      - ``tb/run_test.sh lock8k`` on the RTL (step bench_lock8k)
      - none, since it is not among the twelve runs, so no mutant, coverage or gate-level run includes it
@@ -642,6 +648,15 @@ lock8k
 
 The 8K acquisition run ``+test=lock8k`` (case lock8k, 1,342,232 samples, about 145 ms of chip time) starts acquisition at line 0 and waits for tracking. EVENTS is read once at lock, where bit 3 must be set by the entry into acquisition, so that the later reads see only events in tracking. The run then waits for the first decoded TPS block, which is frame 2 because its sync word confirms that of frame 1. It checks DET_MODE, DET_INT, DET_FREQ, DET_TIMING and DET_FREQ + FINE_FREQ as the acquisition run does, TPS_FIELDS0 to TPS_FIELDS2 against the block that the model encodes, no failed block, sync loss or restart in tracking, no corrected or uncorrectable bit, and TPS sync and block valid in STATUS. STATUS is polled every 95,000 cycles (about one 8K symbol) until lock, and EVENTS every 9,500 cycles after it, so the decode comes at most one poll (about 843 lines) before the block is seen. The block must be seen at least one symbol (8,448 lines) before the last line (1,342,231), so that a late decode fails the run instead of passing on the zero samples that follow the case. An earlier, shorter case failed this rule (run 117, lock8k margin and TPS locator blocks). The latest run on the routed netlist stands in the record of run 121.
 
+Tests of the repair
+~~~~~~~~~~~~~~~~~~~
+
+Three tests cover the repair of releases 1.0.2 and 1.1.1, and each fails on releases 1.0.1 and 1.1, on the RTL and on the routed netlist.
+
+* spi_reset_frame lowers spi_cs_n, pulses rst_n low for 20 ns 5 ns later, and sends the rest of a write frame with its first rising edge 100, 200 or 300 ns after the release. SCRATCH must read 0 after each, and a whole write after it must be taken. A fourth frame writes CONTROL = 0x0001 the same way, and the chip must stay idle.
+* stop_restart runs twelve stops of acquisition and starts again, stepping the stop one clk_sys cycle and the start five cycles through the sample period. After each start every rotated sample must leave the rotator 8 cycles after a new sample entered it, with that sample's count, rot_count must change only with rot_valid, and every sample from 20 cycles after the start must leave 8 cycles later. No pin or register shows a stale sample reliably, so it reads three flip-flops that the RTL and the flat netlist both name (the sample strobe into the rotator, the CORDIC's done and rot_count). ``tb/run_test.sh`` of each level's copy defines RTL_TAPS or NETLIST_TAPS for them. Sign-off's builds define neither, so sign-off's bench cannot take this test, and the test fails without them. It turns the chip's assertions off around its starts, because on a defective chip the rotator's assertion would end the run before its checks report.
+* warm_after_idle keeps the chip idle from reset until SAMPLE_COUNT reads 34,008, then writes MODE_SET = 0, TIMING_SET = SAMPLE_COUNT + 300 and CONTROL = 0x0002. FFT_COUNT must read 0 about 33 samples before the sample of count TIMING_SET + 2047 and 1 about 23 samples after it. A window one period late would read 0 for 2,112 samples more.
+
 Random start states
 ~~~~~~~~~~~~~~~~~~~
 
@@ -654,7 +669,7 @@ Without those measures the runs failed from several random starts (run 118, and 
 Running a test alone
 ~~~~~~~~~~~~~~~~~~~~
 
-``tb/run_test.sh TEST`` builds the bench on the RTL in ``build/bench/rtl`` and runs one test. With ``-n NETLIST`` it builds the bench around a netlist, with the cell and pad models of the gate-level checks, in ``build/bench/netlist``. Both take the RAM model that signoff/tpsmon.toml names. With ``-s ones`` or ``-s SEED`` the run starts from all ones or from a random state, as sign-off's gate-level runs do. Arguments after TEST are passed on as plusargs (``tb/run_test.sh bist_fault +seed=5 +ram_fault3=fff:0:1 +ram_fault4=fff:0:0``), and without them the run takes those of the test's first run in design.json. ``BENCH_OUT`` names another folder. A build is skipped when the command and the content of every input are those of the last one. A run is stopped after 1,800 s on the RTL and 18,000 s on a netlist. The script exits 0 only on BENCH PASS.
+``tb/run_test.sh TEST`` builds the bench on the RTL in ``build/bench/rtl`` and runs one test. The copy of each level's bench under ``build/tpsmon/src`` and ``build/tpsmon_eco1/src`` has a script of its own that builds in ``build/tpsmon/bench`` or ``build/tpsmon_eco1/bench`` and defines the taps of stop_restart. With ``-n NETLIST`` it builds the bench around a netlist, with the cell and pad models of the gate-level checks, in ``build/bench/netlist``. Both take the RAM model that signoff/tpsmon.toml names. With ``-s ones`` or ``-s SEED`` the run starts from all ones or from a random state, as sign-off's gate-level runs do. Arguments after TEST are passed on as plusargs (``tb/run_test.sh bist_fault +seed=5 +ram_fault3=fff:0:1 +ram_fault4=fff:0:0``), and without them the run takes those of the test's first run in design.json. ``BENCH_OUT`` names another folder. A build is skipped when the command and the content of every input are those of the last one. A run is stopped after 1,800 s on the RTL and 18,000 s on a netlist. The script exits 0 only on BENCH PASS.
 
 Verilator inlines a task at every call and cannot split the coroutine that runs the tests, so the bench keeps large code out of tasks that are called often. The loops of the noise source have variable bounds, so that they are not unrolled at every cue, and the SPI frames are sent by one process in ``spi_master``. Unrolled, that code made the generated C++ too large to compile in reasonable time (run 113, Drift and 8K acquisition runs).
 

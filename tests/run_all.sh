@@ -56,6 +56,10 @@ step bench_lock8k bash build/tpsmon/src/tb/run_test.sh lock8k
 # runs from random starts, which sign-off takes on the RTL only in one resets run
 step bench_random_starts bash -c 'status=0; for test in resets spi bist_fault lockloss; do for start in 1 2 3 4 5 6 7 8 ones; do bash build/tpsmon/src/tb/run_test.sh -s $start $test || status=1; done; done; exit $status'
 
+# the repair's tests on both levels' RTL, stop_restart among them, which sign-off's bench cannot take
+step bench_repair_tpsmon bash tests/repair_tests.sh tpsmon
+step bench_repair_eco1 bash tests/repair_tests.sh tpsmon_eco1
+
 # the same runs on release 1.1's bench and patched RTL, with the repair
 step bench_eco1_random_starts bash tests/eco1_random_starts.sh
 
