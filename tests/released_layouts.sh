@@ -1,6 +1,6 @@
 #!/bin/bash
-# Rebuilds the final DEFs of releases 1.0.1 and 1.1 and compares them with the signed-off ones (run 129), so that a
-# change to a shared script or setting that moves a released layout fails at once.
+# Rebuilds the final DEFs of releases 1.0.2 and 1.1.1 and compares them with the signed-off ones, so that a change
+# to a shared script or setting that moves a released layout fails at once.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
