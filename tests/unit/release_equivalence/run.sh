@@ -1,5 +1,5 @@
 #!/bin/bash
-# release 1.1 with its new bits held or hidden against the released RTL
+# release 1.1.1 with its new bits held or hidden against release 1.0.2, the two with the repair
 set -euo pipefail
 trap '[ $? -eq 0 ] || echo "release_equivalence: FAIL"' EXIT
 
@@ -11,14 +11,15 @@ for tool in make patch yosys yosys-abc sby python3 timeout; do
     command -v "$tool" > /dev/null || { echo "release_equivalence: $tool not found"; exit 1; }
 done
 
-make -C "$root" -s eco1_masked_src
+make -C "$root" -s tpsmon_src eco1_masked_src
+released="$root/build/tpsmon/src/rtl"
 masked="$root/build/tpsmon_eco1/masked/rtl"
 fault="$root/build/tpsmon_eco1/masked_fault/rtl"
 
 rm -rf "$out"
 mkdir -p "$out/gold" "$out/gate" "$out/fault"
 cd "$out"
-cp "$root/rtl/sync_2ff.v" "$root/rtl/register_file.v" "$root/rtl/mode_control.v" gold/
+cp "$released/sync_2ff.v" "$released/register_file.v" "$released/mode_control.v" gold/
 cp "$masked/register_file.v" "$masked/mode_control.v" gate/
 cp "$fault/register_file.v" fault/
 cp "$here/release_equivalence.sby" .
@@ -45,7 +46,7 @@ run_task register_file_fault FAIL
 run_task mode_control PASS
 
 # the core only wires lock_loss from mode control to the register file
-changed=$(diff "$root/rtl/tpsmon_core.v" "$root/build/tpsmon_eco1/src/rtl/tpsmon_core.v" | grep '^[<>]' | grep -v 'lock_loss' || true)
+changed=$(diff "$released/tpsmon_core.v" "$root/build/tpsmon_eco1/src/rtl/tpsmon_core.v" | grep '^[<>]' | grep -v 'lock_loss' || true)
 if [ -n "$changed" ]; then
     echo "tpsmon_core: lines other than the lock_loss wiring differ:"
     echo "$changed"
