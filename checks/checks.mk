@@ -39,13 +39,12 @@ checks:
 	done; \
 	cat $(CHECKS_OUT)/pending.txt 2>/dev/null; exit $$status
 
-# The same checks on the ECO level, from its routed layout, its patched sources and the parasitics of its own
-# sign-off, into a folder of their own. The ECO has no floorplan or placement stage, so utilization reads the
-# release's floorplan, which the ECO keeps, and the floorplan check reads the routed DEF and leaves its
-# utilization unjudged, because that counts the clock trees and repair buffers too.
+# The same checks on the level of release 1.1, from its own layout, its patched sources and the parasitics of its
+# own sign-off, into a folder of their own.
 ECO1_CHECKS = CHECKS_OUT=build/checks_eco1 PENDING_PREFIX=tpsmon_eco1_ CHECK_DESIGN=$(ECO1_SRC)/design.json \
-    PLACED_DEF=$(ECO1)/final.def FLOORPLAN_ARGS=--routed FINAL_NETLIST=$(ECO1)/final.v FINAL_DEF=$(ECO1)/final.def \
-    FINAL_GDS=$(ECO1)/final.gds FINAL_SPEF=$(ECO1)/final_{corner}.spef POWER_SPEF=$(ECO1)/final_typ.spef
+    PLACED_DEF=$(ECO1)/6_detail_place.def FLOORPLAN_DEF=$(ECO1)/1_floorplan.def SYNTH_NETLIST=$(ECO1)/synth.v \
+    FINAL_NETLIST=$(ECO1)/final.v FINAL_DEF=$(ECO1)/final.def FINAL_GDS=$(ECO1)/final.gds \
+    FINAL_SPEF=$(ECO1)/final_{corner}.spef POWER_SPEF=$(ECO1)/final_typ.spef
 checks_eco1:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1_src
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks $(ECO1_CHECKS)

@@ -444,36 +444,34 @@ Bad inputs
      - functional constraints with a minimum input delay of -2.0 ns on spi_cs_n, so that a frame can end before the hold of its last rising edge
      - preset_clear_hold and preset_clear_frame, negative hold from spi_cs_n through a clear pin at every corner
 
-Checks of the ECO level
------------------------
+Checks of the level of release 1.1
+----------------------------------
 
-The ECO level ``tpsmon_eco1`` (release 1.1) is held to the release's limits. ``make checks_eco1`` brings the patched copy of the sources up to date (``make eco1_src``) and runs every check of ``make checks`` on the ECO's routed chip in ``build/tpsmon_eco1``. The parasitics are those of the level's own sign-off run, which ``make signoff`` links beside the chip from ``build/signoff/tpsmon_eco1/parasitics``, and CHECK_DESIGN is the patched design description ``build/tpsmon_eco1/src/design.json``. Reports, working files and pending rows go to ``build/checks_eco1``, and every pending key there begins with ``tpsmon_eco1_`` (for example ``tpsmon_eco1_power_tracking_ratio``), so the rows of the two levels never mix. ``make signoff`` runs it after the level's sign-off command, and ``make checks_eco1 CHECK_NAMES=check_power`` runs one check alone.
+The level ``tpsmon_eco1`` (release 1.1.1) is held to the release's limits. ``make checks_eco1`` brings the patched copy of the sources up to date (``make eco1_src``) and runs every check of ``make checks`` on the level's own layout in ``build/tpsmon_eco1``. The parasitics are those of the level's own sign-off run, which ``make signoff`` links beside the chip from ``build/signoff/tpsmon_eco1/parasitics``, and CHECK_DESIGN is the patched design description ``build/tpsmon_eco1/src/design.json``. Reports, working files and pending rows go to ``build/checks_eco1``, and every pending key there begins with ``tpsmon_eco1_`` (for example ``tpsmon_eco1_power_tracking_ratio``), so the rows of the two levels never mix. ``make signoff`` runs it after the level's sign-off command, and ``make checks_eco1 CHECK_NAMES=check_power`` runs one check alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - On the ECO level
-   * - floorplan
-     - reads the routed DEF, since the ECO has no placement stage. Utilization there also counts the clock trees, repair buffers and antenna diodes, so it is reported and not judged (``--routed``). Every other item is judged, so each new flip-flop must be a scan flip-flop on a chain of one clock, and the clk_sys chains must stay within 10%.
-   * - utilization
-     - reads the release's floorplan DEF, which the ECO keeps
+     - On the level of release 1.1
+   * - floorplan, utilization
+     - read the level's own detailed placement and floorplan, since it is laid out from synthesis with the release's floorplan
    * - power, bist_netlist
      - run the patched bench in ``build/tpsmon_eco1/src``, so that it reads the copy's test cases and expects the revised registers, CHIP_ID 0x5451 among them
    * - reset_x
      - the RTL run takes the patched RTL
    * - equivalence_routed
-     - proves the ECO's routed netlist against the patched RTL
+     - proves the level's routed netlist against the patched RTL
    * - scan_shift, adc_skew, tm2, clock_slew, preset_clear, layers
-     - as on the release, on the ECO's files. The chains are traced from the netlist, so a new flip-flop is shifted through in the chain that it joins.
+     - as on the release, on the level's files
 
-Sign-off's bench runs from the project's root, so on the ECO level it reads the test cases of ``tests/cases``, while these checks read those of the patched copy.
+Sign-off's bench runs from the project's root, so on this level it reads the test cases of ``tests/cases``, while these checks read those of the patched copy.
 
-Each of these checks was seen to fail on a bad input on the ECO level: equivalence_routed on the ECO's routed netlist against the release's RTL (not equivalent at spi_miso), bist_netlist with the revised bench on the release's routed netlist (CHIP_ID reads 0x5450 where 0x5451 is expected), and floorplan on the ECO's routed DEF without ``--routed`` (56.3% against 53% +- 3). The runs and their figures stand in the record of run 123.
+Each of these checks was seen to fail on a bad input on the ECO layout of release 1.1: equivalence_routed on its routed netlist against the release's RTL (not equivalent at spi_miso), bist_netlist with the revised bench on the release's routed netlist (CHIP_ID reads 0x5450 where 0x5451 is expected), and floorplan on its routed DEF (56.3% against 53% +- 3). The runs and their figures stand in the record of run 123.
 
-CI applies the patch to a fresh copy of the released sources (step eco1_src) and fails on a hunk that lands only with an offset or with fuzz, since the patch must fit the released files exactly. The step failed on copies of the patch with a hunk header three lines off, with one context line changed and with a removed line that the released files lack. CI then runs sign-off's lock, design and bench on the level (step signoff_eco1_sources), the model check of the copy (model_eco1) and the copy's unit test of the control units (unit_control_eco1). Sign-off's mutants and coverage of the level are left out of CI, because they take about 11 minutes on four cores and would bring CI past its aim of 20 minutes. They run in every whole sign-off run of the level.
+CI applies each level's patches to a fresh copy of the released sources (steps tpsmon_src and eco1_src) and fails on a hunk that lands only with an offset or with fuzz, since each patch must fit its files exactly. The step failed on copies of ECO 1's patch with a hunk header three lines off, with one context line changed and with a removed line that the released files lack. CI then runs sign-off's lock, design, bench, mutants and coverage on the level of release 1.0.2 (step signoff_sources) and lock, design and bench on the level of release 1.1.1 (step signoff_eco1_sources), the model check of each copy (model_repair, model_eco1), each copy's unit tests of the control units, the rotator and the FFT engine, and the tests of the repair on the RTL of both levels (bench_repair_tpsmon, bench_repair_eco1). Sign-off's mutants and coverage of the level of release 1.1.1 are left out of CI, because they take about 11 minutes on four cores and would bring CI past its aim of 20 minutes. They run in every whole sign-off run of the level.
 
-CI rebuilds both released final DEFs at every commit (step released_layouts, ``tests/released_layouts.sh``) and compares their SHA-256 with those of the signed-off layouts in ``tests/released_layouts.sha256`` (run 129), because the compact level shares the release's stage scripts. The step failed on copies with another placement density and another TopMetal2 strap pitch in the release's settings (run 137). For the compact level, whose sources are release 1.1's, CI adds only what differs: sign-off's lock and design on its configuration (step signoff_compact_sources), its flow through detailed placement (compact_flow), the floorplan check with its settings (compact_floorplan), the same check on two copies with a RAM turned, which must fail (compact_floorplan_turned), and sign-off's early check of its placed DEF (compact_signoff_early). Its bench, model and unit tests are release 1.1's and run once, in the ECO level's steps.
+CI rebuilds the final DEFs of releases 1.0.2 and 1.1.1 at every commit (step released_layouts, ``tests/released_layouts.sh``) and compares their SHA-256 with those of the signed-off layouts in ``tests/released_layouts.sha256``, because the compact level shares the release's stage scripts. The step failed on copies with another placement density and another TopMetal2 strap pitch in the release's settings (run 137). For the compact level, whose sources are release 1.1.1's, CI adds only what differs: sign-off's lock and design on its configuration (step signoff_compact_sources), its flow through detailed placement (compact_flow), the floorplan check with its settings (compact_floorplan), the same check on two copies with a RAM turned, which must fail (compact_floorplan_turned), and sign-off's early check of its placed DEF (compact_signoff_early). Its bench, model and unit tests are release 1.1.1's and run once, in that level's steps.
 
 Reports
 -------
