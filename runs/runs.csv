@@ -49,3 +49,6 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 134,tpsmon and tpsmon_eco1,signoff,1,,,,,,,,,"gate-level runs timed: longest release 1.1 final lockloss 1,073 s alone on one core (44.7% of the 2,400 s time-out with patience 2), 1,275 s in run 132 (53.1%); release 1.0.1 866 s alone, 961 s in run 132"
 133,tpsmon_eco1 ECO 1,signoff,8,58506,977310,56.3,1.09,0.00,0.08,,0,"signoff run signoff/tpsmon_eco1.toml --release from a second clean clone of 12738ee after make built both layouts: SIGNOFF PASS (31 passed, record within tolerance), 67 minutes, peak 24.7 GiB; longest gate-level run 1,217 s of 2,400 s"
 141,tpsmon_compact,signoff,8,59220,980718,71.9,0.55,0.00,0.08,,,"make signoff_tpsmon_compact on the layout of run 136: 25 checks passed (LVS 26 of 26, IR 0.33% and 0.50%, power, rtl, coverage, bench) and none failed when the session's stop cut it 52 minutes in, with DRC, gate-level runs, mutants and goals running; no verdict. An earlier partial run passed gatesim 24 of 24 (longest 1,268 s of 2,400 s; 1,169 s alone)"
+142,tpsmon_eco1 release 1.1.1,signoff,8,59151,978455,56.3,,,,,,"first whole sign-off run of the repaired layout, stopped after 24 minutes: 21 checks passed, antenna failed on one RAM address net (283.75 against 200, where the router gave 177.43), so the route stage now places diodes past 60% of a limit"
+143,tpsmon and tpsmon_eco1,bench,4,,,,,,,,,"tests of the repair: spi_reset_frame, stop_restart and warm_after_idle fail on releases 1.0.1 and 1.1 and pass on releases 1.0.2 and 1.1.1, on the RTL and on the routed netlists"
+144,tpsmon release 1.0.2,signoff,8,58980,975861,56.3,1.32,0.00,0.08,,0,"make signoff_tpsmon SIGNOFF_ARGS=--record at 6015831: SIGNOFF PASS (29 passed), every project check passes; IR 0.37% and 0.50%, longest gate-level run 1,061.5 s (44.2%), bench sum 43 s; 89.8 minutes, peak 29.1 GiB"

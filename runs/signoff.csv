@@ -2,19 +2,19 @@ name,figure,value
 tpsmon,bench_fft8k_cycles,53341
 tpsmon,bench_window_end_ns,1.24091e+06
 tpsmon,bench_window_start_ns,852565
-tpsmon,cell_area_um2,976995
+tpsmon,cell_area_um2,975861
 tpsmon,core_area_um2,6.97927e+06
 tpsmon,die_area_um2,1.12359e+07
-tpsmon,excepted_endpoints,14910
+tpsmon,excepted_endpoints,14886
 tpsmon,exceptions,17
-tpsmon,hold_slack_ns,0.082338
+tpsmon,hold_slack_ns,0.082064
 tpsmon,max_delays_ns,9.7
 tpsmon,period_ns,9.7087
-tpsmon,power_mw,47.3958
-tpsmon,setup_slack_ns,1.09402
-tpsmon,synth_cells,46183
-tpsmon,timed_endpoints,44445
-tpsmon,wire_length_um,4.28852e+06
+tpsmon,power_mw,47.3705
+tpsmon,setup_slack_ns,1.31962
+tpsmon,synth_cells,46037
+tpsmon,timed_endpoints,44373
+tpsmon,wire_length_um,4.3538e+06
 tpsmon_eco1,bench_fft8k_cycles,53341
 tpsmon_eco1,bench_window_end_ns,1.24091e+06
 tpsmon_eco1,bench_window_start_ns,852565
