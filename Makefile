@@ -127,7 +127,7 @@ check_place: $(BUILD)/4_place.def
 	$(PNR) flow/check_place.tcl > $(BUILD)/check_place.log 2>&1 || { grep -E '^FAIL|check:' $(BUILD)/check_place.log; exit 1; }
 	@grep -E 'check:' $(BUILD)/check_place.log
 
-# The whole sign-off from a clean checkout: the three levels to GDS (the ECO from the release's routed database),
+# The whole sign-off from a clean checkout: the three levels to GDS,
 # then for each level the sign-off command and the project's own checks on the same layout, with the parasitics
 # that the command extracted. One sign-off run at a time, eight threads each: a run holds up to 21 GB and its DRC
 # decks up to 9 GB more, so two side by side overran the machine's 47 GB. A level's project checks (up to about

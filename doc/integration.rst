@@ -151,7 +151,7 @@ Release 1.0.1 and release 1.1 have the same die, pads, pinout, port timing and h
 
 Releases 1.0.2 and 1.1.1 repair three defects of releases 1.0.1 and 1.1 (Interface, Revisions) and are drop-ins for them, with the same die, pads, bond pads, pinout, port timing, registers and CHIP_ID, so software cannot tell a repaired part from the one it repairs by its registers.
 
-Release 1.2 is a drop-in for release 1.1 on a smaller die. It has release 1.1's function, register map and CHIP_ID 0x5451, so software cannot tell the two apart and need not.
+Release 1.2 is a drop-in for release 1.1.1 on a smaller die. It has release 1.1.1's function, register map and CHIP_ID 0x5451, so software cannot tell the two apart and need not.
 
 Compact die (release 1.2)
 -------------------------

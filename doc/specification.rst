@@ -111,7 +111,7 @@ The RTL is frozen with FFT_BUTTERFLIES set to 1. Later changes to rtl/ need a re
    * - starting utilization
      - 53.06% (RAM and standard cells of the frozen netlist)
 
-Release 1.2 puts release 1.1 on a compact die of 3,050 x 3,050 um (9,302,500 um2) with a core of 2,339.52 x 2,339.82 um (5,474,056 um2). Its starting utilization is 67.7% (RAM and standard cells of release 1.1's netlist), a departure by design from the 53% of this section, which releases 1.0.1 and 1.1 keep. Function, pinout, pad order and port timing are release 1.1's, and CHIP_ID stays 0x5451. The floorplan document derives the compact die in its section Compact die (release 1.2).
+Release 1.2 puts release 1.1.1 on a compact die of 3,050 x 3,050 um (9,302,500 um2) with a core of 2,339.52 x 2,339.82 um (5,474,056 um2). Its starting utilization is 67.7% (RAM and standard cells of release 1.1's netlist), a departure by design from the 53% of this section, which releases 1.0.1 and 1.1 keep. Function, pinout, pad order and port timing are release 1.1.1's, and CHIP_ID stays 0x5451. The floorplan document derives the compact die in its section Compact die (release 1.2).
 
 Two changes followed the freeze. The first, in mode control (run 110), came from the testbench's modes run, which had checked the detected frequency only at guard 1/32. With the check at guards 1/4 and 1/16, DET_FREQ was off by 1,177 and 774 units against a tolerance of 409, because every shorter-guard report of the first symbol added the same offset and windows across an integer step added false angles. Mode control now takes a report's frequency only when its window lies wholly after the last change of the rotator's increment, and only until the integer offset is found (Mode control). The netlist grew by 25 registers, which leaves the outline as it is. The second (run 118) holds the simulation assertions of the guard correlator, mode control and the rotator off while their domain's reset is asserted, because the testbench stopped inside the first reset from one random start state. It leaves the synthesized netlist unchanged.
 
