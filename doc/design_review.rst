@@ -85,8 +85,8 @@ The plan was reviewed twice before design work by reviewers who had only the req
    * - S3
      - An SPI write frame that spans a chip reset is still executed at its last edge, possibly with held bits still at their reset value.
      - medium
-     - A frame-valid flip-flop, cleared by rst_n and by spi_cs_n high and set on a frame's first bit, must be set for a toggle to flip.
-     - bench run test=resets, rst_n pulsed within a write frame
+     - A frame-valid flip-flop, cleared by rst_n and by spi_cs_n high and set on a frame's first bit, must be set for a toggle to flip. It is set only if no reset came between the fall of spi_cs_n and that bit, which a flip-flop set by rst_n low with spi_cs_n low records (releases 1.0.2 and 1.1.1; releases 1.0.1 and 1.1 executed such a frame).
+     - bench run test=resets, rst_n pulsed within a write frame, and test=spi with spi_reset_frame, rst_n pulsed before a frame's first edge (run 143)
    * - S4
      - About one in eight blocks with three errors decodes to a different valid codeword, so a weak signal can wake the demodulator without a change of the signaling.
      - medium
