@@ -89,7 +89,7 @@ The constraints take 10 pF on demod_clk, demod_i, demod_q and wake_n, 8 pF on sp
 Port timing
 -----------
 
-The external budgets are those of the functional constraints. The slacks below are the flat chip's worst over every bit of the group, timed by ``make handoff`` on the layout of release 1.0.1 (commit aea1a3f) with the parasitics of run 119, from constraints without the board's driving cell (as the timing models are made, run 121). The rst_n and wake_n rows come from ``make path_report`` under the functional constraints, with the driver (run 119). The sign-off's own port figures, with the driver, stand in runs/119.
+The external budgets are those of the functional constraints. The slacks below are the flat chip's worst over every bit of the group, timed by ``make handoff`` on the layout of release 1.0.2 (commit 6015831) with the parasitics of run 144, from constraints without the board's driving cell (as the timing models are made). The rst_n and wake_n rows come from ``make path_report`` under the functional constraints, with the driver, on the same layout. The sign-off's own port figures, with the driver, stand in runs/144.
 
 .. list-table::
    :header-rows: 1
@@ -102,35 +102,35 @@ The external budgets are those of the functional constraints. The slacks below a
    * - adc_i, adc_q
      - adc_clk
      - changes between 2 ns and 50 ns after the rising edge
-     - 52.64 ns
-     - 2.67 ns
+     - 52.21 ns
+     - 2.63 ns
    * - demod_i, demod_q
      - demod_clk at its pad
      - 45 ns of setup and 0 ns of hold at the demodulator
-     - 56.58 ns
-     - 0.32 ns
+     - 57.40 ns
+     - 0.35 ns
    * - spi_mosi, spi_cs_n
      - spi_sclk
      - changes between 0 ns and 40 ns after the rising edge
-     - 53.62 ns
-     - 0.18 ns
+     - 52.50 ns
+     - 0.26 ns
    * - spi_miso
      - spi_sclk
      - 40 ns of setup and 0 ns of hold at the master
-     - 50.03 ns
-     - 1.37 ns
+     - 50.02 ns
+     - 1.40 ns
    * - rst_n
      - none
      - reaches every reset pin within 9.7 ns, clock latency not counted
-     - 7.63 ns
+     - 7.81 ns
      - not timed
    * - wake_n
      - none
      - settles within 9.7 ns of its clk_sys edge, clock latency not counted
-     - 3.82 ns
+     - 3.72 ns
      - not timed
 
-The demod outputs launch on adc_clk and are timed against demod_clk at its own pad, so the demodulator sees data and clock from one edge of the chip. The smallest margins at the ports are the removal slack of spi_cs_n (0.18 ns), whose falling edge ends the reset of the SPI frame logic, and the hold slack of the demod outputs (0.32 ns), both at the fast corner. In shift mode every scan input and output has a quarter of the 40 ns period outside the chip.
+The demod outputs launch on adc_clk and are timed against demod_clk at its own pad, so the demodulator sees data and clock from one edge of the chip. The smallest margins at the ports are the removal slack of spi_cs_n (0.26 ns), whose falling edge ends the reset of the SPI frame logic, and the hold slack of the demod outputs (0.35 ns), both at the fast corner. The rise of spi_cs_n at the end of a frame clears the frame logic through its clear arcs, which the timer times only with ``sta_preset_clear_arcs_enabled`` set. The project check preset_clear times it at every corner: its worst hold is 0.93 ns at fast on release 1.0.2 (Project checks, preset_clear). In shift mode every scan input and output has a quarter of the 40 ns period outside the chip.
 
 Pass-through
 ------------
@@ -503,8 +503,9 @@ On another die the pinouts must be equal in the edge, position, cell and directi
 Estimated, unchecked and not signed off
 ---------------------------------------
 
-* Release 1.0.1 (commit aea1a3f) is signed off: its make signoff run (run 119) and its release run (run 120) both ended SIGNOFF PASS, and every project check passed. Its sign-off configuration now doubles every time-out (commit b68929f), and make signoff at commit 12738ee passed again with the same layout (run 132). The views and figures of this manual are of that layout (run 121), and a later layout needs ``make handoff`` again.
-* Release 1.1 is signed off at commit 12738ee: its make signoff run from an empty build folder (run 132) and its release run from a second clean checkout (run 133) ended SIGNOFF PASS, and every project check passed. Commit 3fe6d4a, whose runs 127, 129 and 131 passed on this machine, is no longer counted as signed off, because its sign-off failed on another machine of the same kind: release 1.1's gate-level lockloss run on the final netlist gave no verdict within the 20-minute time-out from any of its four starts, and alone it took 1,227 s there. Commit b68929f doubles the time-out, which the longest run now fills to 44.7% alone on one core (run 134). The layout is unchanged, so its views (Comparison of the parts, run 130) stand.
+* Release 1.0.2 is signed off at commit 6015831 (run 144), and every project check passed on its layout. ``make handoff`` on that layout built every view and read it back, and the timing models agree with the flat chip on 94 of 94 port slacks at each corner. Port timing gives its figures. The tables of Timing models and Read-back checks below are of the layout of release 1.0.1 (run 121), whose pads, constraints and port budgets release 1.0.2 keeps.
+* Release 1.1.1 is signed off at commit d73f13b (run 145), and every project check passed on its layout. ``make handoff_part`` on that layout built every view and read it back, with 94 of 94 model slacks in agreement at each corner, and its LEF and pinout equal those of release 1.0.2 (runs/145_handoff_compare.txt).
+* Releases 1.0.1 (commit aea1a3f) and 1.1 (commit 12738ee) were signed off (runs 119, 120, 132 and 133) and keep the three defects that releases 1.0.2 and 1.1.1 repair (Revisions).
 * Release 1.2 (level tpsmon_compact) is not signed off. Its views (run 140) come from the compact layout of commit e5196c8 and the parasitics of a sign-off run of its eleven layout and timing checks alone, which passed. Function, power, static IR drop, DRC and LVS of the compact die have not been checked by sign-off, and its views must be made again from the layout that its whole sign-off passes.
 * demod_clk lies 13 um from the middle of the east edge of release 1.2, beyond the 10 um of the released floorplan (Floorplan, Die and pad ring). The compact floorplan states the 13 um, and its pinout holds the clock pads to one pad pitch, as the floorplan check does.
 * The models cannot hold the functional bounds of rst_n and wake_n, which ignore clock latency. They time both ports against their clocks at the pads instead (Timing models), and the flat figures of Port timing govern them.

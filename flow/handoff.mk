@@ -168,11 +168,11 @@ handoff_compare:
 	    $(ECO1_HANDOFF_OUT)/pinout.rst $(COMPACT_HANDOFF_OUT)/$(HANDOFF_TOP).lef $(COMPACT_HANDOFF_OUT)/pinout.rst)
 	@status=0; \
 	$(HANDOFF_PYTHON) flow/handoff_compare.py --lef $(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(ECO1_HANDOFF_OUT)/$(HANDOFF_TOP).lef \
-	    --pinout doc/pinout.rst $(ECO1_HANDOFF_OUT)/pinout.rst --labels "release 1.0.1" "release 1.1" \
+	    --pinout doc/pinout.rst $(ECO1_HANDOFF_OUT)/pinout.rst --labels "release 1.0.2" "release 1.1.1" \
 	    > $(ECO1_HANDOFF_OUT)/compare.txt || status=1; \
 	$(HANDOFF_PYTHON) flow/handoff_compare.py --mode other-die \
 	    --lef $(ECO1_HANDOFF_OUT)/$(HANDOFF_TOP).lef $(COMPACT_HANDOFF_OUT)/$(HANDOFF_TOP).lef \
-	    --pinout $(ECO1_HANDOFF_OUT)/pinout.rst $(COMPACT_HANDOFF_OUT)/pinout.rst --labels "release 1.1" "release 1.2" \
+	    --pinout $(ECO1_HANDOFF_OUT)/pinout.rst $(COMPACT_HANDOFF_OUT)/pinout.rst --labels "release 1.1.1" "release 1.2" \
 	    > $(COMPACT_HANDOFF_OUT)/compare.txt || status=1; \
 	cat $(ECO1_HANDOFF_OUT)/compare.txt $(COMPACT_HANDOFF_OUT)/compare.txt; \
 	exit $$status

@@ -18,16 +18,16 @@ tpsmon,wire_length_um,4.3538e+06
 tpsmon_eco1,bench_fft8k_cycles,53341
 tpsmon_eco1,bench_window_end_ns,1.24091e+06
 tpsmon_eco1,bench_window_start_ns,852565
-tpsmon_eco1,cell_area_um2,977310
+tpsmon_eco1,cell_area_um2,978461
 tpsmon_eco1,core_area_um2,6.97927e+06
 tpsmon_eco1,die_area_um2,1.12359e+07
-tpsmon_eco1,excepted_endpoints,14914
+tpsmon_eco1,excepted_endpoints,14890
 tpsmon_eco1,exceptions,17
-tpsmon_eco1,hold_slack_ns,0.082338
+tpsmon_eco1,hold_slack_ns,0.075108
 tpsmon_eco1,max_delays_ns,9.7
 tpsmon_eco1,period_ns,9.7087
-tpsmon_eco1,power_mw,47.4006
-tpsmon_eco1,setup_slack_ns,1.09402
-tpsmon_eco1,synth_cells,46084
-tpsmon_eco1,timed_endpoints,44455
-tpsmon_eco1,wire_length_um,4.2908e+06
+tpsmon_eco1,power_mw,47.0626
+tpsmon_eco1,setup_slack_ns,0.905563
+tpsmon_eco1,synth_cells,46502
+tpsmon_eco1,timed_endpoints,44387
+tpsmon_eco1,wire_length_um,4.28955e+06
