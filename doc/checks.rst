@@ -314,22 +314,22 @@ The setup of the whole chip with the arcs timed is reported and not judged. Its 
      - Hold of the chip
      - Setup of the chip, not judged
    * - slow
-     - 1.173 ns
-     - 50.868 ns
+     - 2.256 ns
+     - 51.077 ns
      - 0.218 ns
-     - -2.169 ns (270 endpoints, from dp_released)
+     - -1.542 ns (144 endpoints, from dp_released)
    * - typical
-     - 0.723 ns
-     - 53.219 ns
-     - 0.132 ns
-     - 1.294 ns
+     - 1.412 ns
+     - 53.333 ns
+     - 0.131 ns
+     - 2.586 ns
    * - fast
-     - 0.456 ns
-     - 54.541 ns
-     - 0.061 ns
-     - 4.824 ns
+     - 0.927 ns
+     - 54.592 ns
+     - 0.041 ns
+     - 4.958 ns
 
-The figures are those of the routed layout of release 1.0.1, which meets the interface's 0 ns hold at every corner. The worst hold from spi_cs_n ends at ``u_core.u_spi_slave.command[2]$_DFFE_PP0P_/D`` through the clear of ``shift[1]`` at every corner, and the request register nearest to a race, ``req_addr_q[2]``, has 0.477 ns at fast. The check fails on constraints in which spi_cs_n may rise 2 ns before the rising edge, with -1.544 ns on that path at fast (the bad-input run of ``tests/check_faults.py``).
+The figures are those of release 1.0.2 (run 144), which meets the interface's 0 ns hold at every corner. The worst hold from spi_cs_n ends at ``u_core.u_spi_slave.command[5]$_DFFE_PP0P_/D`` through the clear of ``shift[4]`` at every corner. Release 1.1.1 gives 0.971 ns at fast, and -3.746 ns on 319 endpoints for the setup of the chip at slow (run 145). The layout of release 1.0.1 gave 0.456 ns at fast. The check fails on constraints in which spi_cs_n may rise 2 ns before the rising edge, with -1.073 ns on that path and -1.753 ns for the hold of the chip at fast on release 1.0.2 (the bad-input run of ``tests/check_faults.py``).
 
 Only function mode is timed, because a frame ends only in functional operation and the tester holds spi_cs_n low while shifting. The frame figure is the worst over every data pin, so it can end on a register that spi_cs_n clears as well (the command byte). Paths from spi_cs_n through a clear pin to an output port (spi_miso) are counted in the hold of the whole chip only.
 
@@ -442,7 +442,7 @@ Bad inputs
    * - early_frame_end
      - preset_clear
      - functional constraints with a minimum input delay of -2.0 ns on spi_cs_n, so that a frame can end before the hold of its last rising edge
-     - preset_clear_hold and preset_clear_frame, negative hold from spi_cs_n through a clear pin at every corner
+     - preset_clear_hold and preset_clear_frame, negative hold from spi_cs_n through a clear pin at typical and fast (-1.073 ns at fast on release 1.0.2)
 
 Checks of the level of release 1.1
 ----------------------------------

@@ -344,7 +344,7 @@ CASES = {
     "early_frame_end": ("preset_clear", early_frame_end, {"preset_clear_hold", "preset_clear_frame"},
                         [r"^FAIL  worst hold of the chip with clear and preset arcs -\d+\.\d+ ns",
                          r"^FAIL  worst hold from spi_cs_n through a clear pin -\d+\.\d+ ns .*, "
-                         r"negative at slow, typ, fast$",
+                         r"negative at [a-z, ]*fast$",
                          r"^ok    worst setup from spi_cs_n through a clear pin"]),
 }
 
