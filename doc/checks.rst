@@ -476,7 +476,7 @@ CI rebuilds the final DEFs of releases 1.0.2 and 1.1.1 at every commit (step rel
 Reports
 -------
 
-Three make targets write the power, IR and BIST deliverables for a routed layout into ``build/reports`` (``REPORTS_OUT``). ``make reports`` runs all three. Each writes ``NAME.txt``, a text excerpt that names its inputs and ends with ``NAME: PASS`` or ``NAME: FAIL``. Unlike the checks, they report the power and IR targets as met or missed and do not gate them, so the power check remains the gate for the power targets. The latest excerpts are committed beside the record of run 121.
+Three make targets write the power, IR and BIST deliverables for a routed layout into ``build/reports`` (``REPORTS_OUT``). ``make reports`` runs all three. Each writes ``NAME.txt``, a text excerpt that names its inputs and ends with ``NAME: PASS`` or ``NAME: FAIL``. Unlike the checks, they report the power and IR targets as met or missed and do not gate them, so the power check remains the gate for the power targets. The latest excerpts are committed beside the records of runs 144 and 145, for releases 1.0.2 and 1.1.1.
 
 .. list-table::
    :header-rows: 1

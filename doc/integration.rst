@@ -22,7 +22,7 @@ Supplies and power-up
      - 3.3 V
      - 3.0 V (slow) and 3.6 V (fast)
 
-Every supply pad must be connected, because the static IR drop was measured with all twelve core pads feeding the core ring. The sign-off figure of release 1.0.1 is 0.33% on VDD and 0.47% on VSS (run 119), against a limit of 1.6% at acquisition power, and the IR maps of run 121 show where it lies. The east edge has two I/O supply pairs because its 21 outputs switch 10 pF each.
+Every supply pad must be connected, because the static IR drop was measured with all twelve core pads feeding the core ring. The sign-off figures are 0.37% on VDD and 0.50% on VSS for release 1.0.2 (run 144) and 0.33% and 0.48% for release 1.1.1 (run 145), against a limit of 1.6% at acquisition power, and the IR maps of those runs show where the drop lies. The east edge has two I/O supply pairs because its 21 outputs switch 10 pF each.
 
 The project specifies no order between VDD and IOVDD, and none was checked. rst_n must be held low until both supplies are stable and clk_sys runs. Every flip-flop is cleared asynchronously, so the assertion needs no clock, but the release passes through synchronizers that need two clock edges of each domain.
 

@@ -44,6 +44,7 @@ The figures come from the layouts that commits 6015831 and later build (final DE
 | LVS, antennas, DRC | none | LVS 26 of 26, none, none | LVS 26 of 26, none, none | sign-off lvs, antenna, drc | met |
 | scan, four-state reset, BIST on the final netlist, TopMetal2 spacing, layers | as released | 7,371 flip-flops on 20 chains, all shift; no unknown control output; BIST passes; 0 TM2.bR places; no signal above Metal5 | 7,373 flip-flops on 20 chains, all shift; the same | checks scan_shift, reset_x, bist_netlist, tm2, layers | met |
 | the three defects | tests fail on 1.0.1 and 1.1, pass after the repair | pass on the RTL and the routed netlist | pass on the RTL and the routed netlist | runs/143 | met |
+| hand-off views and reports | every view read back, models agree with the flat chip; the power, IR and BIST reports | 94 of 94 model slacks at each corner; runs/144_*_report.txt | the same, LEF and pinout equal to release 1.0.2's; runs/145_*_report.txt | make handoff_part, make reports, runs/145_handoff_compare.txt | met |
 | run time and memory of a level's sign-off and project checks | fit beside the next level's sign-off | 89.8 minutes, peak 29.1 GiB | 99.3 minutes, peak 31.2 GiB | flow/peak_mem.py | met |
 
 Open for releases 1.0.2 and 1.1.1, each also a row of tb/pending:
