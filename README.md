@@ -52,7 +52,7 @@ Open for releases 1.0.2 and 1.1.1, each also a row of tb/pending:
 - preset_clear reports the setup of the whole chip with the clear arcs timed and does not judge it. With the chip reset's own paths left out, 144 endpoints remain negative at slow on release 1.0.2 (-1.542 ns) and 319 on release 1.1.1 (-3.746 ns), every one from the assertion of the soft reset into the enable of a clock gate in the datapath that the same reset holds. Whether the RAM clocks behind those gates matter during a soft reset was not traced.
 - stop_restart reads three flip-flops of the rotator by name, so sign-off's bench, its gate-level runs, mutants and coverage cannot take it. tests/repair_tests.sh runs it, in CI on the RTL of both levels and in run 143 on the routed netlists.
 - The bench's twelve runs took 43 s and 53 s in sign-off (runs 144 and 145), over the 40 s at which sign-off notes that gatesim and mutants slow down, since the spi and modes runs carry two of the tests of the repair.
-- CI took 1,729 s beside a sign-off run at commit 6015831 (run 143's steps among them), against its aim of 20 minutes.
+- CI passed 40 of 40 steps at commit 8db3050 in 1,672 s from a clean clone, and took 1,729 s beside a sign-off run at commit 6015831, against its aim of 20 minutes. The repaired copies' unit tests and model checks and the tests of the repair add about 5 minutes.
 - Releases 1.0.1 and 1.1 keep their three defects. They are no longer built, and the interface manual says where they differ (doc/interface.rst, Revisions).
 - The older open items of releases 1.0.1 and 1.1 hold for the repaired releases as well: a warm start into a wrong window is not certain to be reported (review row E1), the pilot loss route runs at 2 of 4 settings in the chip bench, FFT_HOLD in tracking is not run, release 1.1.1's mutants and coverage are left out of CI, the masked equivalence of release 1.1.1 rests on the unit test release_equivalence, survivors 31 and 108, the rtl check's random compare points, the SRAM and pad power estimates, and func-only timing models. The compact part's hand-off views (run 140) are of its layout before the repair.
 
