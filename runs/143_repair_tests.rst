@@ -1,5 +1,5 @@
 143 The tests of the repair on the released and the repaired sources
-===================================================================
+====================================================================
 
 The chip bench gained three tests, one for each defect (doc/checks.rst, Tests of the repair), written from the interface manual and the descriptions of the defects. Each ran with the bench's own script on the RTL and on the routed final netlist of releases 1.0.1 and 1.1 as released (their layouts rebuilt by make at commit 9730d73, final DEFs 13a5766cf4b9 and 53d451056ef8) and of releases 1.0.2 and 1.1.1 (final DEFs c70852e19095 and 8275bc8365b2, from commits 6015831 and fca99c6 onward). The released sources took the new tests through a copy of the bench beside them.
 
