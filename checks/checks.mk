@@ -49,7 +49,7 @@ checks_eco1:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1_src
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks $(ECO1_CHECKS)
 
-# The same checks on the compact level (release 1.2), from its own layout, release 1.1's sources and the parasitics
+# The same checks on the compact level (release 1.2), from its own layout, release 1.1.1's sources and the parasitics
 # of its own sign-off, into a folder of their own.
 COMPACT_CHECKS = CHECKS_OUT=build/checks_compact PENDING_PREFIX=tpsmon_compact_ CHECK_DESIGN=$(ECO1_SRC)/design.json \
     FLOW_LEVEL_SETTINGS=flow/compact/settings.tcl PLACED_DEF=$(COMPACT)/6_detail_place.def \

@@ -33,7 +33,7 @@ reports_eco1:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reports $(ECO1_CHECKS) REPORTS_OUT=build/reports_eco1 \
 	    SIGNOFF_IR=build/signoff/tpsmon_eco1/ir
 
-# the same reports of release 1.2, from the compact die, release 1.1's sources and the compact level's sign-off run
+# the same reports of release 1.2, from the compact die, release 1.1.1's sources and the compact level's sign-off run
 reports_compact:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1_src
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reports $(COMPACT_CHECKS) REPORTS_OUT=build/reports_compact \

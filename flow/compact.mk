@@ -1,4 +1,4 @@
-# Release 1.2, the compact die: release 1.1's sources, as make eco1_src writes them, from synthesis to GDS on a
+# Release 1.2, the compact die: release 1.1.1's sources, as make eco1_src writes them, from synthesis to GDS on a
 # floorplan and grid of its own. The stage scripts are the release's, with the level's settings read after its own.
 COMPACT := build/tpsmon_compact
 COMPACT_LEVEL = BUILD=$(COMPACT) PICTURES=$(COMPACT)/flow BACKEND=$(COMPACT)/backend \

@@ -46,16 +46,60 @@ proc layout_state {} {
     list $cells $nets
 }
 
-# sign-off reads the slow corner with 12% more capacitance than this extraction, so loads are repaired with that margin
+# Sign-off measures the slew of nets that a case analysis holds constant, such as the scan enable's tree, where
+# this timer gives only the driver's own slew. A level can name such ports in eco_case_ports: their case analysis
+# is lifted while loads are counted and repaired, and set again from each mode's SDC afterwards.
+set case_ports [expr {[info exists eco_case_ports] ? $eco_case_ports : {}}]
+proc sdc_case_values {mode ports} {
+    set values {}
+    set file [open constraints/$mode.sdc]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]} $line -> value port]
+                && $port in $ports} {
+            dict set values $port $value
+        }
+    }
+    close $file
+    foreach port $ports {
+        if {![dict exists $values $port]} {
+            error "constraints/$mode.sdc holds no case analysis of port $port"
+        }
+    }
+    return $values
+}
+proc lift_case {ports} {
+    foreach mode {func shift} {
+        set_mode $mode
+        dict for {port value} [sdc_case_values $mode $ports] {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+}
+proc restore_case {ports} {
+    foreach mode {func shift} {
+        set_mode $mode
+        dict for {port value} [sdc_case_values $mode $ports] {
+            set_case_analysis $value [get_ports $port]
+        }
+    }
+}
+
+# Sign-off reads the slow corner with 12% more capacitance than this extraction, so loads are repaired with a
+# margin: 15% unless the level sets eco_slew_margin.
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 15}]
+lift_case $case_ports
 set load_misses [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
 puts "before the ECO: $load_misses capacitance and slew misses, the pads' board loads among them"
+restore_case $case_ports
 
 if {$setup_slack < 0 || $hold_slack < 0 || $load_misses > 0} {
     remove_fillers
     lassign [layout_state] cells_before nets_before
 
     global_route -start_incremental
-    repair_design -cap_margin 15 -slew_margin 15
+    lift_case $case_ports
+    repair_design -cap_margin 15 -slew_margin $slew_margin
+    restore_case $case_ports
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
     detailed_placement
@@ -115,3 +159,9 @@ report_worst_slack -min
 report_tns
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {$case_ports ne {}} {
+    lift_case $case_ports
+    puts "with the case analysis of $case_ports lifted:"
+    report_check_types -max_slew -max_capacitance -violators
+    restore_case $case_ports
+}

@@ -19,9 +19,17 @@ def note(text):
 
 
 # views and sizes from the flow's settings
-query = 'source flow/settings.tcl; puts $top; puts $die_side; puts $tech_lef; puts [join $cell_lefs "\\n"]'
-lines = subprocess.run(["tclsh"], input=query, capture_output=True, text=True, check=True).stdout.split()
-top_name, die_side, tech_lef, cell_lefs = lines[0], float(lines[1]), lines[2], lines[3:]
+# A level may ask for denser fill: GatPoly over the Activ tiles (gatpoly_fill_over_activ 1) and, on the metal
+# layers that dense_metal_fill lists, tiles fitted closer to the wires. Neither is used unless its settings set it.
+query = ('source flow/settings.tcl; puts $top; puts $die_side; '
+         'puts [expr {[info exists gatpoly_fill_over_activ] ? $gatpoly_fill_over_activ : 0}]; '
+         'puts [join [expr {[info exists dense_metal_fill] ? $dense_metal_fill : {}}] ,]; '
+         'puts $tech_lef; puts [join $cell_lefs "\\n"]')
+lines = subprocess.run(["tclsh"], input=query, capture_output=True, text=True, check=True).stdout.split("\n")
+top_name, die_side, tech_lef = lines[0], float(lines[1]), lines[4]
+cell_lefs = [line for line in lines[5:] if line]
+gatpoly_over_activ = lines[2] == "1"
+dense_metal = [name for name in lines[3].split(",") if name]
 
 cell_gds = [f"{platform}/gds/sg13g2_stdcell.gds", f"{platform}/gds/sg13g2_io.gds", f"{platform}/gds/bondpad_70x70.gds"]
 for lef in cell_lefs:
@@ -172,6 +180,20 @@ for name, number in METALS.items():
     if name == "Metal1":
         small = pattern(f"fill_{name}_small", [((number, FILLER), (0.3, 0.3, 1.3, 1.3))])
         fill(target, small, 1.6, 1.6, 0.0, on_grid=False)
+    elif name in dense_metal:
+        # dense: large squares fitted to each piece at 0.45 um from the wires, then 1 x 4.8 um bars upright and
+        # flat, at 0.46 um like the small squares, in the gaps between wires, then the small squares
+        target = area - occupied.sized(um(0.05)) - no_metal
+        large = pattern(f"fill_{name}_large", [((number, FILLER), (0.4, 0.4, 4.8, 4.8))])
+        taken = target - fill(target, large, 5.2, 5.2, 0.6, on_grid=False)
+        for kind, box, pitch in (("upright", (0.21, 0.21, 1.21, 5.01), (1.42, 5.22)),
+                                 ("flat", (0.21, 0.21, 5.01, 1.21), (5.22, 1.42))):
+            target = area - occupied.sized(um(0.25)) - no_metal - taken
+            bar = pattern(f"fill_{name}_{kind}", [((number, FILLER), box)])
+            taken += target - fill(target, bar, pitch[0], pitch[1], 0.0, on_grid=False)
+        target = area - occupied.sized(um(0.25)) - no_metal - taken
+        small = pattern(f"fill_{name}_small", [((number, FILLER), (0.21, 0.21, 1.21, 1.21))])
+        fill(target, small, 1.42, 1.42, 0.0, on_grid=False)
     else:
         large = pattern(f"fill_{name}_large", [((number, FILLER), (0.4, 0.4, 4.8, 4.8))])
         taken = target - fill(target, large, 5.2, 5.2, 0.6)
@@ -188,12 +210,20 @@ for name in ("TopMetal1", "TopMetal2"):
     fill(target, pattern(f"fill_{name}", [((number, FILLER), (1.5, 1.5, 11.5, 6.5))]), 13.0, 8.0, 0.0)
     note(f"{name} fill")
 
-# Activ and then GatPoly fill only where no cell stands, since the rows hold wells and gates of their own
+# Activ and then GatPoly fill only where no cell stands, since the rows hold wells and gates of their own.
+# 3.4 um Activ squares at 5 um; with gatpoly_fill_over_activ each square lies under a 4.2 um GatPoly square that
+# overhangs it by 0.4 um on every side (end cap at least 0.18 um) and keeps 0.8 um to its neighbours' (GFil.c).
+# GatPoly fill keeps 1.1 um from drawn Activ, GatPoly, Cont, pSD and SalBlock and from NWell (GFil.d and GFil.e)
+# and Activ fill 1.1 um from drawn Cont and GatPoly (AFil.c); the fill area keeps 1.5 um from all of them.
 front_end = pya.Region()
 for number in (ACTIV, GATPOLY, CONT, NWELL, PSD, SALBLOCK, TRANS):
     front_end += pya.Region(top.shapes(layer(number, DRAWING)))
 target = open_area - front_end.sized(um(1.5))
-activ = pattern("fill_Activ", [((ACTIV, FILLER), (0.8, 0.8, 4.2, 4.2))])
+if gatpoly_over_activ:
+    activ = pattern("fill_Activ_GatPoly", [((ACTIV, FILLER), (0.8, 0.8, 4.2, 4.2)),
+                                           ((GATPOLY, FILLER), (0.4, 0.4, 4.6, 4.6))])
+else:
+    activ = pattern("fill_Activ", [((ACTIV, FILLER), (0.8, 0.8, 4.2, 4.2))])
 gatpoly = pattern("fill_GatPoly", [((GATPOLY, FILLER), (0.5, 0.5, 5.5, 1.9))])
 fill(fill(target, activ, 5.0, 5.0, 0.3), gatpoly, 10.0, 2.5, 0.0)
 note("Activ and GatPoly fill")

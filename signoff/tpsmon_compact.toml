@@ -1,5 +1,5 @@
 include = "signoff/tpsmon_compact.limits.toml"
-# release 1.1's sources, as make eco1_src writes them, on the compact die
+# release 1.1.1's sources, as make eco1_src writes them, on the compact die
 design = "build/tpsmon_eco1/src/design.json"
 
 # Every tool's time-out at twice its default, as for release 1.1, whose bench this level runs: the longest

@@ -29,3 +29,16 @@ set start_utilization_tolerance 3.8
 # power grid: Metal5 straps across the RAMs that lie flat
 set flat_strap_pitch 15.12
 set flat_strap_offset 5.0
+
+# ECO stage: sign-off measures the slew of the scan enable's and test mode's trees, which the SDCs' case analysis
+# holds constant and this timer then leaves without a slew; their case analysis is lifted while loads are repaired.
+# On a scan enable net sign-off read 2.58 ns where the ECO's own extraction gave 2.16 ns, 19% less, so loads
+# are repaired with a slew margin of 25%.
+set eco_case_ports {scan_en test_mode}
+set eco_slew_margin 25
+
+# GDS fill: with the released fill the compact die stays under the kit's global densities of GatPoly (15%) and
+# Metal2 (35%): its density deck read 13.27% and 34.07%, since less area lies open outside the rows and the pad
+# ring takes a larger share of the die
+set gatpoly_fill_over_activ 1
+set dense_metal_fill {Metal2}
