@@ -142,7 +142,7 @@ The clk_sys bands are assigned to the pairs in the order of their west pads from
 Compact die (release 1.2)
 -------------------------
 
-Release 1.2 (level tpsmon_compact) is release 1.1 on a smaller die, with the same pad order, pad cells and port timing. It departs from the statement of work's 53% starting utilization by design: releases 1.0.1 and 1.1 keep 53.06%, and the compact core starts at 67.7%. The area that the released core leaves free between the macros is what the compact die gives up. Its floorplan and grid scripts are its own (``flow/compact/``), and the other stage scripts are the release's, run with the settings of ``flow/compact/settings.tcl`` read after the release's.
+Release 1.2 (level tpsmon_compact) is release 1.1.1 on a smaller die, with the same pad order, pad cells and port timing. It departs from the statement of work's 53% starting utilization by design: releases 1.0.1 and 1.1 keep 53.06%, and the compact core starts at 67.7%. The area that the released core leaves free between the macros is what the compact die gives up. Its floorplan and grid scripts are its own (``flow/compact/``), and the other stage scripts are the release's, run with the settings of ``flow/compact/settings.tcl`` read after the release's.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +296,21 @@ Power grid
 ~~~~~~~~~~
 
 The grid is the released one. The flat window RAM has its Metal4 supply pins running north to south, so it is strapped like the pilot RAM: Metal5 straps of 1.6 um at 15.12 um pitch cross it and are joined to its pins and to the TopMetal1 straps. No signal drops through it, since its Metal4 and below are the RAM's and its Metal5 is the straps'. TopMetal2 straps stay exactly 5 um wide, and the TopMetal2 check measures TM2.bR on every TopMetal2 shape of the GDS, the ring and pad connections included.
+
+Fill
+~~~~
+
+The kit's deck asks at least 15% of GatPoly and 35% of Metal2 over the whole die. With the released fill the compact die reached 13.27% and 34.07% (the kit's density deck on the GDS of the layout before this fill), since its core leaves less open area outside the rows and the pad ring takes a larger share of the die. ``flow/compact/settings.tcl`` therefore sets two options of ``flow/gds.py`` that the released dies do not use:
+
+- ``gatpoly_fill_over_activ``: every 3.4 um Activ fill square lies under a 4.2 um GatPoly fill square that overhangs it by 0.4 um on each side, and the squares keep 0.8 um to each other at their 5 um pitch. The released fill put GatPoly only into the pieces that the Activ squares left, which gave 0.003 mm2 on this die.
+- ``dense_metal_fill`` on Metal2: the large squares are fitted to each piece of free area at 0.45 um from the wires in place of 1.0 um on a fixed grid, and 1 x 4.8 um bars, upright and then flat, go into the gaps between wires before the small squares. On the same layout this laid 1.370 mm2 of Metal2 fill against 1.196 mm2.
+
+On the final GDS the deck reads 21.06% GatPoly and 35.94% Metal2, with Activ at 37.28% (at least 35%) as before (run 146).
+
+ECO stage
+~~~~~~~~~
+
+The SDCs hold scan_en and test_mode constant by case analysis, and on such a net the timer gives only its driver's slew, while sign-off measures the wire's. On the compact die the scan enable net of a clock gate and five FFT read registers, an inv_1 driving 0.34 pF over 840 um, read 2.58 ns at slow in sign-off against its limit of 2.507 ns, and 2.16 ns in the ECO stage's own extraction once the case analysis was lifted. The level therefore names both ports in ``eco_case_ports``: the ECO stage lifts their case analysis while it counts and repairs loads, and sets it again from each mode's SDC. Its slew margin (``eco_slew_margin``) is 25% in place of 15%, to cover the 19% between the two readings. The stage then resized 33 cells, the worst of those pins reads 1.06 ns in its extraction, and sign-off's electrical check passes (run 146).
 
 Scan chains
 ~~~~~~~~~~~
