@@ -25,4 +25,11 @@ Metal2 keeps 0.94 points over its limit and GatPoly 6.06. Setup and hold after t
 The whole sign-off run
 ----------------------
 
-``make signoff_run_tpsmon_compact SIGNOFF_ARGS=--record`` started at 15:54 on this layout, in the main checkout with the change of commit b57ea11, eight threads. Its verdict is not yet part of this record.
+``make signoff_run_tpsmon_compact SIGNOFF_ARGS=--record`` ran from 15:54 on this layout, in the main checkout with the change of commit b57ea11, eight threads; the released layouts' check (tests/released_layouts.sh) ran beside it for five minutes and found both released final DEFs unchanged. The run took about 96 minutes::
+
+    SIGNOFF PASS tpsmon_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  electrical   19 of 19     PASS  drc    3 of 3 (887 bond-pad markers inside black boxes not counted)
+    PASS  lvs          26 of 26     PASS  gatesim 24 of 24     PASS  mutants 2 of 2 (survivors 31 and 108)
+    PASS  goals        2 of 2 (die area 9,302,500 um2, bench_fft8k_cycles 53,341)
+
+Setup slack +0.680 ns, hold slack +0.079 ns, clock skew 0.332 ns, port skew 0.170 ns, clock slew 71 ps, static IR drop 0.51% at most. runs/signoff.csv holds the run's figures for the level. The project checks of the level (make checks_compact) were not run on this layout, and its hand-off views were not rebuilt.

@@ -53,3 +53,4 @@ run,design,stage,threads,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_
 143,tpsmon and tpsmon_eco1,bench,4,,,,,,,,,"tests of the repair: spi_reset_frame, stop_restart and warm_after_idle fail on releases 1.0.1 and 1.1 and pass on releases 1.0.2 and 1.1.1, on the RTL and on the routed netlists"
 144,tpsmon release 1.0.2,signoff,8,58980,975861,56.3,1.32,0.00,0.08,,0,"make signoff_tpsmon SIGNOFF_ARGS=--record at 6015831: SIGNOFF PASS (29 passed), every project check passes; IR 0.37% and 0.50%, longest gate-level run 1,061.5 s (44.2%), bench sum 43 s; 89.8 minutes, peak 29.1 GiB"
 145,tpsmon_eco1 release 1.1.1,signoff,8,59152,978461,56.3,0.91,0.00,0.08,,0,"make signoff_tpsmon_eco1 SIGNOFF_ARGS=--record at d73f13b: SIGNOFF PASS (30 passed), every project check passes; IR 0.33% and 0.48%, longest gate-level run 1,323.2 s (55.1%, loaded), bench sum 53 s; 99.3 minutes, peak 31.2 GiB"
+146,tpsmon_compact release 1.2,signoff,8,,986431,,0.68,0.00,0.08,,0,"make signoff_run_tpsmon_compact SIGNOFF_ARGS=--record at b57ea11: SIGNOFF PASS (29 passed) after the ECO stage repaired the scan_en tree slew (2.58 ns at 96b88db) and the GDS fill raised GatPoly to 21.06% and Metal2 to 35.94% (13.27% and 34.07% at 96b88db); IR 0.51%; about 96 minutes; project checks not run"

@@ -58,7 +58,7 @@ Open for releases 1.0.2 and 1.1.1, each also a row of tb/pending:
 
 ## Release 1.2
 
-**Status: not signed off.** Release 1.2 is release 1.1.1 on a compact die of 3,050 um square (9.30 mm2, 17% less than 3,352 um), for a cheaper package-compatible part: release 1.1.1's sources as make writes them, laid out from synthesis on a floorplan and grid of its own (flow/compact/, doc/floorplan.rst, Compact die (release 1.2)). Its starting utilization is 67.7%, a departure by design from the statement of work's 53%, which releases 1.0.1 and 1.1 keep (design review C1). No RTL change was needed. The first arrangement met every trial criterion set before it ran and routed without a violation (run 136), and every project check passes on it (run 138), but its first whole sign-off run was cut short with 25 checks passed and DRC, the mutants and the die-area goal unfinished (run 141), so it has no verdict. The figures in the table below come from the layout that commit 504da00 builds (final DEF 2cb710a1d0fa) from release 1.1's sources, before the repair, except the last two rows. On release 1.1.1's layout, a clean checkout of commit 96b88db failed `make signoff` on the slew of six scan-enable pins (2.58 ns at slow against 2.507 ns) and on the global densities of GatPoly and Metal2 (13.27% and 34.07% against 15% and 35%). Since commit b57ea11 the level's ECO stage repairs the scan_en and test_mode trees with their case analysis lifted, and its GDS lays GatPoly fill over the Activ fill and denser Metal2 fill (doc/floorplan.rst, Compact die, Fill and ECO stage). On that layout (final DEF d571f24091a2) sign-off's electrical check passes and the kit's density deck reads 21.06% and 35.94% with no marker (run 146). A whole sign-off run of it (run 146) was started; its verdict is not in this README.
+**Status: sign-off passed (run 146, commit b57ea11); the project checks and hand-off views of this layout are not yet made.** Release 1.2 is release 1.1.1 on a compact die of 3,050 um square (9.30 mm2, 17% less than 3,352 um), for a cheaper package-compatible part: release 1.1.1's sources as make writes them, laid out from synthesis on a floorplan and grid of its own (flow/compact/, doc/floorplan.rst, Compact die (release 1.2)). Its starting utilization is 67.7%, a departure by design from the statement of work's 53%, which releases 1.0.1 and 1.1 keep (design review C1). No RTL change was needed. The first arrangement met every trial criterion set before it ran and routed without a violation (run 136), and every project check passes on it (run 138), but its first whole sign-off run was cut short with 25 checks passed and DRC, the mutants and the die-area goal unfinished (run 141), so it has no verdict. The figures in the table below come from the layout that commit 504da00 builds (final DEF 2cb710a1d0fa) from release 1.1's sources, before the repair, except the last two rows. On release 1.1.1's layout, a clean checkout of commit 96b88db failed `make signoff` on the slew of six scan-enable pins (2.58 ns at slow against 2.507 ns) and on the global densities of GatPoly and Metal2 (13.27% and 34.07% against 15% and 35%). Since commit b57ea11 the level's ECO stage repairs the scan_en and test_mode trees with their case analysis lifted, and its GDS lays GatPoly fill over the Activ fill and denser Metal2 fill (doc/floorplan.rst, Compact die, Fill and ECO stage). On that layout (final DEF d571f24091a2) the whole sign-off run gave SIGNOFF PASS with 29 checks (run 146: setup +0.680 ns, hold +0.079 ns, IR 0.51%, DRC 3 of 3, LVS 26 of 26, gate-level runs 24 of 24), and the kit's density deck alone reads 21.06% GatPoly and 35.94% Metal2.
 
 ![routed compact die](doc/images/compact_routed.png)
 
@@ -78,13 +78,13 @@ The compact die: the two correlator delay RAMs stand on the west core edge, the 
 | bench, coverage, equivalence, crossings, LVS, power, static IR drop | sign-off bars, IR at most 1.6% | pass; LVS 26 of 26 items, IR 0.33% on VDD and 0.50% on VSS | first whole sign-off run, runs/141 (no verdict) | passed in a run cut short |
 | gate-level runs | pass on both netlists from four starts | 24 of 24 | partial sign-off run, runs/141 | met |
 | gate-level margin | the longest run within two thirds of its time-out, alone on one core | final lockloss 1,169 s of 2,400 s (48.7%) | runs/141 | met with patience 2 |
-| DRC, mutants, die-area goal, whole verdict | SIGNOFF PASS | the first whole run was cut by the session's stop before they ended | runs/141 | open |
+| DRC, mutants, die-area goal, whole verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on release 1.1.1's layout at b57ea11 (run 141 on release 1.1's layout had been cut short) | runs/146 | met |
 | slew, release 1.1.1's layout | Liberty's 2.507 ns at slow | failed at 96b88db (2.58 ns); electrical 19 of 19 at b57ea11 | runs/146 | met |
-| global GatPoly and Metal2 density, release 1.1.1's layout | at least 15% and 35% | failed at 96b88db (13.27%, 34.07%); 21.06% and 35.94% at b57ea11, kit density deck | runs/146 | met by the density deck; sign-off's DRC not yet judged |
+| global GatPoly and Metal2 density, release 1.1.1's layout | at least 15% and 35% | failed at 96b88db (13.27%, 34.07%); 21.06% and 35.94% at b57ea11, kit density deck | runs/146 | met, sign-off DRC 3 of 3 |
 
 Open for release 1.2:
 
-- The level has no SIGNOFF PASS. Its first whole sign-off run, of release 1.1's layout, passed 25 checks and failed none, but was cut by the session's stop before DRC, the mutants and the die-area goal ended (run 141). A clean checkout's `make signoff` at 96b88db failed it on slew and two global densities, which commit b57ea11 mends (run 146); the whole run on that layout has no verdict in this README. Its release run, the power, IR and BIST reports of its final netlist, and the clean-checkout `make signoff` of the three levels (about four hours, design review C4; one level's sign-off peaked at 32.4 GiB in run 132) have not been made.
+- A clean checkout's `make signoff` at 96b88db failed the level on slew and two global densities; commit b57ea11 mends them and its layout has SIGNOFF PASS (run 146). The project checks (make checks_compact), the power, IR and BIST reports and the hand-off views have not been made from this layout, and no clean-checkout `make signoff` of the three levels has run since. Its release run, the power, IR and BIST reports of its final netlist, and the clean-checkout `make signoff` of the three levels (about four hours, design review C4; one level's sign-off peaked at 32.4 GiB in run 132) have not been made.
 - CI takes about 23 minutes beside a sign-off run (1,354 s at 53a02f7), over its aim of 20.
 - The project checks and the hand-off views read the parasitics of a sign-off run with eleven checks (run 136), not of a whole one.
 - demod_clk lies 13 um from the middle of the east edge, against 10 um on the released die, within the floorplan check's one pad pitch.
